@@ -1,0 +1,32 @@
+// Simulation model of the 128x64 register file with the pins of its LEF.
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [128];
+
+  // Masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of the row being written in the same cycle is undefined.
+  always_ff @(posedge rclk) begin
+    if (ren_in && !(wen_in && waddr_in == raddr_in)) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
