@@ -1,0 +1,886 @@
+Dakar-RGR specification
+=======================
+
+Dakar-RGR is the remote-get responder of the compute tile. Remote tiles read the
+tile's 128 KB local memory with gets of up to 2 KB, each starting at any word,
+and the block returns the data as 512-bit flits with a 64-bit header that carries
+a CRC-32. The same memory serves the core's local pipeline, which reads or
+writes four lines a cycle and always has the first grant at a bank. The block is
+built in ASAP7 and runs at 1.2 GHz.
+
+There are two levels. Four copies of the hardened partition ``rgr_part``
+(``u_part0`` to ``u_part3``) each serve 32 of the chip's 128 tiles, with a
+request link and a credit-based return link of their own. The top level
+``rgr_top`` holds the memory as 32 single-port banks of 256 x 128 bits in four
+line-interleaved groups, the grants and read muxes of every bank, the
+local-pipeline port, the register port, the power sequencer and the clamps. The
+partitions sit on the switched rail ``VDD_SW``, which an off-die switch turns
+off when the tile has no remote traffic. The top sits on the always-on rail
+``VDD``, and both share ``VSS``.
+
+The ports, the registers, the sequencer states, the reset lengths and the
+outcome wherever requests meet are specified in *Dakar-RGR interface* and are
+not repeated here.
+
+Data flow
+---------
+
+A get enters its partition on the request link and waits in a queue of its
+source until the source holds return credits for every flit of it. The
+partition then splits the get into line reads and hands them to its read lanes.
+Each lane has a request FIFO in the top, whose head competes for the bank that
+its address names. Lines come back to a lane in the order it asked for them.
+The partition collects them by quad in a reorder buffer, shifts the words so
+that the first flit starts at the get's first word, adds the header and CRC and
+sends one flit a cycle.
+
+Partition pipeline
+~~~~~~~~~~~~~~~~~~
+
+A partition takes one request a cycle and keeps up to four gets per source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - ``rgr_req_in``
+     - Two-entry skid buffer on the request link, so that ``ready`` comes from
+       a register. ``ready`` is 0 while ``drain`` is 1 or the partition is in
+       reset.
+   * - ``rgr_desc_queue``
+     - Four descriptor slots per source in one 128x64 1R1W macro, at entry
+       source x 4 + slot. Head, tail and count of each source, and the flit
+       count of each entry, are flip-flops. A slot is freed when the last flit
+       of its get leaves. The count is therefore the number of outstanding
+       gets, and a get that finds four is dropped and flagged.
+   * - ``rgr_credit``
+     - One 6-bit credit counter per source. A credit that would pass 63 and a
+       dropped fifth get set the sticky flags ``credit_overflow`` and
+       ``fifth_get``, which leave on ``err``.
+   * - ``rgr_pick``
+     - Round-robin over the 32 sources. A source is eligible when its queue is
+       not empty and its credits cover every flit of its oldest get, and all of
+       those credits are taken at the pick. When the source's queue was empty
+       the descriptor also loads a bypass register, which the pick uses
+       without waiting for a macro read.
+   * - ``rgr_split``
+     - Turns a get into quads. It allocates one reorder entry per quad with a
+       four-bit mask of the lines that the get needs from it, and gives each
+       lane its own sequence of line reads. A lane that finishes one get goes
+       on to the next, and the lanes run independently.
+   * - ``rgr_lane``
+     - One per lane. Lane ``k`` reads the lines of the groups ``g`` with
+       ``g mod LANES = k`` and keeps at most eight reads outstanding. It
+       registers ``lane_rsp_data`` within 60 ps of its pins.
+   * - ``rgr_reorder``
+     - 128 entries of 512 bits on eight 128x64 1R1W macros, with line ``g`` of
+       a quad in macro pair ``g``. An entry is complete when its valid bits
+       equal its mask, and complete entries are read in order. Lines for the
+       entry at the read pointer also go straight to the aligner.
+   * - ``rgr_align``
+     - Shifts words across two consecutive quads so that a flit starts at the
+       get's first word. It keeps the previous quad and takes the next from the
+       macro read port or the write-through path. Two pipeline stages.
+   * - ``rgr_crc``
+     - CRC-32 over the 544 bits of payload and header in two stages. The
+       second stage is the return flit register.
+   * - ``rgr_tx``
+     - Header fields, ``ret_valid`` and ``ret_up``, which is 1 while the
+       partition is out of reset.
+
+The memory models return X on read data after a cycle without a read, and on a
+read of a register-file row that is written in the same cycle. The partition
+relies on neither. Read data is taken only in the cycle after a read, and the
+entry at the read pointer takes the lines that arrive for it from the
+write-through path, never from a read of the row being written.
+
+Top level
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - ``rgr_group`` (x4)
+     - Eight banks of one group, one arbiter per bank and one eight-way read mux
+       per requester. The arbiter grants the local slot first and then the
+       oldest remote head. At four lanes the group also holds the request
+       FIFOs of the four partition lanes that read it.
+   * - lane FIFOs
+     - One eight-entry FIFO per partition lane. Each entry holds a line
+       address and the 10-bit cycle stamp at which it entered. Only the head
+       is offered, to the group that its address names. At two lanes the
+       FIFOs sit in the top outside the groups, because each serves two
+       groups.
+   * - ``rgr_local``
+     - The local-pipeline port. Slot ``g`` reads or writes one line of group
+       ``g`` a cycle, and ``lp_ready`` is 0 only while the port is in reset.
+   * - ``rgr_regs``
+     - The register port on ``rclk``, with a four-phase crossing to the
+       registers on the ``clk`` side.
+   * - ``rgr_power``
+     - The power sequencer on ``clk``, which owns ``drain``, the clamp enable
+       and the partitions' reset, and the ``pwr_off_req`` flip-flop on
+       ``rclk``.
+   * - clamps
+     - One ``rgr_clamp`` per partition output, on the always-on rail.
+
+The shared wrappers are ``rgr_sram_sp`` (bank, ``fakeram_256x128``),
+``rgr_sram_1r1w`` (``fakeregfile_128x64``), ``rgr_clamp`` (``AND2x2``),
+``rgr_icg`` (``ICGx1`` with test enable), ``rgr_sync`` and
+``rgr_reset_sync``.
+
+Lanes and bank grants
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane sends at most one read a cycle, and the top returns its lines in request
+order, at most one a cycle. This holds because a lane has exactly one FIFO and
+only the FIFO head is offered. A later read of the same lane can never pass an
+earlier one that waits for a busy bank, even when the two read different
+groups.
+
+Each bank arbiter sees the local slot and the heads of four FIFOs. The local
+slot always wins. Among remote heads the one with the oldest stamp wins, with
+stamps compared modulo 1024 and ties going to the lower partition. The six
+pairwise comparisons of the four heads are made once per group on the
+registered heads and shared by the eight arbiters. After a long local run on
+one bank the modulo comparison can order three heads in a circle, and the
+lowest partition is then granted so that the bank keeps working. The grant is
+registered at the bank's own clock edge and is the select of the read muxes in
+the next cycle.
+
+The local-first rule gives remote reads no bound on waiting. A slot that
+accesses one bank in every cycle holds back every remote read of that bank for
+as long as it does so, and a drain waits with it.
+
+Read lanes
+~~~~~~~~~~
+
+``LANES`` is the sizing parameter, set by the define ``RGR_LANES``. It is 4 as
+planned and may be 2. Three lanes are not allowed, because the four groups
+would split unevenly and one lane would carry half of every get, which limits
+the link to two thirds of its peak. At four lanes a 2 KB get leaves in 32
+cycles, and at two lanes in 64.
+
+Data formats
+------------
+
+A word is 32 bits, a line is four words (one bank row) and a quad is four lines
+(one return flit, one reorder entry). The bit layouts of the line address, the
+request flit, the return flit and its header, and the CRC are given in
+*Dakar-RGR interface*, Data formats.
+
+Inside the partition a reorder entry is one row of all eight 1R1W macros, and
+line ``g`` of the entry is stored in macro pair ``g``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 833.3 ps (1.2 GHz)
+     - everything but the register port, at the slow corner SS, 0.63 V, 100 C
+   * - ``rclk``
+     - 4 ns (250 MHz)
+     - the register port and the ``pwr_off_req`` flip-flop, asynchronous to
+       ``clk``
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks, with 5%
+on-chip variation on cells and nets. The SRAM views are typical-only, and every
+macro arc carries a 10% derate instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mode
+     - setting
+   * - ``func``
+     - ``clk`` at 833.3 ps and ``rclk`` at 4 ns, ``scan_mode`` and ``scan_en``
+       at 0, clamps open.
+   * - ``off``
+     - As ``func``, with the clamps closed by case analysis. The clamp outputs
+       are then constant, and no path from a partition reaches the top.
+   * - ``shift``
+     - Every clock at 10 ns (100 MHz), ``scan_mode`` and ``scan_en`` at 1, clamps
+       open.
+
+The top's ``clk`` tree starts at the west edge and feeds the banks, the group
+logic, the local band, the sequencer and the clock pins of the partitions.
+Each partition builds its own tree from its pin. The top tree balances the
+partitions' insertion delay against the banks' clock pins, because the bank
+read path and the lane request path cross the boundary in one cycle. The
+``rclk`` tree is small and stays at the west edge.
+
+Wide registers that load on a common enable (data, FIFO and pipeline entries
+of 32 bits or more) sit behind an ``rgr_icg``. Its enable is the load enable
+OR the reset of its domain, which gives every flip-flop clock edges while its
+reset is asserted. Its test enable is ``scan_mode``.
+
+Every path between ``clk`` and ``rclk`` goes through a two-flop synchronizer
+or is held stable by a four-phase handshake whose request and acknowledge are
+synchronized. These paths are bounded by a maximum delay of one ``clk``
+period, with the hold check removed, and none is cut by a clock group. The
+crossings are:
+
+- the register request and acknowledge, with address and data held by the
+  handshake
+- the sequencer's power-off request, to ``rclk``
+- ``pwr_off_req`` and ``pwr_rail_good``, back to ``clk``
+
+Every flip-flop is a scan flop with a synchronous reset, because ASAP7's scan
+flops have no asynchronous reset. The reset domains are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - reset
+     - enters through
+     - resets
+   * - ``rst_n``
+     - ``rgr_reset_sync`` on ``clk``
+     - the top's ``clk`` side: the local port, the groups and lane FIFOs, the
+       sequencer and the ``clk`` side of the register crossing
+   * - partition reset
+     - a sequencer flip-flop
+     - one partition, through its ``rst_n`` port
+   * - ``rrst_n``
+     - ``rgr_reset_sync`` on ``rclk``
+     - the register port
+   * - ``rst_n`` and ``rrst_n`` together
+     - a second ``rgr_reset_sync`` of ``rst_n`` on ``rclk``
+     - the ``pwr_off_req`` flip-flop and the synchronizers on its side
+
+The sequencer holds the partitions in reset while ``rst_n`` is asserted and
+while their clamps are closed, except in ``UP_RELEASE``, which releases them
+four cycles before the clamps open. A reset of one side alone leaves
+``pwr_off_req`` as it is. A request withdrawn by a reset could move the rail
+while the sequencer starts again from reset and cannot know the rail's state.
+The minimum lengths are given in *Dakar-RGR interface*, Resets.
+
+Power domains and sequence
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - domain
+     - supply
+     - contents
+   * - top
+     - ``VDD``, ``VSS``
+     - ``rgr_top`` with the banks, the clamps and the sequencer
+   * - partitions
+     - ``VDD_SW``, ``VSS``
+     - ``u_part0`` to ``u_part3``
+
+The switch is off-die, and the design has no switch cells. The clamps are
+``AND2x2`` instances in the top, one per partition output, and they hold 0
+while ``iso_en`` is 1. A closed clamp makes the request link read
+not-ready. The partitions' inputs need no isolation, because they are driven
+from the always-on side. The UPF describes both domains, their supplies and the
+off state of ``VDD_SW``. The isolation is the clamp instances of the RTL, not
+cells inferred from the UPF.
+
+.. list-table:: Clamps per partition
+   :header-rows: 1
+   :widths: 14 58 14 14
+
+   * - edge
+     - outputs
+     - four lanes
+     - two lanes
+   * - north
+     - ``req_ready``, ``ret_flit``, ``ret_hdr``, ``ret_valid``, ``ret_up``
+     - 579
+     - 579
+   * - south
+     - ``lane_req_valid``, ``lane_req_addr``, ``idle``, ``err``,
+       ``scan_out``
+     - 67
+     - 39
+
+The scan outputs are clamped like every other output, to keep an off
+partition from putting unknown values on the top's scan ports. ``scan_mode``
+opens all clamps.
+
+Power-down starts with a register write. The sequencer raises ``drain``, and
+each partition stops taking requests, finishes every queued get and answers
+with ``idle``. When all four are idle the clamps close, the partitions are
+held in reset and ``pwr_off_req`` rises. The sequencer counts the partitions
+as off once ``pwr_rail_good`` has fallen. Power-up also starts with a register
+write, which is held until the down phase has ended. ``pwr_off_req`` then
+falls, and once ``pwr_rail_good`` has risen the partitions are held in reset
+for 16 cycles, released, and the clamps open four cycles later. ``drain`` is 1
+in every state but ``ON``, so it is still 1 when the clamps open and falls one
+cycle after. A request that waited at the closed clamp therefore transfers
+exactly once. The states and their exits are listed in *Dakar-RGR interface*,
+Power sequence.
+
+``idle`` is a register that answers ``drain``. It is 1 only after ``drain``
+has been seen, ``ready`` is already 0 and every stage of the partition is
+empty. A level left over from before the drain cannot close the clamps on a
+get that transferred in the cycle ``drain`` arrived.
+
+``pwr_off_req`` rises when the sequencer asks for power-off and falls only
+after ``pwr_rail_good`` has fallen and the sequencer asks for power-on.
+``scan_mode`` forces it to 0 after its flip-flop, and scan shifting never asks
+for power-off.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle laid out in four columns that follow the data flow.
+Column ``p`` holds, from north to south:
+
+- the clamp channel under the link pins of partition ``p``
+- partition ``p``
+- a strip with the partition's lane clamp row and the request FIFOs of group
+  ``p``
+- bank group ``p`` and its placement region
+- local slot ``p`` in the local band, over its pins on the south edge
+
+.. list-table:: Outline (estimates until first synthesis)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - width (um)
+     - height (um)
+   * - die
+     - 650
+     - 325
+   * - column pitch
+     - 162
+     - 325
+   * - partition
+     - 150
+     - 95
+   * - gap between partitions
+     - 12
+     - 95
+   * - clamp channel, along the north edge
+     - 650
+     - 12
+   * - lane clamp row and FIFO strip
+     - 162
+     - 23
+   * - bank group block
+     - 91
+     - 180
+   * - group placement region
+     - 71
+     - 180
+   * - local band, along the south edge
+     - 650
+     - 15
+
+Clamp channel
+~~~~~~~~~~~~~
+
+A 12 um channel runs along the north edge. Each partition's north clamp row
+sits in it under the partition's link pins, and the partitions abut its south
+side, 12 um apart from each other. The link wires run straight down through
+the clamps to the partition's north pins.
+
+Bank groups
+~~~~~~~~~~~
+
+A group block holds its eight banks in two rows of two facing pairs. In each
+pair the left bank is placed ``MY`` and the right bank ``R0``, so that both
+pin edges face a 12 um channel between them. The channel holds the two banks'
+arbiter logic and the first level of every requester's read mux. A bank is
+16.72 x 84.0 um. A row is then 91 um wide, and two rows with a 12 um gap are
+180 um high.
+
+The rest of the column, about 71 um wide, is the group's placement region. It
+holds the group's FIFO heads and stamp comparisons, the last two levels of the
+read muxes, the repeaters of the crossing and the hold buffers of the bank
+inputs. In columns 0 and 1 the region lies east of the bank block and in
+columns 2 and 3 west of it, so that every region faces the middle of the die
+where most of its requesters are. Each requester's last mux level is placed at
+the edge of the region nearest that requester's partition. The 12 um channel
+rule holds for every gap between hard blocks that has no such region.
+
+Local band
+~~~~~~~~~~
+
+A band of about 15 um along the south edge holds the local port's request and
+read-data registers. Slot ``g`` lies under column ``g``. The register port, the
+sequencer and the ``rclk`` logic sit near the west edge, in the strip under
+partition 0 and the west end of the local band.
+
+Partition interior
+~~~~~~~~~~~~~~~~~~
+
+The descriptor queue macro sits at the north-west corner. The eight reorder
+macros form a row of four facing pairs across the middle, pair ``g`` over the
+``g``-th quarter of the south edge, each pair with its pins toward a 12 um
+channel. The lanes sit along the south edge and the align, CRC and send path
+along the north edge, so that data moves from south to north.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - top pins
+   * - north
+     - the link pairs (``req<p>`` and ``ret<p>``) of partitions 0 to 3 from
+       west to east, each over its column
+   * - south
+     - the local pipeline, slot ``g``'s pins under column ``g``
+   * - west
+     - the register port, ``pwr_off_req`` and ``pwr_rail_good``, the clocks and
+       resets, and the scan ports
+   * - east
+     - none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - edge
+     - partition pins
+   * - north
+     - the request and return link
+   * - south
+     - lane ``k``'s request and response pins in the ``k``-th quarter (the
+       ``k``-th half at two lanes), then ``drain``, ``idle``, ``err``,
+       ``clk``, ``rst_n`` and the scan ports
+
+Sizes and margins
+-----------------
+
+Every cell count below is an estimate until synthesis, and every figure that
+rests on the typical-only SRAM views is an estimate. The outline is rederived
+from the first synthesis and frozen with the RTL. The run records hold the
+measured figures.
+
+Partition area and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We plan 60,000 cells per partition at about 0.1 um² each, or 6,000 um²
+(estimate). The nine 1R1W macros are 8.36 x 33.6 um each, or 2,528 um². At 64%
+utilization, counting macros, the partition needs
+
+    (6,000 + 2,528) / 0.64 = 13,300 um²
+
+and we take 150 x 95 um (14,250 um²). The extra 7% is for the macros' halos,
+the reorder row's pin channels and the buffers that placement adds.
+
+The column pitch is the partition width and one 12 um gap, 162 um. Four
+columns give a die 650 um wide, and the 2:1 outline makes it 325 um high. The
+column height then splits as 12 um of clamp channel, 95 um of partition,
+23 um of lane clamps and FIFOs, 180 um of bank group and 15 um of local band.
+The die is about 211,000 um², of which 44,900 um² are banks and 57,000 um²
+partitions.
+
+The top holds about 35,000 cells of logic and about 20,000 hold buffers on the
+banks' address and write-data pins, which need 50 ps of hold at every corner
+(both estimates). At 0.1 um² a cell that is under 6,000 um², and the top is
+limited by wiring, not by cell area.
+
+Pins and crossing wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Pin counts (four lanes)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - edge
+     - pins
+     - length
+   * - top north, per column
+     - 714
+     - 162 um
+   * - top south
+     - 1,081
+     - 650 um
+   * - top west
+     - 165
+     - 325 um
+   * - partition north
+     - 714
+     - 150 um
+   * - partition south
+     - 596
+     - 150 um
+
+The tightest edge is a column of the top's north side, at 0.23 um per pin
+against an M7 pitch of 0.064 um. The pins fit in the two thirds of M7 that are
+not reserved, with M5 as a second pin layer if needed.
+
+The read data of the lanes crosses columns on M6 and M7. The worst cut is
+between columns 1 and 2, which eight 128-bit buses and eight lane request
+buses cross, about 1,150 wires. Between the partitions and the local band
+there are about 200 um of height, or about 3,100 M6 tracks before the lower
+power grid takes its share. The crossing needs under 40% of them (estimate).
+
+Channels
+~~~~~~~~
+
+Every plain channel is 12 um wide. The clamp channel holds 579 clamps per
+partition, about 50 um² of cells in 1,800 um², and otherwise carries the link
+wires straight down. A pin channel between two facing banks holds their
+arbiters, the first mux level of five requesters (640 AND-OR cells) and the
+hold buffers of the two banks, about 200 um² of cells in 1,008 um² (estimate).
+The gaps between partitions carry wires only.
+
+Grant path
+~~~~~~~~~~
+
+A bank's grant runs in one cycle from the registered FIFO heads to the bank's
+enable and address pins. The bank registers them itself.
+
+.. list-table:: Grant path, slow corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ps
+   * - FIFO head register, clock to output
+     - 50
+   * - bank match and pairwise stamp order (10-bit modular difference)
+     - 200
+   * - oldest head, with the local slot first
+     - 90
+   * - one-hot address and enable mux of five requesters
+     - 60
+   * - buffered drive to the bank pins, up to 180 um
+     - 110
+   * - 5% derate on the above
+     - 26
+   * - bank setup, 50 ps typical with the 10% derate
+     - 55
+   * - setup uncertainty
+     - 25
+   * - total
+     - 616
+   * - slack at 833.3 ps
+     - 217
+
+Bank read path
+~~~~~~~~~~~~~~
+
+A remote line read runs in one cycle from the bank's clock through the
+requester's eight-way mux and the crossing wire into the partition's lane
+register. The longest run, from group 0 to partition 3, has up to 650 um of
+wire.
+
+.. list-table:: Bank read path, slow corner, LVT repeaters (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - ps
+   * - bank clock to read data, 218 ps typical with the 10% derate
+     - 240
+   * - eight-way mux, 2:1 in the pin channel and 4:1 in the region
+     - 117
+   * - 650 um of buffered wire on M6 and M7
+     - 325
+   * - partition pin to lane register, the partition's budget
+     - 60
+   * - 5% derate on mux, wire and input
+     - 25
+   * - register setup
+     - 20
+   * - setup uncertainty
+     - 25
+   * - total
+     - 812
+   * - slack at 833.3 ps
+     - 21
+
+The table leaves out the skew between the bank's clock pin and the lane
+register, which the top's clock tree must keep near zero. With RVT repeaters
+and muxes the path misses by about 100 ps (estimate). To keep it, lane ``k``'s
+pins lie in the ``k``-th quarter of the partition's south edge, each requester's last mux
+level sits at its region's edge nearest the partition, the crossing runs on M6
+and M7 with LVT repeaters, and the partition registers ``lane_rsp_data``
+within 60 ps of its pins.
+
+At two lanes a lane's data comes from two groups and is joined by an OR gate
+near the receiving partition. The gate costs about 15 ps of the slack
+(estimate).
+
+The first placement measures this path at the slow corner, and its run record
+holds the figure. If it fails, a register at the edge of the group's column
+is the fallback. Each half of the split path then has about 300 ps of slack or
+more (estimate), and every remote read takes one cycle more. The cycle tables
+and the lane window below allow for it.
+
+First flit
+~~~~~~~~~~
+
+A get's first flit must be on the return link within 16 cycles of its request
+when nothing else runs. The worst case is a get of at least 32 words that
+starts inside the first line of a quad, because flit 0 then needs every line
+of quads 0 and 1. The table gives the edge, counted from the edge at which the
+request transfers, at which each register loads.
+
+.. list-table:: First flit, no contention
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - register loaded
+     - four lanes
+     - two lanes
+   * - skid register (the request transfers)
+     - 0
+     - 0
+   * - descriptor into the queue macro, and into the pick bypass register
+       when the source's queue was empty
+     - 1
+     - 1
+   * - pick register
+     - 2
+     - 2
+   * - splitter, reads of quad 0
+     - 3
+     - 3
+   * - lane request registers on the partition outputs
+     - 4
+     - 4 and 5
+   * - top lane FIFO
+     - 5
+     - 5 and 6
+   * - bank address (the grant)
+     - 6
+     - 6 and 7
+   * - partition lane data register, quad 0
+     - 7
+     - 7 and 8
+   * - quad 0 into the reorder macro and, by the write-through path, the
+       aligner
+     - 8
+     - 9
+   * - quad 1 likewise
+     - 9
+     - 11
+   * - realignment
+     - 10 and 11
+     - 12 and 13
+   * - CRC stage 1
+     - 12
+     - 14
+   * - CRC stage 2 with the header, the return flit register
+     - 13
+     - 15
+
+At two lanes each lane reads two lines of a quad. Quad 0 completes one
+cycle later and quad 1 two cycles later than at four lanes. The fallback
+register on the read path adds one cycle to both columns, giving 14 and 16.
+Two lanes with the fallback therefore meet the limit with no cycle to spare.
+The bench reports this count as ``FIGURE first_flit_cycles``.
+
+Local read
+~~~~~~~~~~
+
+A local read must have its data registered at the port within 4 cycles.
+
+.. list-table:: Local read
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - register loaded
+   * - ``t``
+     - port request registers (the access transfers)
+   * - ``t + 1``
+     - bank address, where the local slot is granted first
+   * - ``t + 2``
+     - the group's local read register, after the eight-way mux
+   * - ``t + 3``
+     - port read data registers (``lp_rvalid``, ``lp_rdata``)
+
+The count is 3 whatever the remote traffic, and the bench reports it as
+``FIGURE local_read_cycles``. The bank-to-register stage has only the mux and
+a short wire after the bank, and the last stage crosses at most 180 um to the
+local band.
+
+Lane window and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane issues a read at edge ``t``. The read enters the top FIFO at ``t + 1``,
+is granted at ``t + 2`` and returns to the lane register at ``t + 3``, and the
+lane may reuse its slot at ``t + 4``. Each outstanding read therefore covers a
+loop of 4 cycles, and a lane that reads every cycle needs 4 reads outstanding.
+With the fallback register the loop is 5 cycles and needs 5. A window of 4
+would then cap the lane at 4/5 of a line a cycle, or 80%.
+
+We allow 8 reads outstanding per lane (``LANE_OUTSTANDING``). This covers the
+loop with or without the fallback, and the 3 or 4 reads beyond it keep the
+FIFO filled while its head waits for a bank. A read leaves the FIFO at its
+grant, before its data returns, and the FIFO never holds more than the lane's
+outstanding reads. A depth of 8 (``LANE_FIFO_DEPTH``)
+therefore never overflows, and the FIFO needs no ready.
+
+Throughput
+~~~~~~~~~~
+
+At four lanes a partition moves one quad a cycle, and a 2 KB get that starts
+on a quad leaves in 32 cycles. One that does not start on a quad spans 33
+reorder entries, and since the reader takes one entry a cycle it needs 33
+cycles, or 97% of the link's peak. With random start words 15 gets in 16 are
+of this kind, and the best average is 32.94 cycles a get, or 0.97 of the peak.
+At two lanes the lanes set the limit instead. A get at a random start touches
+128.75 lines on average, which two lanes read in 64.4 cycles, or 0.99 of the
+peak.
+
+The bench measures ``get_cycles`` as four times the window in cycles over the
+2 KB gets completed in it, and ``get_lanes`` as ``LANES``. The goal is
+
+    128 / (get_cycles x get_lanes) >= 0.90
+
+In the workload run all four partitions stream 2 KB gets at random word
+addresses from all their sources, while the local pipeline reads four
+consecutive lines every cycle. The local stream then takes the banks of all
+groups in turn, one bank further each cycle. At four lanes a remote lane also
+moves one bank a cycle through its group, so a lane that meets the local
+stream loses one cycle and then stays one bank behind it until its next get.
+At two lanes a lane reads each of its groups every other cycle and moves at
+half the speed of the local stream, which overtakes it and can collide again,
+so the margin is smaller there. The workload run gives the measured figure.
+
+Random local reads would break the goal. Each remote head then finds its bank
+taken by the local slot one cycle in eight, and a lane moves at most 7/8 of a
+line a cycle. A 2 KB get at a random start touches 129 lines in three cases of
+four, and the figure is then at most
+
+    7/8 x 128/129 = 0.87
+
+at either lane count. This bound follows from the local-first rule, and the
+goal of 0.90 assumes the streaming local pattern of the workload.
+
+IR drop
+~~~~~~~
+
+The static drop must stay within 3% of the supply at 1.25 times the power of
+the peak workload. Static drop is linear in current, so this is 2.4% at the
+workload itself, and sign-off measures the drop at the workload's power. The drops of the two
+levels add along the path from bump to cell. We give 1.8% to the top, which
+carries the bump mesh, the long strap runs with a third of M7 gone and the
+banks, and 0.6% to a partition, whose own grid spans at most 150 x 95 um. Both
+are locked as limits.
+
+Each macro is counted as accessed every cycle. The 32 banks at 4.0 mW draw
+128 mW from ``VDD``. The 36 register files at 1.5 mW draw 54 mW from
+``VDD_SW``, 13.5 mW per partition. The cells' power comes from the workload's
+activity.
+
+Power grid
+----------
+
+Bumps sit on a 48 um grid over the whole die, about 13 x 6 sites (estimate).
+Over the partitions they carry ``VDD_SW`` and ``VSS``, and elsewhere ``VDD``
+and ``VSS``. The switched rail has bumps only over the partitions, about six
+sites per partition (estimate).
+
+The top's grid has a mesh on M8 and M9 under the bumps and straps on M7. The
+M7 straps reach down to the partitions' supply pins and to the top's lower
+grid, which serves the standard-cell rows and the banks' M4 supply pins. One
+third of the M7 tracks over the whole outline is reserved for the tile
+network's wires passing over. It is laid as evenly spaced blockages that carry
+neither straps nor signal wires, and the straps and the top's M7 routing share
+the other two thirds.
+
+A partition routes up to M6. Its grid ends in ``VDD_SW`` and ``VSS`` pins on
+M6, which the top's M7 straps meet where they cross. The top routes up to M7.
+
+Test
+----
+
+The design has full scan. Every flip-flop is a scan flop with a synchronous
+reset, and the chains are stitched by location after a first global placement
+in each level. In the RTL every ``scan_out`` is tied to 0 and ``scan_in`` and
+``scan_en`` are unused, and the flow inserts the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - chains
+     - top ports
+   * - each partition
+     - 8
+     - ``scan_in[8p + c]``, ``scan_out[8p + c]``
+   * - top, ``clk``
+     - 8
+     - 32 to 39
+   * - top, ``rclk``
+     - 1
+     - 40
+
+A chain holds at most about 1,000 flops. We expect 7,000 to 8,000 flops per
+partition and about 5,000 on the top's ``clk`` side, both estimates until
+synthesis, and eight chains per level keep within the limit. The ``rclk`` flops
+are on a chain of their own, and no chain crosses between the clocks.
+
+``scan_mode`` opens the clamps, bypasses the reset synchronizers, holds the
+test enable of every clock gate and holds ``pwr_off_req`` at 0. In shift mode
+every clock gate is therefore enabled and every flip-flop shifts. A scan-shift
+simulation runs a pattern through every chain of the final netlist.
+
+Checks outside sign-off
+-----------------------
+
+The sign-off command does not judge flat timing across the levels, missing
+clamps, behaviour with a domain off, or the floorplan targets. Project scripts
+check these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - passes when
+   * - partition utilization
+     - placed cells and macros fill about 64% of the partition
+   * - channels
+     - every gap between hard blocks without a placement region is at most
+       12 um wide
+   * - pins and macros
+     - every pin is on its edge, and every macro has its planned orientation
+   * - M7 reservation
+     - a third of the M7 tracks over the outline is blocked
+   * - routing layers
+     - partitions use M6 and the top M7 at most
+   * - SLVT share
+     - at most 25% of the cells are SLVT
+   * - clamps
+     - every partition output reaches the top through exactly one clamp
+   * - flat timing
+     - setup and hold close across both levels with every level's parasitics
+   * - chains
+     - no chain holds more than about 1,000 flops, and the ``rclk`` flops are
+       all on chain 40
+   * - scan shift
+     - a pattern shifts through every chain of the final netlist
+   * - reset
+     - in a four-state simulation no control output is unknown after reset
+   * - power-off
+     - a four-state simulation of the final netlist through power-off and back
+       on shows nothing unknown at block outputs or bank inputs while off, and
+       gets complete afterward
+
+The bench prints ``FIGURE first_flit_cycles``, ``FIGURE local_read_cycles``,
+``FIGURE get_cycles`` and ``FIGURE get_lanes``, and sign-off holds them to the
+locked goals.
