@@ -17,7 +17,7 @@ module rgr_group
   // HEADS OF SHARED LANE FIFOS (TWO LANES)
   input  logic [PARTS-1:0]                   offer_valid,
   input  logic [PARTS-1:0][GROUP_LINE_W-1:0] offer_addr,
-  input  logic [PARTS-1:0][STAMP_W-1:0]      offer_stamp,
+  input  logic [PARTS-1:0][PARTS-1:0]        offer_order,
   output logic [PARTS-1:0]                   offer_taken,
 
   // LANE RESPONSES
@@ -34,115 +34,110 @@ module rgr_group
 
   localparam int BANKS = BANKS_PER_GROUP;
   localparam int BANK_W = $clog2(BANKS);
-  localparam int ENTRY_W = STAMP_W + GROUP_LINE_W;
 
   logic [PARTS-1:0]                   head_valid;
   logic [PARTS-1:0][GROUP_LINE_W-1:0] head_addr;
-  logic [PARTS-1:0][STAMP_W-1:0]      head_stamp;
+  logic [PARTS-1:0][PARTS-1:0]        head_order;   // p entered before q
   logic [PARTS-1:0]                   head_pop;
 
   // REQUEST FIFOS
   if (LANES == 4) begin : g_own_fifo
-    for (genvar p = 0; p < PARTS; p++) begin : g_part
-      logic [ENTRY_W-1:0] head_entry;
-
-      rgr_lane_fifo #(
-        .WIDTH (ENTRY_W),
-        .DEPTH (LANE_FIFO_DEPTH)
-      ) u_fifo (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .flush      (flush[p]),
-        .push       (push_valid[p]),
-        .push_data  ({stamp, push_addr[p]}),
-        .pop        (head_pop[p]),
-        .head_valid (head_valid[p]),
-        .head_data  (head_entry)
-      );
-
-      assign head_stamp[p] = head_entry[ENTRY_W-1:GROUP_LINE_W];
-      assign head_addr[p] = head_entry[GROUP_LINE_W-1:0];
-    end
+    rgr_lane_queues #(
+      .ADDR_W  (GROUP_LINE_W),
+      .STAMP_W (STAMP_W)
+    ) u_queues (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .stamp      (stamp),
+      .flush      (flush),
+      .push_valid (push_valid),
+      .push_addr  (push_addr),
+      .pop        (head_pop),
+      .head_valid (head_valid),
+      .head_addr  (head_addr),
+      .head_order (head_order)
+    );
 
     assign offer_taken = '0;
 
     logic unused_offer;
-    assign unused_offer = ^{offer_valid, offer_addr, offer_stamp};
+    assign unused_offer = ^{offer_valid, offer_addr, offer_order};
   end else begin : g_shared_fifo
     assign head_valid = offer_valid;
     assign head_addr = offer_addr;
-    assign head_stamp = offer_stamp;
+    assign head_order = offer_order;
     assign offer_taken = head_pop;
 
     logic unused_push;
     assign unused_push = ^{push_valid, push_addr, stamp};
   end
 
-  // HEAD ORDER
-  // The stamps are compared modulo 2**STAMP_W on the registered heads, once for
-  // all eight banks. Each pair is compared once and its mirror is the inverse.
-  logic [PARTS-1:0][PARTS-1:0] beats;     // p goes before q
+  // GRANTS
+  // Every head asks for the one bank that its address names, so the grant is
+  // decided for each head and only then spread over the banks. A head waits
+  // while the local slot holds its bank or an older head asks for the same bank.
+  logic [PARTS-1:0][BANK_W-1:0] head_bank;
+  logic [PARTS-1:0]             blocked;
+  logic [PARTS-1:0][PARTS-1:0]  rival;       // q asks for the bank of p
+  logic [PARTS-1:0]             oldest;
+  logic [PARTS-1:0]             lowest;
+  logic [PARTS-1:0]             beaten;
 
-  for (genvar p = 0; p < PARTS; p++) begin : g_order_row
-    for (genvar q = 0; q < PARTS; q++) begin : g_order_col
-      if (p < q) begin : g_upper
-        logic [STAMP_W-1:0] gap;
+  for (genvar p = 0; p < PARTS; p++) begin : g_head
+    assign head_bank[p] = head_addr[p][BANK_W-1:0];
+    assign blocked[p] = local_valid && (local_addr[BANK_W-1:0] == head_bank[p]);
 
-        assign gap = head_stamp[q] - head_stamp[p];
-        assign beats[p][q] = !gap[STAMP_W-1];
-      end else if (p > q) begin : g_lower
-        assign beats[p][q] = !beats[q][p];
+    for (genvar q = 0; q < PARTS; q++) begin : g_rival
+      if (q != p) begin : g_other
+        assign rival[p][q] = head_valid[q] && (head_bank[q] == head_bank[p]);
       end else begin : g_self
-        assign beats[p][q] = 1'b1;
+        assign rival[p][q] = 1'b0;
       end
     end
   end
 
-  // BANKS AND GRANTS
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      oldest[p] = head_valid[p] && !blocked[p];
+      lowest[p] = head_valid[p] && !blocked[p];
+      for (int q = 0; q < PARTS; q++) begin
+        oldest[p] = oldest[p] && (!rival[p][q] || head_order[p][q]);
+        if (q < p) begin
+          lowest[p] = lowest[p] && !rival[p][q];
+        end
+      end
+    end
+  end
+
+  // Modulo stamps can order three heads in a circle after a long local run on
+  // one bank. No head is then oldest, and the lowest partition is granted so
+  // that the bank never stalls.
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      beaten[p] = 1'b0;
+      for (int q = 0; q < PARTS; q++) begin
+        beaten[p] = beaten[p] || (rival[p][q] && oldest[q]);
+      end
+      head_pop[p] = oldest[p] || (lowest[p] && !beaten[p]);
+    end
+  end
+
+  // BANKS
   logic [BANKS-1:0][PARTS-1:0]  grant;
   logic [BANKS-1:0]             local_hit;
   logic [BANKS-1:0][LINE_W-1:0] bank_rdata;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [PARTS-1:0] request;
-    logic [PARTS-1:0] oldest;
-    logic [PARTS-1:0] lowest;
     logic             ce;
     logic             we;
     logic [ROW_W-1:0] addr;
+    logic [PARTS-1:0] asked;
 
     assign local_hit[b] = local_valid && (local_addr[BANK_W-1:0] == BANK_W'(b));
 
-    for (genvar p = 0; p < PARTS; p++) begin : g_request
-      assign request[p] = head_valid[p] && (head_addr[p][BANK_W-1:0] == BANK_W'(b));
-    end
-
-    always_comb begin
-      for (int p = 0; p < PARTS; p++) begin
-        oldest[p] = request[p];
-        lowest[p] = request[p];
-        for (int q = 0; q < PARTS; q++) begin
-          if (q != p) begin
-            oldest[p] = oldest[p] && (!request[q] || beats[p][q]);
-          end
-          if (q < p) begin
-            lowest[p] = lowest[p] && !request[q];
-          end
-        end
-      end
-    end
-
-    // Modulo stamps can order three heads in a circle after a long local run on
-    // the bank. No head is then oldest, and the lowest partition is granted so
-    // that the bank never stalls.
-    always_comb begin
-      if (local_hit[b]) begin
-        grant[b] = '0;
-      end else if (oldest != '0) begin
-        grant[b] = oldest;
-      end else begin
-        grant[b] = lowest;
-      end
+    for (genvar p = 0; p < PARTS; p++) begin : g_grant
+      assign asked[p] = head_valid[p] && (head_bank[p] == BANK_W'(b));
+      assign grant[b][p] = head_pop[p] && (head_bank[p] == BANK_W'(b));
     end
 
     assign ce = local_hit[b] || (grant[b] != '0);
@@ -167,17 +162,8 @@ module rgr_group
     one_grant: assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0({local_hit[b], grant[b]}));
 
-    local_first: assert property (@(posedge clk) disable iff (!rst_n)
-      local_hit[b] |-> ce && (grant[b] == '0));
-  end
-
-  for (genvar p = 0; p < PARTS; p++) begin : g_pop
-    always_comb begin
-      head_pop[p] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        head_pop[p] = head_pop[p] || grant[b][p];
-      end
-    end
+    bank_served: assert property (@(posedge clk) disable iff (!rst_n)
+      (asked != '0) && !local_hit[b] |-> (grant[b] != '0));
   end
 
   // READ SELECTS

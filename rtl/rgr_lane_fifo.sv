@@ -1,4 +1,4 @@
-// Request FIFO of one partition lane, with its head in a register of its own.
+// Request FIFO of one partition lane, with a copy of its head in a register of its own.
 module rgr_lane_fifo #(
   parameter int WIDTH = 21,
   parameter int DEPTH = 8
@@ -10,52 +10,26 @@ module rgr_lane_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  output logic [WIDTH-1:0] follow_data,    // entry behind the head
+  output logic             load_follow,    // head takes follow_data at this edge
+  output logic             load_push       // head takes push_data at this edge
 );
 
-  localparam int STORE = DEPTH - 1;                 // entries behind the head
-  localparam int PTR_W = $clog2(STORE);
-  localparam int COUNT_W = $clog2(STORE + 1);
-  localparam logic [PTR_W-1:0] LAST = PTR_W'(STORE - 1);
-  localparam logic [COUNT_W-1:0] FULL = COUNT_W'(STORE);
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam logic [COUNT_W-1:0] FULL = COUNT_W'(DEPTH);
 
-  logic [WIDTH-1:0]   store [STORE];
-  logic [PTR_W-1:0]   read_ptr;
+  logic [WIDTH-1:0]   store [DEPTH];
   logic [PTR_W-1:0]   write_ptr;
+  logic [DEPTH-1:0]   follow_select;   // one-hot, the entry behind the head
   logic [COUNT_W-1:0] count;
 
-  logic head_free;
-  logic take_store;
-  logic bypass;
-  logic store_push;
-
-  // HEAD REFILL
-  // The head register is refilled from the store, or straight from the push
-  // when the store is empty, so a request reaches the arbiter one cycle after it
-  // is pushed.
-  assign head_free = !head_valid || pop;
-  assign take_store = head_free && (count != '0);
-  assign bypass = head_free && (count == '0) && push;
-  assign store_push = push && !bypass;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      head_valid <= 1'b0;
-      head_data <= '0;
-    end else if (take_store) begin
-      head_valid <= 1'b1;
-      head_data <= store[read_ptr];
-    end else if (bypass) begin
-      head_valid <= 1'b1;
-      head_data <= push_data;
-    end else if (pop) begin
-      head_valid <= 1'b0;
-    end
-  end
-
   // STORE
+  // Every push is written to the store, whatever the head does, so the write
+  // enable never waits for the grant.
   always_ff @(posedge clk) begin
-    if (store_push) begin
+    if (push) begin
       store[write_ptr] <= push_data;
     end
   end
@@ -63,32 +37,53 @@ module rgr_lane_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       write_ptr <= '0;
-    end else if (store_push) begin
-      write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      read_ptr <= '0;
-    end else if (take_store) begin
-      read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+      follow_select <= DEPTH'(2);
       count <= '0;
-    end else if (store_push && !take_store) begin
-      count <= count + 1'b1;
-    end else if (take_store && !store_push) begin
-      count <= count - 1'b1;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        follow_select <= {follow_select[DEPTH-2:0], follow_select[DEPTH-1]};
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // HEAD COPY
+  // The entry behind the head is read through a one-hot select, because its
+  // stamp is compared within the cycle.
+  always_comb begin
+    follow_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      follow_data = follow_data | (store[i] & {WIDTH{follow_select[i]}});
+    end
+  end
+
+  assign load_follow = pop && (count > COUNT_W'(1));
+  assign load_push = push && (count == '0 || (pop && count == COUNT_W'(1)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      head_valid <= 1'b0;
+      head_data <= '0;
+    end else begin
+      head_valid <= load_follow || load_push || (head_valid && !pop);
+      if (load_follow) begin
+        head_data <= follow_data;
+      end else if (load_push) begin
+        head_data <= push_data;
+      end
     end
   end
 
   // CHECKS
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n || flush)
-    !(store_push && !take_store && count == FULL));
+    !(push && !pop && count == FULL));
 
   no_empty_pop: assert property (@(posedge clk) disable iff (!rst_n || flush)
     pop |-> head_valid);

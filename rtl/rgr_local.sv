@@ -24,11 +24,17 @@ module rgr_local
 );
 
   // READY
+  // The port and the slots each have a ready register of their own, so the
+  // port's output is not loaded by the slots.
+  logic ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lp_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       lp_ready <= 1'b1;
+      ready <= 1'b1;
     end
   end
 
@@ -47,7 +53,7 @@ module rgr_local
     logic                    rdata_clk;
 
     // REQUEST REGISTERS
-    assign take = lp_valid[g] && lp_ready;
+    assign take = lp_valid[g] && ready;
     assign take_write = take && lp_write[g];
 
     always_ff @(posedge clk) begin

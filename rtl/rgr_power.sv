@@ -11,7 +11,7 @@ module rgr_power (
   output logic       off_req_seen,
   output logic       rail_good_seen,
   output logic       drain,
-  output logic       iso_en,
+  output logic [3:0] iso_en,           // one copy per partition
   output logic       part_rst_n,
 
   // RCLK SIDE
@@ -152,17 +152,18 @@ module rgr_power (
 
   // OUTPUT REGISTERS
   // Loaded from the next state, so every output changes on the edge that
-  // enters its state.
+  // enters its state. The clamp enable has a copy for each partition, because
+  // each copy drives some 640 clamps along its own column.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain <= 1'b1;
-      iso_en <= 1'b1;
+      iso_en <= '1;
       part_rst_n <= 1'b0;
       want_off <= 1'b0;
     end else begin
       drain <= state_next != ON;
-      iso_en <= !(state_next == ON || state_next == DRAIN ||
-                  (state_next == UP_RELEASE && count_next == CLAMP_OPEN));
+      iso_en <= {4{!(state_next == ON || state_next == DRAIN ||
+                     (state_next == UP_RELEASE && count_next == CLAMP_OPEN))}};
       part_rst_n <= state_next == ON || state_next == DRAIN || state_next == UP_RELEASE;
       want_off <= state_next == ISOLATE || state_next == OFF_WAIT || state_next == OFF;
     end

@@ -132,7 +132,7 @@ module rgr_top
 
   // POWER SEQUENCER
   logic             drain;
-  logic             iso_en;
+  logic [PARTS-1:0] iso_en;
   logic             part_rst_n;
   logic             power_down;
   logic             power_up;
@@ -305,71 +305,71 @@ module rgr_top
   // CLAMPS
   // Every partition output passes one clamp before it reaches a port or the
   // top's logic, because the partitions' outputs float while their rail is off.
-  logic                              clamp_open;
+  logic [PARTS-1:0]                  clamp_open;
   logic [PARTS-1:0][LANES-1:0]       lane_valid;
   logic [PARTS-1:0][LANE_ADDR_W-1:0] lane_addr;
   logic [PARTS-1:0][PART_CHAINS-1:0] chain_out;
 
-  assign clamp_open = !iso_en || scan_mode;
-
   for (genvar p = 0; p < PARTS; p++) begin : g_clamp
+    assign clamp_open[p] = !iso_en[p] || scan_mode;
+
     rgr_clamp #(.WIDTH(1)) u_clamp_req_ready (
       .in   (part_req_ready[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (req_ready[p])
     );
 
     rgr_clamp #(.WIDTH(QUAD_W)) u_clamp_ret_flit (
       .in   (part_ret_flit[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (ret_flit[p])
     );
 
     rgr_clamp #(.WIDTH(HDR_W)) u_clamp_ret_hdr (
       .in   (part_ret_hdr[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (ret_hdr[p])
     );
 
     rgr_clamp #(.WIDTH(1)) u_clamp_ret_valid (
       .in   (part_ret_valid[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (ret_valid[p])
     );
 
     rgr_clamp #(.WIDTH(1)) u_clamp_ret_up (
       .in   (part_ret_up[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (ret_up[p])
     );
 
     rgr_clamp #(.WIDTH(LANES)) u_clamp_lane_valid (
       .in   (part_lane_valid[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (lane_valid[p])
     );
 
     rgr_clamp #(.WIDTH(LANE_ADDR_W)) u_clamp_lane_addr (
       .in   (part_lane_addr[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (lane_addr[p])
     );
 
     rgr_clamp #(.WIDTH(1)) u_clamp_idle (
       .in   (part_idle[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (idle[p])
     );
 
     rgr_clamp #(.WIDTH(ERR_W)) u_clamp_err (
       .in   (part_err[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (err[p])
     );
 
     rgr_clamp #(.WIDTH(PART_CHAINS)) u_clamp_scan_out (
       .in   (part_scan_out[p]),
-      .open (clamp_open),
+      .open (clamp_open[p]),
       .out  (chain_out[p])
     );
   end
@@ -422,7 +422,7 @@ module rgr_top
   logic [GROUPS-1:0][PARTS-1:0][GROUP_LINE_W-1:0] push_addr;
   logic [GROUPS-1:0][PARTS-1:0]                   offer_valid;
   logic [GROUPS-1:0][PARTS-1:0][GROUP_LINE_W-1:0] offer_addr;
-  logic [GROUPS-1:0][PARTS-1:0][STAMP_W-1:0]      offer_stamp;
+  logic [GROUPS-1:0][PARTS-1:0][PARTS-1:0]        offer_order;
   logic [GROUPS-1:0][PARTS-1:0]                   offer_taken;
   logic [GROUPS-1:0][PARTS-1:0]                   rsp_valid;
   logic [GROUPS-1:0][PARTS-1:0][LINE_W-1:0]       rsp_data;
@@ -443,7 +443,7 @@ module rgr_top
       .push_addr   (push_addr[g]),
       .offer_valid (offer_valid[g]),
       .offer_addr  (offer_addr[g]),
-      .offer_stamp (offer_stamp[g]),
+      .offer_order (offer_order[g]),
       .offer_taken (offer_taken[g]),
       .rsp_valid   (rsp_valid[g]),
       .rsp_data    (rsp_data[g]),
@@ -464,7 +464,7 @@ module rgr_top
         assign push_addr[g][p] = lane_addr[p][g*LINE_ADDR_W+2 +: GROUP_LINE_W];
         assign offer_valid[g][p] = 1'b0;
         assign offer_addr[g][p] = '0;
-        assign offer_stamp[g][p] = '0;
+        assign offer_order[g][p] = '0;
         assign lane_rsp_valid[p][g] = rsp_valid[g][p];
         assign lane_rsp_data[p][g*LINE_W +: LINE_W] = rsp_data[g][p];
       end
@@ -474,44 +474,48 @@ module rgr_top
     logic unused_lane;
     assign unused_lane = ^{offer_taken, lane_addr};
   end else begin : g_two_lanes
-    // Lane k reads groups k and k + 2 through one FIFO, whose head is offered
-    // only to the group that it names, so lines return in order.
-    localparam int ENTRY_W = STAMP_W + GROUP_LINE_W + 1;
+    // Lane k reads groups k and k + 2 through one FIFO per partition, whose
+    // head is offered only to the group that it names, so lines return in order.
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      logic [PARTS-1:0]                   lane_push;
+      logic [PARTS-1:0][GROUP_LINE_W:0]   lane_push_addr;
+      logic [PARTS-1:0]                   head_valid;
+      logic [PARTS-1:0][GROUP_LINE_W:0]   head_addr;
+      logic [PARTS-1:0][PARTS-1:0]        head_order;
+      logic [PARTS-1:0]                   pop;
 
-    for (genvar p = 0; p < PARTS; p++) begin : g_part
-      for (genvar k = 0; k < LANES; k++) begin : g_lane
-        logic               head_valid;
-        logic [ENTRY_W-1:0] head_entry;
-        logic               head_upper;
-        logic               pop;
+      for (genvar p = 0; p < PARTS; p++) begin : g_part
+        assign lane_push[p] = lane_valid[p][k];
+        assign lane_push_addr[p] = lane_addr[p][k*LINE_ADDR_W+1 +: GROUP_LINE_W+1];
+        assign pop[p] = offer_taken[k][p] || offer_taken[k+2][p];
+        assign lane_rsp_valid[p][k] = rsp_valid[k][p] || rsp_valid[k+2][p];
+        assign lane_rsp_data[p][k*LINE_W +: LINE_W] = rsp_data[k][p] | rsp_data[k+2][p];
+      end
 
-        rgr_lane_fifo #(
-          .WIDTH (ENTRY_W),
-          .DEPTH (LANE_FIFO_DEPTH)
-        ) u_fifo (
-          .clk        (clk),
-          .rst_n      (rst_clk_n),
-          .flush      (flush[p]),
-          .push       (lane_valid[p][k]),
-          .push_data  ({stamp, lane_addr[p][k*LINE_ADDR_W+1 +: GROUP_LINE_W+1]}),
-          .pop        (pop),
-          .head_valid (head_valid),
-          .head_data  (head_entry)
-        );
+      rgr_lane_queues #(
+        .ADDR_W  (GROUP_LINE_W + 1),
+        .STAMP_W (STAMP_W)
+      ) u_queues (
+        .clk        (clk),
+        .rst_n      (rst_clk_n),
+        .stamp      (stamp),
+        .flush      (flush),
+        .push_valid (lane_push),
+        .push_addr  (lane_push_addr),
+        .pop        (pop),
+        .head_valid (head_valid),
+        .head_addr  (head_addr),
+        .head_order (head_order)
+      );
 
-        assign head_upper = head_entry[0];
-        assign pop = offer_taken[k][p] || offer_taken[k+2][p];
-
-        for (genvar h = 0; h < 2; h++) begin : g_half
-          assign offer_valid[k+2*h][p] = head_valid && (head_upper == h[0]);
-          assign offer_addr[k+2*h][p] = head_entry[GROUP_LINE_W:1];
-          assign offer_stamp[k+2*h][p] = head_entry[ENTRY_W-1:GROUP_LINE_W+1];
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        for (genvar p = 0; p < PARTS; p++) begin : g_part
+          assign offer_valid[k+2*h][p] = head_valid[p] && (head_addr[p][0] == h[0]);
+          assign offer_addr[k+2*h][p] = head_addr[p][GROUP_LINE_W:1];
           assign push_valid[k+2*h][p] = 1'b0;
           assign push_addr[k+2*h][p] = '0;
         end
-
-        assign lane_rsp_valid[p][k] = rsp_valid[k][p] || rsp_valid[k+2][p];
-        assign lane_rsp_data[p][k*LINE_W +: LINE_W] = rsp_data[k][p] | rsp_data[k+2][p];
+        assign offer_order[k+2*h] = head_order;
       end
     end
 
