@@ -1,0 +1,178 @@
+// Splits a picked get into one line sequence per lane and allocates its
+// reorder entries.
+module rgr_split
+  import rgr_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_mode,
+
+  // PICKED GETS
+  input  logic                       pick_valid,
+  input  logic                       pick_bypass,
+  input  logic [TILE_W-1:0]          pick_tile,
+  input  logic [TAG_W-1:0]           pick_tag,
+  input  logic [WORD_ADDR_W-1:0]     pick_addr,
+  input  logic [LEN_W-1:0]           pick_len,
+  input  logic [7:0]                 pick_last_line,
+  input  logic                       rd_valid,
+  input  logic [TILE_W-1:0]          rd_tile,
+  input  logic [TAG_W-1:0]           rd_tag,
+  input  logic [WORD_ADDR_W-1:0]     rd_addr,
+  input  logic [LEN_W-1:0]           rd_len,
+  input  logic [7:0]                 rd_last_line,
+  output logic                       room,
+
+  // LANE SEQUENCES
+  output logic [LANES-1:0]           seg_valid,
+  output logic [LANES-1:0][LINE_ADDR_W-1:0] seg_addr,
+  output logic [LANES-1:0][6:0]      seg_entry,
+  output logic [LANES-1:0][6:0]      seg_count,
+  input  logic [LANES-1:0]           seg_ready,
+
+  // GET TO THE READER
+  output logic                       get_valid,
+  output logic [TILE_W-1:0]          get_tile,
+  output logic [TAG_W-1:0]           get_tag,
+  output logic [3:0]                 get_offset,
+  output logic [1:0]                 get_end_line,     // last line in the last quad
+  output logic [5:0]                 get_entries,      // entries minus one
+  output logic [4:0]                 get_flits,        // flits minus one
+  output logic [3:0]                 get_end_word,     // last word in the last flit
+  output logic                       get_flush,        // one flit more than entries
+  input  logic                       get_ready,
+
+  input  logic                       release_entry,
+  output logic                       busy
+);
+
+  localparam int DESC_W = TILE_W + TAG_W + WORD_ADDR_W + LEN_W + 8;
+  localparam int LANE_SHIFT = $clog2(LANES);
+
+  // Input buffer
+  logic [1:0]          count;
+  logic [DESC_W-1:0]   head;
+  logic [DESC_W-1:0]   spare;
+  logic [DESC_W-1:0]   incoming;
+  logic [1:0]          load;
+  logic [1:0]          entry_clk;
+  logic                bypass_in;
+  logic                push;
+  logic                pop;
+
+  // Chosen get
+  logic                have;
+  logic                take;
+  logic [TILE_W-1:0]   tile;
+  logic [TAG_W-1:0]    tag;
+  logic [WORD_ADDR_W-1:0] addr;
+  logic [LEN_W-1:0]    len;
+  logic [7:0]          last_line;
+  logic [6:0]          entries;
+  logic [1:0]          first_line;
+
+  // Reorder space
+  logic [7:0]          free;
+  logic [6:0]          alloc;
+
+  // INPUT BUFFER
+  // Queue reads always pass through the buffer. A bypass pick goes straight
+  // to the split when nothing waits, which keeps the first flit early.
+  assign bypass_in = pick_valid && pick_bypass;
+  assign incoming = rd_valid ? {rd_last_line, rd_len, rd_addr, rd_tag, rd_tile}
+                             : {pick_last_line, pick_len, pick_addr, pick_tag, pick_tile};
+  assign push = rd_valid || (bypass_in && !(count == 2'd0 && take));
+  assign pop = count != 2'd0 && take;
+  assign room = count + 2'(rd_valid) <= 2'd1;
+
+  assign load[0] = (push && (count == 2'd0 || (count == 2'd1 && pop))) || (pop && count == 2'd2);
+  assign load[1] = push && ((count == 2'd1 && !pop) || count == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry_clock
+    rgr_icg u_icg (
+      .clk         (clk),
+      .enable      (load[i] || !rst_n),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk[i])
+    );
+  end
+
+  always_ff @(posedge entry_clk[0]) begin
+    head <= (count == 2'd2) ? spare : incoming;
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
+    spare <= incoming;
+  end
+
+  // CHOSEN GET
+  assign have = count != 2'd0 || bypass_in;
+  assign {last_line, len, addr, tag, tile} = (count != 2'd0)
+      ? head : {pick_last_line, pick_len, pick_addr, pick_tag, pick_tile};
+
+  assign first_line = addr[3:2];
+  assign entries = 7'(last_line[7:2]) + 7'd1;
+  assign take = have && free > 8'(last_line[7:2]) && &seg_ready && get_ready;
+
+  // REORDER SPACE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= 8'(REORDER_ENTRIES);
+      alloc <= '0;
+    end else begin
+      free <= free - (take ? 8'(entries) : 8'd0) + 8'(release_entry);
+      if (take) begin
+        alloc <= alloc + entries;
+      end
+    end
+  end
+
+  // LANE SEQUENCES
+  // Lane k reads the lines j of the get, counted from line 0 of its first
+  // quad, with j mod LANES = k. Its first such line lies in the first quad or
+  // the next one.
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic [1:0] skip;
+    logic [2:0] first_j;
+    logic [7:0] upto_last;
+    logic [7:0] before_first;
+
+    assign skip = (2'(k) - first_line) & 2'(LANES - 1);
+    assign first_j = 3'(first_line) + 3'(skip);
+    assign upto_last = (last_line + 8'(LANES - k)) >> LANE_SHIFT;
+    assign before_first = (8'(first_line) + 8'(LANES - 1 - k)) >> LANE_SHIFT;
+
+    assign seg_count[k] = 7'(upto_last - before_first);
+    assign seg_valid[k] = take && seg_count[k] != '0;
+    assign seg_addr[k] = {addr[WORD_ADDR_W-1:4] + 11'(first_j[2]), first_j[1:0]};
+    assign seg_entry[k] = alloc + 7'(first_j[2]);
+  end
+
+  // GET TO THE READER
+  assign get_valid = take;
+  assign get_tile = tile;
+  assign get_tag = tag;
+  assign get_offset = addr[3:0];
+  assign get_end_line = last_line[1:0];
+  assign get_entries = last_line[7:2];
+  assign get_flits = len[LEN_W-1:4];
+  assign get_end_word = len[3:0];
+  assign get_flush = addr[3:0] != 4'd0 && last_line[7:2] == 6'(len[LEN_W-1:4]);
+
+  assign busy = count != 2'd0;
+
+  // CHECKS
+  a_buffer_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    !(count == 2'd2 && push && !pop));
+  a_free_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    free <= 8'(REORDER_ENTRIES));
+
+endmodule
