@@ -12,8 +12,9 @@ module rgr_lane_fifo #(
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   output logic [WIDTH-1:0] follow_data,    // entry behind the head
-  output logic             load_follow,    // head takes follow_data at this edge
-  output logic             load_push       // head takes push_data at this edge
+  output logic             deep,           // a pop loads follow_data into the head
+  output logic             push_on_pop,    // a pop loads push_data into the head
+  output logic             push_on_hold    // no pop loads push_data into the head
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -64,20 +65,27 @@ module rgr_lane_fifo #(
     end
   end
 
-  assign load_follow = pop && (count > COUNT_W'(1));
-  assign load_push = push && (count == '0 || (pop && count == COUNT_W'(1)));
+  // The next head is prepared for a pop and for none, and the pop, which
+  // comes late from the bank arbiters, only selects between the two.
+  logic [WIDTH-1:0] data_on_pop;
+  logic [WIDTH-1:0] data_on_hold;
+
+  assign deep = count > COUNT_W'(1);
+  assign push_on_pop = push && (count == COUNT_W'(1));
+  assign push_on_hold = push && (count == '0);
+  assign data_on_pop = deep ? follow_data : push_data;
+  assign data_on_hold = push_on_hold ? push_data : head_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       head_valid <= 1'b0;
       head_data <= '0;
+    end else if (pop) begin
+      head_valid <= deep || push_on_pop;
+      head_data <= data_on_pop;
     end else begin
-      head_valid <= load_follow || load_push || (head_valid && !pop);
-      if (load_follow) begin
-        head_data <= follow_data;
-      end else if (load_push) begin
-        head_data <= push_data;
-      end
+      head_valid <= head_valid || push_on_hold;
+      head_data <= data_on_hold;
     end
   end
 

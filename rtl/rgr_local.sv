@@ -1,7 +1,10 @@
 // Local-pipeline port: four slots, one per bank group.
 module rgr_local
   import rgr_pkg::*;
-(
+#(
+  localparam int BANKS = BANKS_PER_GROUP,
+  localparam int BANK_W = $clog2(BANKS)
+) (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_mode,
@@ -16,9 +19,9 @@ module rgr_local
   output logic [GROUPS*LINE_W-1:0]            lp_rdata,
 
   // GROUPS
-  output logic [GROUPS-1:0]                   slot_valid,
   output logic [GROUPS-1:0]                   slot_write,
-  output logic [GROUPS-1:0][GROUP_LINE_W-1:0] slot_addr,
+  output logic [GROUPS-1:0][BANKS-1:0]        slot_bank,     // one-hot, 0 when idle
+  output logic [GROUPS-1:0][ROW_W-1:0]        slot_row,
   output logic [GROUPS-1:0][LINE_W-1:0]       slot_wdata,
   input  logic [GROUPS-1:0][LINE_W-1:0]       slot_rdata     // registered in the group
 );
@@ -41,9 +44,11 @@ module rgr_local
   for (genvar g = 0; g < GROUPS; g++) begin : g_slot
     logic                    take;
     logic                    take_write;
+    logic [GROUP_LINE_W-1:0] addr;
     logic                    valid_q;
     logic                    write_q;
-    logic [GROUP_LINE_W-1:0] addr_q;
+    logic [BANKS-1:0]        bank_q;
+    logic [ROW_W-1:0]        row_q;
     logic [LINE_W-1:0]       wdata_q;
     logic                    read_bank;     // read at the banks
     logic                    read_group;    // read data in the group register
@@ -53,19 +58,23 @@ module rgr_local
     logic                    rdata_clk;
 
     // REQUEST REGISTERS
+    // The bank is registered one-hot, so the bank arbiters start from flops.
     assign take = lp_valid[g] && ready;
     assign take_write = take && lp_write[g];
+    assign addr = lp_addr[g*GROUP_LINE_W +: GROUP_LINE_W];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
+        bank_q <= '0;
         write_q <= 1'b0;
-        addr_q <= '0;
+        row_q <= '0;
       end else begin
         valid_q <= take;
+        bank_q <= {BANKS{take}} & (BANKS'(1) << addr[BANK_W-1:0]);
         if (take) begin
           write_q <= lp_write[g];
-          addr_q <= lp_addr[g*GROUP_LINE_W +: GROUP_LINE_W];
+          row_q <= addr[GROUP_LINE_W-1:BANK_W];
         end
       end
     end
@@ -85,9 +94,9 @@ module rgr_local
       end
     end
 
-    assign slot_valid[g] = valid_q;
+    assign slot_bank[g] = bank_q;
     assign slot_write[g] = write_q;
-    assign slot_addr[g] = addr_q;
+    assign slot_row[g] = row_q;
     assign slot_wdata[g] = wdata_q;
 
     // READ PIPELINE

@@ -1,26 +1,28 @@
 // Power sequencer of the partitions' rail and its handshake with the power controller.
-module rgr_power (
+module rgr_power #(
+  parameter int CLAMP_COPIES = 8
+) (
   // CLK SIDE
-  input  logic       clk,
-  input  logic       rst_n,            // synchronous to clk
-  input  logic       power_down,       // register write, one cycle
-  input  logic       power_up,         // register write, one cycle
-  input  logic [3:0] idle,             // after the clamps
-  output logic [3:0] state,
-  output logic       up_pending,
-  output logic       off_req_seen,
-  output logic       rail_good_seen,
-  output logic       drain,
-  output logic [3:0] iso_en,           // one copy per partition
-  output logic       part_rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,            // synchronous to clk
+  input  logic                    power_down,       // register write, one cycle
+  input  logic                    power_up,         // register write, one cycle
+  input  logic [3:0]              idle,             // after the clamps
+  output logic [3:0]              state,
+  output logic                    up_pending,
+  output logic                    off_req_seen,
+  output logic                    rail_good_seen,
+  output logic                    drain,
+  output logic [CLAMP_COPIES-1:0] iso_en,
+  output logic                    part_rst_n,
 
   // RCLK SIDE
-  input  logic       rclk,
-  input  logic       rrst_n,           // synchronous to rclk
-  input  logic       rst_rclk_n,       // rst_n synchronized to rclk
-  input  logic       scan_mode,
-  input  logic       pwr_rail_good,
-  output logic       pwr_off_req
+  input  logic                    rclk,
+  input  logic                    rrst_n,           // synchronous to rclk
+  input  logic                    rst_rclk_n,       // rst_n synchronized to rclk
+  input  logic                    scan_mode,
+  input  logic                    pwr_rail_good,
+  output logic                    pwr_off_req
 );
 
   typedef enum logic [3:0] {
@@ -152,8 +154,8 @@ module rgr_power (
 
   // OUTPUT REGISTERS
   // Loaded from the next state, so every output changes on the edge that
-  // enters its state. The clamp enable has a copy for each partition, because
-  // each copy drives some 640 clamps along its own column.
+  // enters its state. The clamp enable has copies, one for each clamp row,
+  // because a row holds up to 590 clamps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain <= 1'b1;
@@ -162,8 +164,8 @@ module rgr_power (
       want_off <= 1'b0;
     end else begin
       drain <= state_next != ON;
-      iso_en <= {4{!(state_next == ON || state_next == DRAIN ||
-                     (state_next == UP_RELEASE && count_next == CLAMP_OPEN))}};
+      iso_en <= {CLAMP_COPIES{!(state_next == ON || state_next == DRAIN ||
+                                (state_next == UP_RELEASE && count_next == CLAMP_OPEN))}};
       part_rst_n <= state_next == ON || state_next == DRAIN || state_next == UP_RELEASE;
       want_off <= state_next == ISOLATE || state_next == OFF_WAIT || state_next == OFF;
     end

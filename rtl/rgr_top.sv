@@ -132,7 +132,7 @@ module rgr_top
 
   // POWER SEQUENCER
   logic             drain;
-  logic [PARTS-1:0] iso_en;
+  logic [2*PARTS-1:0] iso_en;           // north and south clamp rows
   logic             part_rst_n;
   logic             power_down;
   logic             power_up;
@@ -142,7 +142,9 @@ module rgr_top
   logic             rail_good_seen;
   logic [PARTS-1:0] idle;
 
-  rgr_power u_power (
+  rgr_power #(
+    .CLAMP_COPIES (2 * PARTS)
+  ) u_power (
     .clk            (clk),
     .rst_n          (rst_clk_n),
     .power_down     (power_down),
@@ -305,71 +307,73 @@ module rgr_top
   // CLAMPS
   // Every partition output passes one clamp before it reaches a port or the
   // top's logic, because the partitions' outputs float while their rail is off.
-  logic [PARTS-1:0]                  clamp_open;
+  logic [PARTS-1:0]                  north_open;
+  logic [PARTS-1:0]                  south_open;
   logic [PARTS-1:0][LANES-1:0]       lane_valid;
   logic [PARTS-1:0][LANE_ADDR_W-1:0] lane_addr;
   logic [PARTS-1:0][PART_CHAINS-1:0] chain_out;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_clamp
-    assign clamp_open[p] = !iso_en[p] || scan_mode;
+    assign north_open[p] = !iso_en[2*p] || scan_mode;
+    assign south_open[p] = !iso_en[2*p+1] || scan_mode;
 
     rgr_clamp #(.WIDTH(1)) u_clamp_req_ready (
       .in   (part_req_ready[p]),
-      .open (clamp_open[p]),
+      .open (north_open[p]),
       .out  (req_ready[p])
     );
 
     rgr_clamp #(.WIDTH(QUAD_W)) u_clamp_ret_flit (
       .in   (part_ret_flit[p]),
-      .open (clamp_open[p]),
+      .open (north_open[p]),
       .out  (ret_flit[p])
     );
 
     rgr_clamp #(.WIDTH(HDR_W)) u_clamp_ret_hdr (
       .in   (part_ret_hdr[p]),
-      .open (clamp_open[p]),
+      .open (north_open[p]),
       .out  (ret_hdr[p])
     );
 
     rgr_clamp #(.WIDTH(1)) u_clamp_ret_valid (
       .in   (part_ret_valid[p]),
-      .open (clamp_open[p]),
+      .open (north_open[p]),
       .out  (ret_valid[p])
     );
 
     rgr_clamp #(.WIDTH(1)) u_clamp_ret_up (
       .in   (part_ret_up[p]),
-      .open (clamp_open[p]),
+      .open (north_open[p]),
       .out  (ret_up[p])
     );
 
     rgr_clamp #(.WIDTH(LANES)) u_clamp_lane_valid (
       .in   (part_lane_valid[p]),
-      .open (clamp_open[p]),
+      .open (south_open[p]),
       .out  (lane_valid[p])
     );
 
     rgr_clamp #(.WIDTH(LANE_ADDR_W)) u_clamp_lane_addr (
       .in   (part_lane_addr[p]),
-      .open (clamp_open[p]),
+      .open (south_open[p]),
       .out  (lane_addr[p])
     );
 
     rgr_clamp #(.WIDTH(1)) u_clamp_idle (
       .in   (part_idle[p]),
-      .open (clamp_open[p]),
+      .open (south_open[p]),
       .out  (idle[p])
     );
 
     rgr_clamp #(.WIDTH(ERR_W)) u_clamp_err (
       .in   (part_err[p]),
-      .open (clamp_open[p]),
+      .open (south_open[p]),
       .out  (err[p])
     );
 
     rgr_clamp #(.WIDTH(PART_CHAINS)) u_clamp_scan_out (
       .in   (part_scan_out[p]),
-      .open (clamp_open[p]),
+      .open (south_open[p]),
       .out  (chain_out[p])
     );
   end
@@ -393,11 +397,11 @@ module rgr_top
   end
 
   // LOCAL PORT
-  logic [GROUPS-1:0]                   slot_valid;
-  logic [GROUPS-1:0]                   slot_write;
-  logic [GROUPS-1:0][GROUP_LINE_W-1:0] slot_addr;
-  logic [GROUPS-1:0][LINE_W-1:0]       slot_wdata;
-  logic [GROUPS-1:0][LINE_W-1:0]       slot_rdata;
+  logic [GROUPS-1:0]                      slot_write;
+  logic [GROUPS-1:0][BANKS_PER_GROUP-1:0] slot_bank;
+  logic [GROUPS-1:0][ROW_W-1:0]           slot_row;
+  logic [GROUPS-1:0][LINE_W-1:0]          slot_wdata;
+  logic [GROUPS-1:0][LINE_W-1:0]          slot_rdata;
 
   rgr_local u_local (
     .clk        (clk),
@@ -410,9 +414,9 @@ module rgr_top
     .lp_ready   (lp_ready),
     .lp_rvalid  (lp_rvalid),
     .lp_rdata   (lp_rdata),
-    .slot_valid (slot_valid),
     .slot_write (slot_write),
-    .slot_addr  (slot_addr),
+    .slot_bank  (slot_bank),
+    .slot_row   (slot_row),
     .slot_wdata (slot_wdata),
     .slot_rdata (slot_rdata)
   );
@@ -420,8 +424,8 @@ module rgr_top
   // BANK GROUPS
   logic [GROUPS-1:0][PARTS-1:0]                   push_valid;
   logic [GROUPS-1:0][PARTS-1:0][GROUP_LINE_W-1:0] push_addr;
-  logic [GROUPS-1:0][PARTS-1:0]                   offer_valid;
-  logic [GROUPS-1:0][PARTS-1:0][GROUP_LINE_W-1:0] offer_addr;
+  logic [GROUPS-1:0][PARTS-1:0][BANKS_PER_GROUP-1:0] offer_bank;
+  logic [GROUPS-1:0][PARTS-1:0][ROW_W-1:0]        offer_row;
   logic [GROUPS-1:0][PARTS-1:0][PARTS-1:0]        offer_order;
   logic [GROUPS-1:0][PARTS-1:0]                   offer_taken;
   logic [GROUPS-1:0][PARTS-1:0]                   rsp_valid;
@@ -441,15 +445,15 @@ module rgr_top
       .flush       (flush),
       .push_valid  (push_valid[g]),
       .push_addr   (push_addr[g]),
-      .offer_valid (offer_valid[g]),
-      .offer_addr  (offer_addr[g]),
+      .offer_bank  (offer_bank[g]),
+      .offer_row   (offer_row[g]),
       .offer_order (offer_order[g]),
       .offer_taken (offer_taken[g]),
       .rsp_valid   (rsp_valid[g]),
       .rsp_data    (rsp_data[g]),
-      .local_valid (slot_valid[g]),
+      .local_bank  (slot_bank[g]),
       .local_write (slot_write[g]),
-      .local_addr  (slot_addr[g]),
+      .local_row   (slot_row[g]),
       .local_wdata (slot_wdata[g]),
       .local_rdata (slot_rdata[g])
     );
@@ -462,8 +466,8 @@ module rgr_top
       for (genvar p = 0; p < PARTS; p++) begin : g_part
         assign push_valid[g][p] = lane_valid[p][g];
         assign push_addr[g][p] = lane_addr[p][g*LINE_ADDR_W+2 +: GROUP_LINE_W];
-        assign offer_valid[g][p] = 1'b0;
-        assign offer_addr[g][p] = '0;
+        assign offer_bank[g][p] = '0;
+        assign offer_row[g][p] = '0;
         assign offer_order[g][p] = '0;
         assign lane_rsp_valid[p][g] = rsp_valid[g][p];
         assign lane_rsp_data[p][g*LINE_W +: LINE_W] = rsp_data[g][p];
@@ -475,53 +479,60 @@ module rgr_top
     assign unused_lane = ^{offer_taken, lane_addr};
   end else begin : g_two_lanes
     // Lane k reads groups k and k + 2 through one FIFO per partition, whose
-    // head is offered only to the group that it names, so lines return in order.
+    // head is offered only to the group that it names, so lines return in
+    // order. A FIFO entry is the row, then the upper group bit and the bank.
+    localparam int ENTRY_ADDR_W = GROUP_LINE_W + 1;
+
     for (genvar k = 0; k < LANES; k++) begin : g_lane
-      logic [PARTS-1:0]                   lane_push;
-      logic [PARTS-1:0][GROUP_LINE_W:0]   lane_push_addr;
-      logic [PARTS-1:0]                   head_valid;
-      logic [PARTS-1:0][GROUP_LINE_W:0]   head_addr;
-      logic [PARTS-1:0][PARTS-1:0]        head_order;
-      logic [PARTS-1:0]                   pop;
+      logic [PARTS-1:0]                         lane_push;
+      logic [PARTS-1:0][ENTRY_ADDR_W-1:0]       lane_push_addr;
+      logic [PARTS-1:0][2*BANKS_PER_GROUP-1:0]  head_target;
+      logic [PARTS-1:0][ROW_W-1:0]              head_row;
+      logic [PARTS-1:0][PARTS-1:0]              head_order;
+      logic [PARTS-1:0]                         pop;
 
       for (genvar p = 0; p < PARTS; p++) begin : g_part
+        logic [LINE_ADDR_W-1:0] line;
+
+        assign line = lane_addr[p][k*LINE_ADDR_W +: LINE_ADDR_W];
+
+        // Bit 0 of a lane address is the lane's own number.
+        logic unused_line;
+        assign unused_line = line[0];
+
         assign lane_push[p] = lane_valid[p][k];
-        assign lane_push_addr[p] = lane_addr[p][k*LINE_ADDR_W+1 +: GROUP_LINE_W+1];
+        assign lane_push_addr[p] = {line[LINE_ADDR_W-1:5], line[1], line[4:2]};
         assign pop[p] = offer_taken[k][p] || offer_taken[k+2][p];
         assign lane_rsp_valid[p][k] = rsp_valid[k][p] || rsp_valid[k+2][p];
         assign lane_rsp_data[p][k*LINE_W +: LINE_W] = rsp_data[k][p] | rsp_data[k+2][p];
       end
 
       rgr_lane_queues #(
-        .ADDR_W  (GROUP_LINE_W + 1),
+        .ADDR_W  (ENTRY_ADDR_W),
         .STAMP_W (STAMP_W)
       ) u_queues (
-        .clk        (clk),
-        .rst_n      (rst_clk_n),
-        .stamp      (stamp),
-        .flush      (flush),
-        .push_valid (lane_push),
-        .push_addr  (lane_push_addr),
-        .pop        (pop),
-        .head_valid (head_valid),
-        .head_addr  (head_addr),
-        .head_order (head_order)
+        .clk         (clk),
+        .rst_n       (rst_clk_n),
+        .stamp       (stamp),
+        .flush       (flush),
+        .push_valid  (lane_push),
+        .push_addr   (lane_push_addr),
+        .pop         (pop),
+        .head_target (head_target),
+        .head_row    (head_row),
+        .head_order  (head_order)
       );
 
       for (genvar h = 0; h < 2; h++) begin : g_half
         for (genvar p = 0; p < PARTS; p++) begin : g_part
-          assign offer_valid[k+2*h][p] = head_valid[p] && (head_addr[p][0] == h[0]);
-          assign offer_addr[k+2*h][p] = head_addr[p][GROUP_LINE_W:1];
+          assign offer_bank[k+2*h][p] = head_target[p][h*BANKS_PER_GROUP +: BANKS_PER_GROUP];
+          assign offer_row[k+2*h][p] = head_row[p];
           assign push_valid[k+2*h][p] = 1'b0;
           assign push_addr[k+2*h][p] = '0;
         end
         assign offer_order[k+2*h] = head_order;
       end
     end
-
-    // Bit 0 of a lane address is the lane's own number.
-    logic unused_lane;
-    assign unused_lane = ^lane_addr;
   end
 
 endmodule
