@@ -1,0 +1,59 @@
+source flow/rgr_part/config.tcl
+
+read_libs slow
+load_stage scan
+read_sdc $sdc_func
+source $platform/setRC.tcl
+bar_cells
+
+# FIRST PLACEMENT AND SCAN CHAINS
+# The target density is a little above the utilization that the core is sized for.
+set density 0.70
+global_placement -skip_io -density $density
+file mkdir $build_dir/place
+set scan_port_edge south
+set scan_chain_file $build_dir/place/scan_chains.txt
+source flow/common/scan_stitch.tcl
+
+# PLACEMENT
+global_placement -timing_driven -routability_driven -density $density
+estimate_parasitics -placement
+
+# REPAIR
+# scan_en is held by case analysis and would keep all its loads unbuffered.
+# The setup margin is kept for the clock tree and the routes to come.
+repair_design -case_ports
+repair_timing -setup -setup_margin 10
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+set reports $build_dir/place/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.txt
+report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
+report_worst_slack -max -digits 1 > $reports/summary.txt
+report_tns -digits 1 >> $reports/summary.txt
+report_worst_slack -min -digits 1 >> $reports/summary.txt
+report_design_area >> $reports/summary.txt
+report_cell_usage -verbose > $reports/cells.txt
+tee -file $reports/congestion.txt [list check_routability -allow_congestion -report_file $reports/congestion.drc]
+
+# Threshold mix, taps and fill left out
+set counts {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+set summary [open $reports/vt.txt w]
+dict for {vt count} $counts {
+  puts $summary [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+close $summary
+
+save_stage place

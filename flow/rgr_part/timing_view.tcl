@@ -1,0 +1,26 @@
+source flow/rgr_part/config.tcl
+
+# One corner a session, or the faster views take the slow clock to output.
+set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
+read_libs $corner
+load_stage $stage
+
+# The top's own cells drive our inputs; a driving cell here would be counted
+# into every arc of the view, and once more at the top.
+set views $build_dir/views
+file mkdir $views
+set sdc_in [open $sdc_func]
+set sdc_out [open $views/$design.views.sdc w]
+while {[gets $sdc_in line] >= 0} {
+  if {![string match set_driving_cell* $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $views/$design.views.sdc
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
