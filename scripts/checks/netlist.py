@@ -79,9 +79,11 @@ def tokens(text, path):
             raise CheckError(f"{path}:{line}: cannot parse '{value}'")
         if kind not in ("space", "comment", "attribute"):
             if kind == "escaped":
-                # An escaped name that is a plain identifier is that identifier.
-                plain = re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", value[1:])
-                value = value[1:] if plain else value
+                # An escaped name that is a plain identifier is that identifier. Layout
+                # tools escape the brackets inside names as well, which are dropped.
+                value = value[1:].replace("\\", "")
+                plain = re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", value)
+                value = value if plain else "\\" + value
                 kind = "name"
             result.append((kind, value, line))
         line += value.count("\n")
