@@ -9,24 +9,24 @@ module rgr_group
   input  logic                               rst_n,
   input  logic                               scan_mode,
   input  logic [STAMP_W-1:0]                 stamp,
-  input  logic [PARTS-1:0]                   flush,          // partition in reset
+  input  logic [PARTS-1:0]                   flush,        // partition in reset
 
   // LANE REQUESTS, FIFOS IN THE GROUP (FOUR LANES)
   input  logic [PARTS-1:0]                   push_valid,
   input  logic [PARTS-1:0][GROUP_LINE_W-1:0] push_addr,
 
   // HEADS OF SHARED LANE FIFOS (TWO LANES)
-  input  logic [PARTS-1:0][BANKS-1:0]        offer_bank,     // one-hot, 0 when none
+  input  logic [PARTS-1:0][BANKS-1:0]        offer_bank,   // one-hot, 0 when none
   input  logic [PARTS-1:0][ROW_W-1:0]        offer_row,
   input  logic [PARTS-1:0][PARTS-1:0]        offer_order,
   output logic [PARTS-1:0]                   offer_taken,
 
   // LANE RESPONSES
   output logic [PARTS-1:0]                   rsp_valid,
-  output logic [PARTS-1:0][LINE_W-1:0]       rsp_data,      // from the banks' clock, unregistered
+  output logic [PARTS-1:0][LINE_W-1:0]       rsp_data,     // from the banks' clock, unregistered
 
   // LOCAL SLOT
-  input  logic [BANKS-1:0]                   local_bank,     // one-hot, 0 when idle
+  input  logic [BANKS-1:0]                   local_bank,   // one-hot, 0 when idle
   input  logic                               local_write,
   input  logic [ROW_W-1:0]                   local_row,
   input  logic [LINE_W-1:0]                  local_wdata,
@@ -137,6 +137,9 @@ module rgr_group
 
     one_grant: assert property (@(posedge clk) disable iff (!rst_n)
       $onehot0({local_bank[b], grant[b]}));
+
+    local_served: assert property (@(posedge clk) disable iff (!rst_n)
+      local_bank[b] |-> ce && (addr == local_row));
 
     bank_served: assert property (@(posedge clk) disable iff (!rst_n)
       (request != '0) |-> local_bank[b] || (grant[b] != '0));

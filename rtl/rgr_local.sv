@@ -5,25 +5,25 @@ module rgr_local
   localparam int BANKS = BANKS_PER_GROUP,
   localparam int BANK_W = $clog2(BANKS)
 ) (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic                                scan_mode,
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_mode,
 
   // PORT
-  input  logic [GROUPS-1:0]                   lp_valid,
-  input  logic [GROUPS-1:0]                   lp_write,
-  input  logic [GROUPS*GROUP_LINE_W-1:0]      lp_addr,
-  input  logic [GROUPS*LINE_W-1:0]            lp_wdata,
-  output logic                                lp_ready,
-  output logic [GROUPS-1:0]                   lp_rvalid,
-  output logic [GROUPS*LINE_W-1:0]            lp_rdata,
+  input  logic [GROUPS-1:0]               lp_valid,
+  input  logic [GROUPS-1:0]               lp_write,
+  input  logic [GROUPS*GROUP_LINE_W-1:0]  lp_addr,
+  input  logic [GROUPS*LINE_W-1:0]        lp_wdata,
+  output logic                            lp_ready,
+  output logic [GROUPS-1:0]               lp_rvalid,
+  output logic [GROUPS*LINE_W-1:0]        lp_rdata,
 
   // GROUPS
-  output logic [GROUPS-1:0]                   slot_write,
-  output logic [GROUPS-1:0][BANKS-1:0]        slot_bank,     // one-hot, 0 when idle
-  output logic [GROUPS-1:0][ROW_W-1:0]        slot_row,
-  output logic [GROUPS-1:0][LINE_W-1:0]       slot_wdata,
-  input  logic [GROUPS-1:0][LINE_W-1:0]       slot_rdata     // registered in the group
+  output logic [GROUPS-1:0]               slot_write,
+  output logic [GROUPS-1:0][BANKS-1:0]    slot_bank,    // one-hot, 0 when idle
+  output logic [GROUPS-1:0][ROW_W-1:0]    slot_row,
+  output logic [GROUPS-1:0][LINE_W-1:0]   slot_wdata,
+  input  logic [GROUPS-1:0][LINE_W-1:0]   slot_rdata    // registered in the group
 );
 
   // READY

@@ -3,48 +3,49 @@ module rgr_top
   import rgr_pkg::*;
 (
   // PARTITION 0 LINKS
-  input  logic [REQ_FLIT_W-1:0]    req0_flit,
-  input  logic                     req0_valid,
-  output logic                     req0_ready,
-  output logic [QUAD_W-1:0]        ret0_flit,
-  output logic [HDR_W-1:0]         ret0_hdr,
-  output logic                     ret0_valid,
-  output logic                     ret0_up,
-  input  logic                     ret0_credit_valid,
-  input  logic [SRC_W-1:0]         ret0_credit_src,
+  input  logic [REQ_FLIT_W-1:0]          req0_flit,
+  input  logic                           req0_valid,
+  output logic                           req0_ready,
+  output logic [QUAD_W-1:0]              ret0_flit,
+  output logic [HDR_W-1:0]               ret0_hdr,
+  output logic                           ret0_valid,
+  output logic                           ret0_up,
+  input  logic                           ret0_credit_valid,
+  input  logic [SRC_W-1:0]               ret0_credit_src,
 
   // PARTITION 1 LINKS
-  input  logic [REQ_FLIT_W-1:0]    req1_flit,
-  input  logic                     req1_valid,
-  output logic                     req1_ready,
-  output logic [QUAD_W-1:0]        ret1_flit,
-  output logic [HDR_W-1:0]         ret1_hdr,
-  output logic                     ret1_valid,
-  output logic                     ret1_up,
-  input  logic                     ret1_credit_valid,
-  input  logic [SRC_W-1:0]         ret1_credit_src,
+  input  logic [REQ_FLIT_W-1:0]          req1_flit,
+  input  logic                           req1_valid,
+  output logic                           req1_ready,
+  output logic [QUAD_W-1:0]              ret1_flit,
+  output logic [HDR_W-1:0]               ret1_hdr,
+  output logic                           ret1_valid,
+  output logic                           ret1_up,
+  input  logic                           ret1_credit_valid,
+  input  logic [SRC_W-1:0]               ret1_credit_src,
 
   // PARTITION 2 LINKS
-  input  logic [REQ_FLIT_W-1:0]    req2_flit,
-  input  logic                     req2_valid,
-  output logic                     req2_ready,
-  output logic [QUAD_W-1:0]        ret2_flit,
-  output logic [HDR_W-1:0]         ret2_hdr,
-  output logic                     ret2_valid,
-  output logic                     ret2_up,
-  input  logic                     ret2_credit_valid,
-  input  logic [SRC_W-1:0]         ret2_credit_src,
+  input  logic [REQ_FLIT_W-1:0]          req2_flit,
+  input  logic                           req2_valid,
+  output logic                           req2_ready,
+  output logic [QUAD_W-1:0]              ret2_flit,
+  output logic [HDR_W-1:0]               ret2_hdr,
+  output logic                           ret2_valid,
+  output logic                           ret2_up,
+  input  logic                           ret2_credit_valid,
+  input  logic [SRC_W-1:0]               ret2_credit_src,
 
   // PARTITION 3 LINKS
-  input  logic [REQ_FLIT_W-1:0]    req3_flit,
-  input  logic                     req3_valid,
-  output logic                     req3_ready,
-  output logic [QUAD_W-1:0]        ret3_flit,
-  output logic [HDR_W-1:0]         ret3_hdr,
-  output logic                     ret3_valid,
-  output logic                     ret3_up,
-  input  logic                     ret3_credit_valid,
-  input  logic [SRC_W-1:0]         ret3_credit_src,
+  input  logic [REQ_FLIT_W-1:0]          req3_flit,
+  input  logic                           req3_valid,
+  output logic                           req3_ready,
+  output logic [QUAD_W-1:0]              ret3_flit,
+  output logic [HDR_W-1:0]               ret3_hdr,
+  output logic                           ret3_valid,
+  output logic                           ret3_up,
+  input  logic                           ret3_credit_valid,
+  input  logic [SRC_W-1:0]               ret3_credit_src,
+
   // LOCAL PIPELINE
   input  logic [GROUPS-1:0]              lp_valid,
   input  logic [GROUPS-1:0]              lp_write,
@@ -422,15 +423,15 @@ module rgr_top
   );
 
   // BANK GROUPS
-  logic [GROUPS-1:0][PARTS-1:0]                   push_valid;
-  logic [GROUPS-1:0][PARTS-1:0][GROUP_LINE_W-1:0] push_addr;
+  logic [GROUPS-1:0][PARTS-1:0]                      push_valid;
+  logic [GROUPS-1:0][PARTS-1:0][GROUP_LINE_W-1:0]    push_addr;
   logic [GROUPS-1:0][PARTS-1:0][BANKS_PER_GROUP-1:0] offer_bank;
-  logic [GROUPS-1:0][PARTS-1:0][ROW_W-1:0]        offer_row;
-  logic [GROUPS-1:0][PARTS-1:0][PARTS-1:0]        offer_order;
-  logic [GROUPS-1:0][PARTS-1:0]                   offer_taken;
-  logic [GROUPS-1:0][PARTS-1:0]                   rsp_valid;
-  logic [GROUPS-1:0][PARTS-1:0][LINE_W-1:0]       rsp_data;
-  logic [PARTS-1:0]                               flush;
+  logic [GROUPS-1:0][PARTS-1:0][ROW_W-1:0]           offer_row;
+  logic [GROUPS-1:0][PARTS-1:0][PARTS-1:0]           offer_order;
+  logic [GROUPS-1:0][PARTS-1:0]                      offer_taken;
+  logic [GROUPS-1:0][PARTS-1:0]                      rsp_valid;
+  logic [GROUPS-1:0][PARTS-1:0][LINE_W-1:0]          rsp_data;
+  logic [PARTS-1:0]                                  flush;       // partition in reset
 
   assign flush = {PARTS{!part_rst_n}};
 
@@ -484,20 +485,19 @@ module rgr_top
     localparam int ENTRY_ADDR_W = GROUP_LINE_W + 1;
 
     for (genvar k = 0; k < LANES; k++) begin : g_lane
-      logic [PARTS-1:0]                         lane_push;
-      logic [PARTS-1:0][ENTRY_ADDR_W-1:0]       lane_push_addr;
-      logic [PARTS-1:0][2*BANKS_PER_GROUP-1:0]  head_target;
-      logic [PARTS-1:0][ROW_W-1:0]              head_row;
-      logic [PARTS-1:0][PARTS-1:0]              head_order;
-      logic [PARTS-1:0]                         pop;
+      logic [PARTS-1:0]                        lane_push;
+      logic [PARTS-1:0][ENTRY_ADDR_W-1:0]      lane_push_addr;
+      logic [PARTS-1:0][2*BANKS_PER_GROUP-1:0] head_target;
+      logic [PARTS-1:0][ROW_W-1:0]             head_row;
+      logic [PARTS-1:0][PARTS-1:0]             head_order;
+      logic [PARTS-1:0]                        pop;
 
       for (genvar p = 0; p < PARTS; p++) begin : g_part
         logic [LINE_ADDR_W-1:0] line;
-
-        assign line = lane_addr[p][k*LINE_ADDR_W +: LINE_ADDR_W];
+        logic                   unused_line;
 
         // Bit 0 of a lane address is the lane's own number.
-        logic unused_line;
+        assign line = lane_addr[p][k*LINE_ADDR_W +: LINE_ADDR_W];
         assign unused_line = line[0];
 
         assign lane_push[p] = lane_valid[p][k];
