@@ -8,11 +8,11 @@ read_sdc $sdc_func
 
 # SIZE
 # The core holds the synthesized cells, their growth to placement and the
-# macros at 64% utilization. Scan twins are counted exactly; repair and
-# timing-driven placement add about a tenth, taps about 1%.
+# macros at 64% utilization. Scan twins are counted exactly; repair added 3%
+# and taps 2% of the scan netlist's area at the first placement.
 set utilization 0.64
-set repair_growth 0.10
-set tap_share 0.01
+set repair_growth 0.03
+set tap_share 0.02
 set aspect 1.6
 
 set db [ord::get_db]

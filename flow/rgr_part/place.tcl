@@ -6,6 +6,10 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 bar_cells
 
+# ROUTING LAYERS
+# The partition routes up to M6, under the top's M7.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
 # FIRST PLACEMENT AND SCAN CHAINS
 # The target density is a little above the utilization that the core is sized for.
 set density 0.70
