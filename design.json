@@ -19,6 +19,8 @@
     "rtl/rgr_crc.sv",
     "rtl/rgr_tx.sv",
     "rtl/rgr_part.sv",
+    "rtl/rgr_lane_fifo.sv",
+    "rtl/rgr_lane_queues.sv",
     "rtl/rgr_group.sv",
     "rtl/rgr_local.sv",
     "rtl/rgr_regs.sv",
@@ -27,14 +29,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333},
-    {"port": "rclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    },
+    {
+      "port": "rclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rgr_top_tb",
-    "files": ["tb/rgr_ref_model.sv", "tb/rgr_top_tb.sv"],
+    "files": [
+      "tb/rgr_ref_model.sv",
+      "tb/rgr_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -56,9 +79,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/rgr_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rgr_top/config.tcl", "sdc": ["constraints/rgr_top.func.sdc"]},
-  "goal": {"figure": "get_efficiency", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rgr_top/config.tcl",
+    "sdc": [
+      "constraints/rgr_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "get_efficiency",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -36,6 +36,8 @@
     "top": "rgr_top_tb",
     "files": [
       "rtl/rgr_sram_sp.sv",
+      "rtl/rgr_lane_fifo.sv",
+      "rtl/rgr_lane_queues.sv",
       "rtl/rgr_group.sv",
       "rtl/rgr_local.sv",
       "rtl/rgr_regs.sv",
