@@ -145,11 +145,13 @@ groups.
 
 Each bank arbiter sees the local slot and the heads of four FIFOs. The local
 slot always wins. Among remote heads the one with the oldest stamp wins, with
-stamps compared modulo 1024 and ties going to the lower partition. The six
-pairwise comparisons of the four heads are made once per group on the
-registered heads and shared by the eight arbiters. After a long local run on
-one bank the modulo comparison can order three heads in a circle, and the
-lowest partition is then granted so that the bank keeps working. The grant is
+stamps compared modulo 1024 and ties going to the lower partition. The order
+is decided when a head loads, by comparing its stamp with those of the other
+heads, and is held in a register beside the head. The head's bank is also kept
+one-hot in a register, and so is the local slot's. The arbiters therefore start
+from flops, and the grant path carries no stamp arithmetic. After a long local
+run on one bank the modulo comparison can order three heads in a circle, and
+the lowest partition is then granted so that the bank keeps working. The grant is
 registered at the bank's own clock edge and is the select of the read muxes in
 the next cycle.
 
@@ -546,7 +548,8 @@ Grant path
 ~~~~~~~~~~
 
 A bank's grant runs in one cycle from the registered FIFO heads to the bank's
-enable and address pins. The bank registers them itself.
+enable and address pins. The bank registers them itself. The heads' banks and
+their order are registered, and the path holds no comparator.
 
 .. list-table:: Grant path, slow corner (estimate)
    :header-rows: 1
@@ -554,26 +557,24 @@ enable and address pins. The bank registers them itself.
 
    * - step
      - ps
-   * - FIFO head register, clock to output
+   * - head registers (one-hot bank, row, order), clock to output
      - 50
-   * - bank match and pairwise stamp order (10-bit modular difference)
-     - 200
-   * - oldest head, with the local slot first
+   * - oldest requesting head, with the local slot first
      - 90
-   * - one-hot address and enable mux of five requesters
+   * - one-hot row and enable mux of five requesters
      - 60
    * - buffered drive to the bank pins, up to 180 um
      - 110
    * - 5% derate on the above
-     - 26
+     - 16
    * - bank setup, 50 ps typical with the 10% derate
      - 55
    * - setup uncertainty
      - 25
    * - total
-     - 616
+     - 406
    * - slack at 833.3 ps
-     - 217
+     - 427
 
 Bank read path
 ~~~~~~~~~~~~~~
@@ -853,7 +854,7 @@ check these.
    * - check
      - passes when
    * - partition utilization
-     - placed cells and macros fill about 64% of the partition
+     - placed cells and macros fill 62 to 66% of the partition's core
    * - channels
      - every gap between hard blocks without a placement region is at most
        12 um wide
