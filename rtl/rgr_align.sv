@@ -13,6 +13,7 @@ module rgr_align
   input  logic                    in_last,
   input  logic [FLIT_INDEX_W-1:0] in_index,
   input  logic [3:0]              in_offset,
+  input  logic [3:0][3:0]         in_shift,         // copies of the offset, one per line
   input  logic [3:0]              in_end_word,
   input  logic [TILE_W-1:0]       in_tile,
   input  logic [TAG_W-1:0]        in_tag,
@@ -40,13 +41,17 @@ module rgr_align
   // ROTATE
   // Word t of the rotated quad is word (t + offset) mod 16, so the words of
   // flit k come from quad k below 16 - offset and from quad k + 1 above.
+  // Each line of the result takes its selects from its own copy of the
+  // offset, which splits their load by four.
   always_comb begin
-    logic [QUAD_W-1:0] stage;
+    logic [WORDS-1:0][31:0] stage;
+    logic [WORDS-1:0][31:0] shifted;
     stage = in_quad;
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      if (in_offset[bit_index]) begin
-        stage = QUAD_W'({stage, stage} >> (32 * (1 << bit_index)));
+    for (int level = 0; level < 4; level++) begin
+      for (int t = 0; t < WORDS; t++) begin
+        shifted[t] = in_shift[t / 4][level] ? stage[(t + (1 << level)) % WORDS] : stage[t];
       end
+      stage = shifted;
     end
     rotated = stage;
   end

@@ -17,7 +17,7 @@ module rgr_crc
 );
 
   localparam int MESSAGE_W = QUAD_W + 32;           // payload, then header bytes 0 to 3
-  localparam int SLICES = 4;
+  localparam int SLICES = 8;
   localparam int PART_W = MESSAGE_W / SLICES;
   localparam logic [31:0] POLY = 32'hEDB8_8320;     // 0x04C11DB7 reflected
 
@@ -66,7 +66,7 @@ module rgr_crc
   logic                       out_clk;
 
   // STAGE 1
-  // Partial sums over four slices of the message.
+  // Partial sums over eight slices of the message.
   assign message = {in_header, in_flit};
 
   for (genvar p = 0; p < SLICES; p++) begin : g_part

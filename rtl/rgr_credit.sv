@@ -10,9 +10,8 @@ module rgr_credit
   input  logic                    link_up,
 
   // CREDITS TAKEN AT A PICK
-  input  logic                    pick_valid,
-  input  logic [SRC_W-1:0]        pick_src,
-  input  logic [4:0]              pick_flits,       // flits of the get minus one
+  input  logic [SOURCES-1:0]      pick_onehot,
+  input  logic [6:0]              pick_minus_flits, // flits of the get, negated
   output logic [SOURCES-1:0][5:0] credit,
 
   input  logic                    fifth_get,
@@ -22,7 +21,6 @@ module rgr_credit
   logic             in_valid;
   logic [SRC_W-1:0] in_src;
   logic [SOURCES-1:0] add;
-  logic [SOURCES-1:0] take;
   logic [SOURCES-1:0] lost;
 
   // INPUT REGISTER
@@ -38,23 +36,26 @@ module rgr_credit
   end
 
   // COUNTERS
-  // A credit and a pick of one source in one cycle both count, so a full
-  // counter loses the credit only when no pick takes from it.
+  // A credit and a pick of one source in one cycle both count. The pick
+  // brings the negated flit count, so one adder with the credit as carry
+  // serves both, and a sum past 63 can only come from a credit alone.
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
-    assign take[s] = pick_valid && pick_src == SRC_W'(s);
-    assign lost[s] = in_valid && in_src == SRC_W'(s) && credit[s] == 6'd63 && !take[s];
-    assign add[s] = in_valid && in_src == SRC_W'(s) && !lost[s];
+    logic [6:0] sum;
+
+    assign add[s] = in_valid && in_src == SRC_W'(s);
+    assign sum = 7'(credit[s]) + (pick_onehot[s] ? pick_minus_flits : 7'd0) + 7'(add[s]);
+    assign lost[s] = sum[6] && !pick_onehot[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[s] <= '0;
-      end else begin
-        credit[s] <= credit[s] + 6'(add[s]) - (take[s] ? 6'(pick_flits) + 6'd1 : 6'd0);
+      end else if (!lost[s]) begin
+        credit[s] <= sum[5:0];
       end
     end
 
     a_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
-      !take[s] || credit[s] > 6'(pick_flits));
+      !pick_onehot[s] || 7'(credit[s]) + pick_minus_flits < 7'd64);
   end
 
   // ERROR FLAGS

@@ -55,6 +55,9 @@ module rgr_lane
   logic [8:0]                    tag_fifo [LANE_OUTSTANDING];
   logic [TAG_PTR_W-1:0]          tag_head;
   logic [TAG_PTR_W-1:0]          tag_tail;
+  logic [TAG_PTR_W-1:0]          tag_next;
+  logic [8:0]                    tag_write;
+  logic [8:0]                    head_tag;
   logic                          data_clk;
 
   // SEQUENCE BUFFER
@@ -125,33 +128,47 @@ module rgr_lane
       tag_tail <= '0;
     end else begin
       outstanding <= outstanding + OUT_W'(issue) - OUT_W'(line_valid);
-      tag_head <= tag_head + TAG_PTR_W'(rsp_valid);
+      tag_head <= tag_head + TAG_PTR_W'(line_valid);
       tag_tail <= tag_tail + TAG_PTR_W'(issue);
     end
   end
 
+  assign tag_write = {cur_entry, cur_addr[1:0]};
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      tag_fifo[tag_tail] <= {cur_entry, cur_addr[1:0]};
+      tag_fifo[tag_tail] <= tag_write;
+    end
+  end
+
+  // The head slot is kept in a register of its own, so the returned line is
+  // named straight from a register. A slot written to an empty FIFO goes in
+  // at once.
+  assign tag_next = tag_head + TAG_PTR_W'(line_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_tag <= '0;
+    end else begin
+      head_tag <= (issue && tag_tail == tag_next) ? tag_write : tag_fifo[tag_next];
     end
   end
 
   // RETURNED LINE
+  // The line arrives late in the cycle, so its pins feed the registers with
+  // no logic, not even the reset. A line that returns during reset changes
+  // nothing, because everything it would update is held in reset, and none
+  // returns in the reset's last cycles. The data register is clocked while
+  // any read is in flight.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      line_valid <= 1'b0;
-    end else begin
-      line_valid <= rsp_valid;
-    end
+    line_valid <= rsp_valid;
   end
 
-  always_ff @(posedge clk) begin
-    {line_entry, line_group} <= tag_fifo[tag_head];
-  end
+  assign {line_entry, line_group} = head_tag;
 
   rgr_icg u_data_icg (
     .clk         (clk),
-    .enable      (rsp_valid || !rst_n),
+    .enable      (outstanding != '0 || !rst_n),
     .test_enable (scan_mode),
     .gclk        (data_clk)
   );

@@ -61,14 +61,16 @@ module rgr_part
 
   // Picked get
   logic                         pick_valid;
+  logic [SOURCES-1:0]           pick_onehot;
   logic [SRC_W-1:0]             pick_src;
-  logic [4:0]                   pick_flits;
+  logic [6:0]                   pick_minus_flits;
   logic                         pick_bypass;
-  logic [TILE_W-1:0]            pick_tile;
-  logic [TAG_W-1:0]             pick_tag;
-  logic [WORD_ADDR_W-1:0]       pick_addr;
-  logic [LEN_W-1:0]             pick_len;
-  logic [7:0]                   pick_last_line;
+  logic                         bypass_push;
+  logic [TILE_W-1:0]            bypass_tile;
+  logic [TAG_W-1:0]             bypass_tag;
+  logic [WORD_ADDR_W-1:0]       bypass_addr;
+  logic [LEN_W-1:0]             bypass_len;
+  logic [7:0]                   bypass_last_line;
   logic                         rd_valid;
   logic [TILE_W-1:0]            rd_tile;
   logic [TAG_W-1:0]             rd_tag;
@@ -110,6 +112,7 @@ module rgr_part
   logic                         quad_last;
   logic [FLIT_INDEX_W-1:0]      quad_index;
   logic [3:0]                   quad_offset;
+  logic [3:0][3:0]              quad_shift;
   logic [3:0]                   quad_end_word;
   logic [TILE_W-1:0]            quad_tile;
   logic [TAG_W-1:0]             quad_tag;
@@ -126,6 +129,14 @@ module rgr_part
   logic [SRC_W-1:0]             done_src;
 
   logic                         unused_scan;
+  logic                         reset_n;
+
+  // RESET
+  // The sequencer's reset is registered once here, so that its tree to every
+  // register of the partition starts at the clock edge.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // SCAN
   // Chains are stitched after synthesis.
@@ -136,7 +147,7 @@ module rgr_part
   // The queue takes a descriptor every cycle.
   rgr_req_in u_req_in (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .scan_mode (scan_mode),
     .req_flit  (req_flit),
     .req_valid (req_valid),
@@ -153,7 +164,7 @@ module rgr_part
 
   rgr_desc_queue u_queue (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .in_valid        (in_valid),
     .in_tile         (in_tile),
     .in_tag          (in_tag),
@@ -184,13 +195,12 @@ module rgr_part
   // CREDITS AND PICK
   rgr_credit u_credit (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .credit_valid (ret_credit_valid),
     .credit_src   (ret_credit_src),
     .link_up      (ret_up),
-    .pick_valid   (pick_valid),
-    .pick_src     (pick_src),
-    .pick_flits   (pick_flits),
+    .pick_onehot  (pick_onehot),
+    .pick_minus_flits (pick_minus_flits),
     .credit       (credit),
     .fifth_get    (fifth_get),
     .err          (err)
@@ -198,7 +208,7 @@ module rgr_part
 
   rgr_pick u_pick (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_mode       (scan_mode),
     .head_valid_next (head_valid_next),
     .head_flits_next (head_flits_next),
@@ -213,29 +223,31 @@ module rgr_part
     .enq_len         (in_len),
     .enq_last_line   (enq_last_line),
     .room            (room),
+    .queue_read      (rd_valid),
     .pick_valid      (pick_valid),
+    .pick_onehot     (pick_onehot),
     .pick_src        (pick_src),
-    .pick_flits      (pick_flits),
+    .pick_minus_flits (pick_minus_flits),
     .pick_bypass     (pick_bypass),
-    .pick_tile       (pick_tile),
-    .pick_tag        (pick_tag),
-    .pick_addr       (pick_addr),
-    .pick_len        (pick_len),
-    .pick_last_line  (pick_last_line)
+    .bypass_push     (bypass_push),
+    .bypass_tile     (bypass_tile),
+    .bypass_tag      (bypass_tag),
+    .bypass_addr     (bypass_addr),
+    .bypass_len      (bypass_len),
+    .bypass_last_line (bypass_last_line)
   );
 
   // SPLIT
   rgr_split u_split (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_mode      (scan_mode),
-    .pick_valid     (pick_valid),
-    .pick_bypass    (pick_bypass),
-    .pick_tile      (pick_tile),
-    .pick_tag       (pick_tag),
-    .pick_addr      (pick_addr),
-    .pick_len       (pick_len),
-    .pick_last_line (pick_last_line),
+    .bypass_push    (bypass_push),
+    .bypass_tile    (bypass_tile),
+    .bypass_tag     (bypass_tag),
+    .bypass_addr    (bypass_addr),
+    .bypass_len     (bypass_len),
+    .bypass_last_line (bypass_last_line),
     .rd_valid       (rd_valid),
     .rd_tile        (rd_tile),
     .rd_tag         (rd_tag),
@@ -266,7 +278,7 @@ module rgr_part
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     rgr_lane u_lane (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (reset_n),
       .scan_mode  (scan_mode),
       .seg_valid  (seg_valid[k]),
       .seg_addr   (seg_addr[k]),
@@ -288,7 +300,7 @@ module rgr_part
   // REORDER AND ALIGN
   rgr_reorder u_reorder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_mode     (scan_mode),
     .line_valid    (line_valid),
     .line_entry    (line_entry),
@@ -311,6 +323,7 @@ module rgr_part
     .out_last      (quad_last),
     .out_index     (quad_index),
     .out_offset    (quad_offset),
+    .out_shift     (quad_shift),
     .out_end_word  (quad_end_word),
     .out_tile      (quad_tile),
     .out_tag       (quad_tag),
@@ -319,7 +332,7 @@ module rgr_part
 
   rgr_align u_align (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_mode   (scan_mode),
     .in_valid    (quad_valid),
     .in_quad     (quad),
@@ -327,6 +340,7 @@ module rgr_part
     .in_last     (quad_last),
     .in_index    (quad_index),
     .in_offset   (quad_offset),
+    .in_shift    (quad_shift),
     .in_end_word (quad_end_word),
     .in_tile     (quad_tile),
     .in_tag      (quad_tag),
@@ -341,7 +355,7 @@ module rgr_part
   // SEND
   rgr_tx u_tx (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_mode  (scan_mode),
     .in_valid   (flit_valid),
     .in_flit    (flit),
@@ -361,7 +375,7 @@ module rgr_part
   // Every transferred get counts as outstanding until its last flit is on
   // the link, and the other terms cover the stages in between.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       idle <= 1'b0;
     end else begin
       idle <= drain && !req_ready && skid_empty && !queue_busy && !split_busy

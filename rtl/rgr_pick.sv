@@ -23,25 +23,27 @@ module rgr_pick
   input  logic [7:0]              enq_last_line,
 
   input  logic                    room,             // the splitter can hold one more get
+  input  logic                    queue_read,       // a get read from the queue enters the splitter
 
   // PICK REGISTER
   output logic                    pick_valid,
+  output logic [SOURCES-1:0]      pick_onehot,
   output logic [SRC_W-1:0]        pick_src,
-  output logic [4:0]              pick_flits,
-  output logic                    pick_bypass,      // the descriptor below is the get
-  output logic [TILE_W-1:0]       pick_tile,
-  output logic [TAG_W-1:0]        pick_tag,
-  output logic [WORD_ADDR_W-1:0]  pick_addr,
-  output logic [LEN_W-1:0]        pick_len,
-  output logic [7:0]              pick_last_line
-);
+  output logic [6:0]              pick_minus_flits, // flits of the get, negated
+  output logic                    pick_bypass,      // the get came from the bypass register
 
-  localparam int DESC_W = TILE_W + TAG_W + WORD_ADDR_W + LEN_W + 8;
+  // BYPASS REGISTER
+  output logic                    bypass_push,      // a pick of the bypass register's get
+  output logic [TILE_W-1:0]       bypass_tile,
+  output logic [TAG_W-1:0]        bypass_tag,
+  output logic [WORD_ADDR_W-1:0]  bypass_addr,
+  output logic [LEN_W-1:0]        bypass_len,
+  output logic [7:0]              bypass_last_line
+);
 
   logic [SOURCES-1:0] eligible;
   logic [SOURCES-1:0] eligible_next;
-  logic [SOURCES-1:0] pick_onehot;
-  logic [SOURCES-1:0] request;
+  logic               take;
   logic [SOURCES-1:0] above;            // sources after the last grant
   logic [SOURCES-1:0] grant;
   logic               any;
@@ -51,10 +53,8 @@ module rgr_pick
 
   logic               bypass_valid;
   logic [SRC_W-1:0]   bypass_src;
-  logic [DESC_W-1:0]  bypass_desc;
   logic               bypass_load;
   logic               bypass_clk;
-  logic               pick_clk;
 
   // ELIGIBILITY
   // A source stays out for the cycle after its pick, because its credits and
@@ -74,12 +74,11 @@ module rgr_pick
   end
 
   // ARBITER
-  // One pick every other cycle at most, so a pick never meets the queue read
-  // of the one before.
-  assign request = (room && !pick_valid) ? eligible : '0;
-
-  assign grant = first_set(request & above) | (|(request & above) ? '0 : first_set(request));
-  assign any = |request;
+  // A pick waits while the get of the one before is read from the queue, so
+  // that only one get enters the splitter in a cycle.
+  assign grant = first_set(eligible & above) | (|(eligible & above) ? '0 : first_set(eligible));
+  assign any = |eligible;
+  assign take = any && room && !pick_valid && !queue_read;
 
   always_comb begin
     grant_src = '0;
@@ -91,6 +90,7 @@ module rgr_pick
   end
 
   assign grant_bypass = bypass_valid && |(grant & (SOURCES'(1) << bypass_src));
+  assign bypass_push = take && grant_bypass;
 
   // Bits above the lowest set bit, with a logarithmic prefix OR
   function automatic logic [SOURCES-1:0] after_first(input logic [SOURCES-1:0] bits);
@@ -112,35 +112,25 @@ module rgr_pick
       pick_valid <= 1'b0;
       pick_onehot <= '0;
       pick_src <= '0;
-      pick_flits <= '0;
+      pick_minus_flits <= '0;
       pick_bypass <= 1'b0;
       above <= '0;
     end else begin
-      pick_valid <= any;
-      pick_onehot <= grant;
-      if (any) begin
+      pick_valid <= take;
+      pick_onehot <= take ? grant : '0;
+      if (take) begin
         pick_src <= grant_src;
-        pick_flits <= grant_flits;
+        pick_minus_flits <= ~7'(grant_flits);
         pick_bypass <= grant_bypass;
         above <= after_first(grant);
       end
     end
   end
 
-  rgr_icg u_pick_icg (
-    .clk         (clk),
-    .enable      (any || !rst_n),
-    .test_enable (scan_mode),
-    .gclk        (pick_clk)
-  );
-
-  always_ff @(posedge pick_clk) begin
-    {pick_last_line, pick_len, pick_addr, pick_tag, pick_tile} <= bypass_desc;
-  end
-
   // BYPASS REGISTER
   // Holds the last descriptor written to an empty queue, which is that
-  // source's head until it is picked.
+  // source's head until it is picked. A pick of it goes straight into the
+  // splitter's buffer.
   assign bypass_load = enq_valid && enq_first;
 
   always_ff @(posedge clk) begin
@@ -150,7 +140,7 @@ module rgr_pick
     end else if (bypass_load) begin
       bypass_valid <= 1'b1;
       bypass_src <= enq_src;
-    end else if (grant_bypass) begin
+    end else if (bypass_push) begin
       bypass_valid <= 1'b0;
     end
   end
@@ -163,13 +153,14 @@ module rgr_pick
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass_desc <= {enq_last_line, enq_len, enq_addr, enq_tag, enq_tile};
+    {bypass_last_line, bypass_len, bypass_addr, bypass_tag, bypass_tile}
+        <= {enq_last_line, enq_len, enq_addr, enq_tag, enq_tile};
   end
 
   // CHECKS
   a_onehot_grant : assert property (@(posedge clk) disable iff (!rst_n)
     (grant & (grant - SOURCES'(1))) == '0);
   a_pick_eligible : assert property (@(posedge clk) disable iff (!rst_n)
-    !any || |(grant & head_valid_next));
+    !take || |(grant & head_valid_next));
 
 endmodule

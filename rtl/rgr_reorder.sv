@@ -34,6 +34,7 @@ module rgr_reorder
   output logic                          out_last,
   output logic [FLIT_INDEX_W-1:0]       out_index,
   output logic [3:0]                    out_offset,
+  output logic [3:0][3:0]               out_shift,        // copies of the offset
   output logic [3:0]                    out_end_word,
   output logic [TILE_W-1:0]             out_tile,
   output logic [TAG_W-1:0]              out_tag,
@@ -68,9 +69,11 @@ module rgr_reorder
 
   // Reader
   logic [6:0]            read_ptr;
+  logic [REORDER_ENTRIES-1:0] read_at;     // one-hot copy of the read pointer
   logic [5:0]            slot;
   logic [FLIT_INDEX_W-1:0] index;
   logic [REORDER_ENTRIES-1:0][3:0] valid;
+  logic [3:0][REORDER_ENTRIES-1:0] valid_line;   // valid bits by line
   logic [3:0]            head_valid;
   logic                  first;
   logic                  last_entry;
@@ -80,6 +83,7 @@ module rgr_reorder
   logic                  issue;
   logic                  emit;
   logic                  get_end;
+  logic                  step;             // an entry is issued
 
   // Lines
   logic [3:0]            write;
@@ -96,7 +100,7 @@ module rgr_reorder
   assign get_ready = get_count != (GET_PTR_W+1)'(GET_DEPTH);
   assign cur_load = !cur_valid || get_end;
   assign get_pop = cur_load && get_count != '0;
-  assign get_push = get_valid && !(cur_load && get_count == '0);
+  assign get_push = get_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,16 +125,14 @@ module rgr_reorder
     if (!rst_n) begin
       cur_valid <= 1'b0;
     end else if (cur_load) begin
-      cur_valid <= get_count != '0 || get_valid;
+      cur_valid <= get_count != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cur_load) begin
+    if (get_pop) begin
       {cur_tile, cur_tag, cur_offset, cur_end_line, cur_entries, cur_flits, cur_end_word,
-       cur_flush} <= (get_count != '0) ? get_fifo[get_head]
-                                       : {get_tile, get_tag, get_offset, get_end_line,
-                                          get_entries, get_flits, get_end_word, get_flush};
+       cur_flush} <= get_fifo[get_head];
     end
   end
 
@@ -141,6 +143,12 @@ module rgr_reorder
     assign write_entry[g] = line_entry[g % LANES];
     assign write_data[g] = line_data[g % LANES];
     assign hit[g] = write[g] && write_entry[g] == read_ptr;
+
+    for (genvar e = 0; e < REORDER_ENTRIES; e++) begin : g_entry
+      assign valid_line[g][e] = valid[e][g];
+    end
+
+    assign head_valid[g] = |(read_at & valid_line[g]);
   end
 
   // ENTRY STATE
@@ -154,7 +162,7 @@ module rgr_reorder
     end else begin
       for (int e = 0; e < REORDER_ENTRIES; e++) begin
         for (int g = 0; g < GROUPS_PER_QUAD; g++) begin
-          if (issue && !flush_slot && read_ptr == 7'(e)) begin
+          if (issue && !flush_slot && read_at[e]) begin
             valid[e][g] <= 1'b0;
           end else if (write[g] && write_entry[g] == 7'(e)) begin
             valid[e][g] <= 1'b1;
@@ -167,7 +175,6 @@ module rgr_reorder
   // READER
   // Slot indices past the last entry stand for the extra flit of a get whose
   // words reach into one more flit than quads.
-  assign head_valid = valid[read_ptr];
   assign first = slot == '0;
   assign last_entry = slot == cur_entries;
   assign flush_slot = slot > cur_entries;
@@ -179,15 +186,21 @@ module rgr_reorder
   assign issue = cur_valid && &(~need | head_valid | hit);
   assign emit = cur_offset == '0 || !first;
   assign get_end = issue && (flush_slot || (last_entry && !cur_flush));
-  assign release_entry = issue && !flush_slot;
+  assign step = issue && !flush_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr <= '0;
+      read_at <= REORDER_ENTRIES'(1);
+      release_entry <= 1'b0;
       slot <= '0;
       index <= '0;
     end else begin
-      read_ptr <= read_ptr + 7'(release_entry);
+      read_ptr <= read_ptr + 7'(step);
+      if (step) begin
+        read_at <= {read_at[REORDER_ENTRIES-2:0], read_at[REORDER_ENTRIES-1]};
+      end
+      release_entry <= step;
       if (get_end) begin
         slot <= '0;
         index <= '0;
@@ -247,11 +260,21 @@ module rgr_reorder
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (!rst_n) begin
+      out_emit <= 1'b0;
+      out_last <= 1'b0;
+      out_index <= '0;
+      out_offset <= '0;
+      out_shift <= '0;
+      out_end_word <= '0;
+      out_tile <= '0;
+      out_tag <= '0;
+    end else if (issue) begin
       out_emit <= emit;
       out_last <= emit && index == cur_flits;
       out_index <= index;
       out_offset <= cur_offset;
+      out_shift <= {4{cur_offset}};
       out_end_word <= cur_end_word;
       out_tile <= cur_tile;
       out_tag <= cur_tag;

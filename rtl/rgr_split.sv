@@ -8,13 +8,12 @@ module rgr_split
   input  logic                       scan_mode,
 
   // PICKED GETS
-  input  logic                       pick_valid,
-  input  logic                       pick_bypass,
-  input  logic [TILE_W-1:0]          pick_tile,
-  input  logic [TAG_W-1:0]           pick_tag,
-  input  logic [WORD_ADDR_W-1:0]     pick_addr,
-  input  logic [LEN_W-1:0]           pick_len,
-  input  logic [7:0]                 pick_last_line,
+  input  logic                       bypass_push,
+  input  logic [TILE_W-1:0]          bypass_tile,
+  input  logic [TAG_W-1:0]           bypass_tag,
+  input  logic [WORD_ADDR_W-1:0]     bypass_addr,
+  input  logic [LEN_W-1:0]           bypass_len,
+  input  logic [7:0]                 bypass_last_line,
   input  logic                       rd_valid,
   input  logic [TILE_W-1:0]          rd_tile,
   input  logic [TAG_W-1:0]           rd_tag,
@@ -56,7 +55,6 @@ module rgr_split
   logic [DESC_W-1:0]   incoming;
   logic [1:0]          load;
   logic [1:0]          entry_clk;
-  logic                bypass_in;
   logic                push;
   logic                pop;
 
@@ -76,12 +74,11 @@ module rgr_split
   logic [6:0]          alloc;
 
   // INPUT BUFFER
-  // Queue reads always pass through the buffer. A bypass pick goes straight
-  // to the split when nothing waits, which keeps the first flit early.
-  assign bypass_in = pick_valid && pick_bypass;
+  // A get picked from the bypass register enters at the pick, one from the
+  // queue a cycle later. The picker keeps the two apart.
   assign incoming = rd_valid ? {rd_last_line, rd_len, rd_addr, rd_tag, rd_tile}
-                             : {pick_last_line, pick_len, pick_addr, pick_tag, pick_tile};
-  assign push = rd_valid || (bypass_in && !(count == 2'd0 && take));
+                             : {bypass_last_line, bypass_len, bypass_addr, bypass_tag, bypass_tile};
+  assign push = rd_valid || bypass_push;
   assign pop = count != 2'd0 && take;
   assign room = count + 2'(rd_valid) <= 2'd1;
 
@@ -114,9 +111,8 @@ module rgr_split
   end
 
   // CHOSEN GET
-  assign have = count != 2'd0 || bypass_in;
-  assign {last_line, len, addr, tag, tile} = (count != 2'd0)
-      ? head : {pick_last_line, pick_len, pick_addr, pick_tag, pick_tile};
+  assign have = count != 2'd0;
+  assign {last_line, len, addr, tag, tile} = head;
 
   assign first_line = addr[3:2];
   assign entries = 7'(last_line[7:2]) + 7'd1;
@@ -170,6 +166,8 @@ module rgr_split
   assign busy = count != 2'd0;
 
   // CHECKS
+  a_one_source : assert property (@(posedge clk) disable iff (!rst_n)
+    !(rd_valid && bypass_push));
   a_buffer_bound : assert property (@(posedge clk) disable iff (!rst_n)
     !(count == 2'd2 && push && !pop));
   a_free_bound : assert property (@(posedge clk) disable iff (!rst_n)
