@@ -1,5 +1,7 @@
-# Set before sourcing: scan_port_edge (south or west), and optionally
-# scan_chain_file for the order of the chains.
+# Set before sourcing: scan_port_edge (south or west). Optional:
+# scan_chain_clocks, a dict from each clock port to the indices of its chains,
+# so that no chain crosses between clocks (by default every flop goes on the
+# chains of all scan_in ports); scan_chain_file, for the order of the chains.
 
 set block [ord::get_db_block]
 
@@ -14,31 +16,6 @@ if {$scan_port_edge eq "south"} {
   error "scan_stitch: scan_port_edge is south or west, not '$scan_port_edge'"
 }
 
-# PORTS
-# The bands are cut across the scan port edge, the band nearest each scan_in
-# pin going to its chain.
-set ports {}
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-  lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found x y
-  lappend ports [list $chain [lindex [list $x $y] $along]]
-}
-set chains [llength $ports]
-if {$chains == 0} {
-  error "scan_stitch: the design has no scan_in ports"
-}
-set ports [lsort -integer -index 1 $ports]
-
-# FLOPS
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set location [$inst getLocation]
-    lappend flops [list [lindex $location $along] [lindex $location $away] $inst]
-  }
-}
-set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
-set count [llength $flops]
-
 proc scan_net {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -48,61 +25,139 @@ proc scan_net {iterm name} {
   return $net
 }
 
-# CHAINS
-# Each chain takes a band of equal count, runs away from the edge through one
-# half of it and back through the other, so that it starts and ends near its
-# pins. SDFH has only QN, so every stage inverts.
-set order {}
-for {set band 0} {$band < $chains} {incr band} {
-  set chain [lindex $ports $band 0]
-  set members [lrange $flops [expr {$band * $count / $chains}] [expr {($band + 1) * $count / $chains - 1}]]
-  set half [expr {[llength $members] / 2}]
-  set out [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
-  set back [lsort -integer -decreasing -index 1 [lrange $members $half end]]
-  set members [lmap flop [concat $out $back] { lindex $flop 2 }]
-
-  # A chain that ended on a synchronizer's first stage would be timed as a crossing.
-  set last [lindex $members end]
-  if {[regexp {(meta|stage\[0\])} [$last getName]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 $last]
-  }
-
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
-  }
-  foreach flop $members {
-    [$flop findITerm SI] connect $previous
-    set previous [scan_net [$flop findITerm QN] "[$flop getName]_scan"]
-  }
-
-  # The scan output is tied low in the RTL: drop the tie and drive the port
-  # from the last flop.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$scan_out getNet]
-  if {$tied ne "NULL"} {
-    $scan_out disconnect
-    set drivers {}
-    set loads [llength [$tied getBTerms]]
-    foreach iterm [$tied getITerms] {
+# The clock port behind a flop, back through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend drivers [$iterm getInst]
-      } else {
-        incr loads
+        set driver [$iterm getInst]
       }
     }
-    if {$loads == 0} {
-      foreach driver $drivers {
-        odb::dbInst_destroy $driver
+    if {$driver eq ""} {
+      return ""
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
       }
-      odb::dbNet_destroy $tied
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# CHAINS AND FLOPS
+set all_chains {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  lappend all_chains $chain
+}
+if {![llength $all_chains]} {
+  error "scan_stitch: the design has no scan_in ports"
+}
+if {[info exists scan_chain_clocks]} {
+  set groups $scan_chain_clocks
+} else {
+  set groups [dict create {} $all_chains]
+}
+
+set members {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock {}
+  if {[info exists scan_chain_clocks]} {
+    set clock [clock_port $inst]
+    if {![dict exists $groups $clock]} {
+      error "scan_stitch: [$inst getName] is clocked from '$clock', which has no chains"
     }
   }
-  $scan_out connect $previous
-  dict set order $chain $members
-  puts "scan_stitch: chain $chain has [llength $members] flops"
+  set location [$inst getLocation]
+  dict lappend members $clock [list [lindex $location $along] [lindex $location $away] $inst]
+}
+
+# STITCHING
+# Each clock's flops are cut into bands of equal count across the scan port
+# edge, the band nearest each scan_in pin going to its chain. A chain runs away
+# from the edge through one half of its band and back through the other, so
+# that it starts and ends near its pins. SDFH has only QN, so every stage
+# inverts.
+set order {}
+dict for {clock chains} $groups {
+  set ports {}
+  foreach chain $chains {
+    lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found x y
+    lappend ports [list $chain [lindex [list $x $y] $along]]
+  }
+  set ports [lsort -integer -index 1 $ports]
+  set flops {}
+  if {[dict exists $members $clock]} {
+    set flops [lsort -integer -index 0 [lsort -integer -index 1 [dict get $members $clock]]]
+  }
+  set count [llength $flops]
+  set bands [llength $ports]
+
+  for {set band 0} {$band < $bands} {incr band} {
+    set chain [lindex $ports $band 0]
+    set share [lrange $flops [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+    set half [expr {[llength $share] / 2}]
+    set out [lsort -integer -index 1 [lrange $share 0 [expr {$half - 1}]]]
+    set back [lsort -integer -decreasing -index 1 [lrange $share $half end]]
+    set stages [lmap flop [concat $out $back] { lindex $flop 2 }]
+
+    # A chain that ended on a synchronizer's first stage would be timed as a crossing.
+    set last [lindex $stages end]
+    if {$last ne "" && [regexp {(meta|stage\[0\])} [$last getName]]} {
+      set stages [linsert [lrange $stages 0 end-1] end-1 $last]
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $previous
+    }
+    foreach flop $stages {
+      [$flop findITerm SI] connect $previous
+      set previous [scan_net [$flop findITerm QN] "[$flop getName]_scan"]
+    }
+
+    # The scan output is tied low in the RTL: drop the tie and drive the port
+    # from the last flop.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+      $scan_out disconnect
+      set drivers {}
+      set loads [llength [$tied getBTerms]]
+      foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach driver $drivers {
+          odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $tied
+      }
+    }
+    $scan_out connect $previous
+    dict set order $chain $stages
+    puts "scan_stitch: chain $chain has [llength $stages] flops"
+  }
 }
 
 if {[info exists scan_chain_file]} {
