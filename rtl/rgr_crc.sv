@@ -21,24 +21,19 @@ module rgr_crc
   localparam int PART_W = MESSAGE_W / SLICES;
   localparam logic [31:0] POLY = 32'hEDB8_8320;     // 0x04C11DB7 reflected
 
-  // CRC MATRIX
-  // Row j marks the message bits whose sum gives bit j of the register
-  // from a zero start. Bit i of the message is sent i-th.
-  function automatic logic [31:0][MESSAGE_W-1:0] crc_matrix();
-    logic [31:0][MESSAGE_W-1:0] state;
-    logic [MESSAGE_W-1:0]       feedback;
-    for (int j = 0; j < 32; j++) begin
-      state[j] = '0;
+  // CRC COLUMNS
+  // Column i is what a single 1 in message bit i leaves in the register
+  // from a zero start: the polynomial, stepped through the zero bits after
+  // it. Bit i of the message is sent i-th.
+  function automatic logic [MESSAGE_W-1:0][31:0] crc_columns();
+    logic [MESSAGE_W-1:0][31:0] columns;
+    logic [31:0]                crc;
+    crc = POLY;
+    for (int i = MESSAGE_W - 1; i >= 0; i--) begin
+      columns[i] = crc;
+      crc = (crc >> 1) ^ (crc[0] ? POLY : '0);
     end
-    for (int i = 0; i < MESSAGE_W; i++) begin
-      feedback = state[0];
-      feedback[i] = !feedback[i];
-      for (int j = 0; j < 31; j++) begin
-        state[j] = state[j+1] ^ (POLY[j] ? feedback : '0);
-      end
-      state[31] = feedback;
-    end
-    return state;
+    return columns;
   endfunction
 
   // The CRC of an all-zero message, which folds in the start value and the
@@ -52,10 +47,11 @@ module rgr_crc
     return ~crc;
   endfunction
 
-  localparam logic [31:0][MESSAGE_W-1:0] MATRIX = crc_matrix();
+  localparam logic [MESSAGE_W-1:0][31:0] COLUMN = crc_columns();
   localparam logic [31:0] CRC_ZERO = crc_of_zeros();
 
   logic [MESSAGE_W-1:0]       message;
+  logic [31:0][MESSAGE_W-1:0] row;             // message bits in each CRC bit
   logic [SLICES-1:0][31:0]     part;
   logic [SLICES-1:0][31:0]     part_q;
   logic                       mid_valid;
@@ -69,9 +65,15 @@ module rgr_crc
   // Partial sums over eight slices of the message.
   assign message = {in_header, in_flit};
 
+  for (genvar j = 0; j < 32; j++) begin : g_row
+    for (genvar i = 0; i < MESSAGE_W; i++) begin : g_column
+      assign row[j][i] = COLUMN[i][j];
+    end
+  end
+
   for (genvar p = 0; p < SLICES; p++) begin : g_part
     for (genvar j = 0; j < 32; j++) begin : g_bit
-      assign part[p][j] = ^(message[PART_W*p +: PART_W] & MATRIX[j][PART_W*p +: PART_W]);
+      assign part[p][j] = ^(message[PART_W*p +: PART_W] & row[j][PART_W*p +: PART_W]);
     end
   end
 
