@@ -1,0 +1,75 @@
+part-place-3: placement of the reworked partition RTL
+=====================================================
+
+The partition RTL of commit 4309e75 takes the lane responses into registers
+with no logic, steps ``tag_head`` with the registered ``line_valid`` and clocks
+the lane data while any read is in flight, so the lane clock gate no longer
+waits for ``lane_rsp_valid``. It also shortens the pick, credit, align and CRC
+paths. The flow is the one of part-place-2, with the scan chains stitched by
+the clock-aware version of the stitching script (the same chains for one
+clock).
+
+.. code-block:: text
+
+   Note: [FLOW-040] 27814 cells, 6988 of them registers, area 6652.5; the clock
+   of 833 ps is met with 1 ps to spare, by an estimate of the layout
+   core 136.404 x 85.860 um (318 rows of 2526 sites), die 138.564 x 88.020 um
+   worst slack max 48.4
+   tns max 0.0
+   worst slack min -9.9
+   Design area 7431 um^2 63% utilization.
+   The tightest area, (93.5, 19.4) (95.8, 21.7) um, asks for 134% of what
+   detailed routing fills with ease; 6% of the die asks for over 100%, and what
+   passes 115% adds up to 464 tracks, 2 gcell edges lack tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-place-2
+     - part-place-3
+   * - cells after synthesis
+     - 28,885
+     - 27,814
+   * - flip-flops
+     - 6,760
+     - 6,988
+   * - utilization
+     - 63.8%
+     - 63.4%
+   * - worst setup slack, ideal clocks
+     - 11.8 ps
+     - 48.4 ps
+   * - worst setup slack, trial clock tree, no repair
+     - -70.7 ps
+     - 28.6 ps
+   * - worst hold slack, no hold repair
+     - -9.4 ps
+     - -9.9 ps
+   * - tracks over 115% of easy fill (M2 to M6)
+     - 62
+     - 464
+   * - SLVT share
+     - 3.5%
+     - 2.1%
+
+The worst placed path runs from ``u_pick.above[0]`` through 18 gates
+(736 ps, including an adder stage) into ``u_split.count[1]``, the pick feeding
+the splitter's count in one cycle. The next ones run from ``u_align.out_flit``
+into the first CRC stage (``u_tx.u_crc.part_q``, 61 ps of slack). With the
+trial clock tree (188.7 to 206.6 ps of latency, 17.9 ps of skew) every clock
+gate enable meets, and the worst path is the same pick-to-split path at
+28.6 ps.
+
+Routing is tighter than in part-place-2: the crowded spots are the pin edges
+of the reorder macros, the worst at ``u_reorder.g_line[2].g_half[1]``, where
+the lanes' write data and the reader's read data share the pair's channel. A
+global route in a scratch session on M2 to M6 ended with no overflow (22.6%
+of the tracks used), so the floorplan stays as it is; detailed routing will
+tell.
+
+The floorplan check passes (63.4% utilization, channels of at most 12 um,
+pins on their edges and quarters, facing pairs). The early sign-off check
+passed lock, taps, constraints, exceptions and SDC (SIGNOFF PARTIAL). Hold
+repair, the fast corner, the clock tree and routing were not run as flow
+stages.
