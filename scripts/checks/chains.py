@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--box", help="module of a lower level, passed through by its own chains")
     parser.add_argument("--box-ports", help="Verilog or LEF that declares the lower level's ports")
     parser.add_argument("--box-chains", help="the lower level's chain table, written by this script")
+    parser.add_argument("--stitch", help="the stitch step's list of chain members, one 'chain flop' a line")
     parser.add_argument("--json", help="write the chain table here")
     parser.add_argument("--plusargs", help="write the shift bench's chain arguments here")
     args = parser.parse_args()
@@ -188,6 +189,26 @@ def main():
 
     if not scan_inputs:
         misses.append(f"{args.top} has no scan_in port")
+
+    # The stitch step's own list must give the same chains in the same order.
+    if args.stitch:
+        listed = {}
+        try:
+            with open(args.stitch) as stitch:
+                for number, line in enumerate(stitch, 1):
+                    words = line.split()
+                    if len(words) != 2 or not words[0].isdigit():
+                        fail(f"{args.stitch}:{number}: cannot parse '{line.strip()}'")
+                    listed.setdefault(int(words[0]), []).append(words[1].replace("\\", ""))
+        except OSError as error:
+            fail(f"cannot read {args.stitch}: {error.strerror}")
+        traced = {}
+        for flop, index in on_chain.items():
+            traced.setdefault(index, []).append(flop)
+        for index in sorted(set(listed) | set(traced)):
+            if listed.get(index, []) != [f for f in traced.get(index, [])]:
+                misses.append(f"chain {index} differs from the stitch list "
+                              f"({len(traced.get(index, []))} traced, {len(listed.get(index, []))} listed)")
 
     # Every flop on a chain
     flops = [path for path, cell in flat.cells.items() if FLOP.match(cell)]

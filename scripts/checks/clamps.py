@@ -66,8 +66,11 @@ def main():
     for part in parts:
         outputs = [pin for pin in flat.pins[part] if part_directions.get(pin.split("[")[0]) == "output"]
         count = 0
+        unloaded = []
         for pin in outputs:
             start = flat.find(flat.pins[part][pin])
+            if len(flat.loads.get(start, [])) <= 1 and start not in flat.port_bits:
+                unloaded.append(pin)
             if start.startswith("1'b"):
                 misses.append(f"{part}.{pin} is tied to a constant")
                 continue
@@ -93,7 +96,8 @@ def main():
                         misses.append(f"{part}.{pin} feeds back into {part}.{load_pin} without a clamp")
                     else:
                         misses.append(f"{part}.{pin} reaches {cell} {load}/{load_pin} without a clamp")
-        print(f"{part}: {len(outputs)} output bits, {count} clamps")
+        print(f"{part}: {len(outputs)} output bits, {count} clamps, {len(unloaded)} unloaded "
+              f"{' '.join(unloaded[:8])}")
 
     # Each clamp serves one output and closes on a signal of the top.
     for clamp, sources in sorted(clamps.items()):

@@ -48,7 +48,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="the technology LEF first")
     parser.add_argument("--settings", action="append", default=[], help="layout scripts that set routing layers")
-    parser.add_argument("--netlist-out", help="write the database's netlist here for the chain check")
     args = parser.parse_args()
 
     tech = Tech()
@@ -379,9 +378,10 @@ def main():
             transform = inst.getTransform()
             for box in inst.getMaster().getObstructions():
                 if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7":
-                    rect = box.getBox()
-                    transform.apply(rect)
-                    m7_spans.append((rect.xMin(), rect.xMax()))
+                    corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+                    for corner in corners:
+                        transform.apply(corner)
+                    m7_spans.append((min(c.x() for c in corners), max(c.x() for c in corners)))
         grid = block.findTrackGrid(m7)
         tracks = [x for x in (grid.getGridX() if grid else []) if die.xMin() <= x <= die.xMax()]
         report.item(len(tracks) > 0, f"M7 track grid: {len(tracks)} tracks")
@@ -404,9 +404,6 @@ def main():
         share = free / len(tracks) if tracks else 0.0
         report.item(share >= M7_RESERVED, f"M7 tracks free of wires and straps: {free} of {len(tracks)}, "
                                           f"{100 * share:.1f}% (at least a third)")
-
-    if args.netlist_out:
-        design.evalTclString(f"write_verilog {args.netlist_out}")
 
     if report.misses:
         print(f"FAIL floorplan {args.level}: {len(report.misses)} misses")

@@ -312,7 +312,8 @@ def read_port_directions(path, name):
     except CheckError:
         pass
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.DOTALL)
-    header = re.search(r"\bmodule\s+" + re.escape(name) + r"\b(?:\s*#\s*\((?:[^()]|\([^()]*\))*\))?\s*\((.*?)\)\s*;", text, re.DOTALL)
+    header = re.search(r"\bmodule\s+" + re.escape(name) + r"\b(?:\s*import\s+[\w:*,\s]+;)*"
+                       r"(?:\s*#\s*\((?:[^()]|\([^()]*\))*\))?\s*\((.*?)\)\s*;", text, re.DOTALL)
     if not header:
         return {}
     directions = {}

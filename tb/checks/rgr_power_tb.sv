@@ -233,15 +233,19 @@ module rgr_power_tb;
   endfunction
 
   // Request links: one offered get at a time per partition, held until it transfers.
+  // ready comes from a register, so the value seen here holds until the next edge.
+  logic [PARTS-1:0] ready_seen = '0;
+
   always @(negedge clk) begin
     for (int p = 0; p < PARTS; p++) begin
-      if (req_valid[p] && req_ready[p] === 1'b1) begin
+      if (req_valid[p] && ready_seen[p]) begin
         pending[p][offered[p][0].source].push_back(offered[p][0]);
         void'(offered[p].pop_front());
         transferred++;
       end
       req_valid[p] = offered[p].size() != 0;
       req_flit[p] = req_valid[p] ? request_flit(offered[p][0]) : '0;
+      ready_seen[p] = req_ready[p] === 1'b1;
     end
   end
 

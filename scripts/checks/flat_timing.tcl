@@ -1,0 +1,47 @@
+# Timing of one mode and corner across the hierarchy, or of the top alone with the partition's view.
+# Environment: VIEW (flat or top), MODE, SDC, LIBS, TOP_NETLIST, TOP_SPEF, PART_NETLIST and
+# PART_SPEF (flat), PART_LIB (top), PARTS (instance names), PROPAGATED (1 after the clock tree),
+# RESULT (a file for one line of figures), and LEFS where the timer keeps a layout database.
+
+if {[info exists ::env(LEFS)]} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+}
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+if {$::env(VIEW) eq "flat"} {
+  read_verilog $::env(PART_NETLIST)
+} else {
+  read_liberty $::env(PART_LIB)
+}
+read_verilog $::env(TOP_NETLIST)
+link_design {*}[expr {[info exists ::env(LINK_FLAGS)] ? $::env(LINK_FLAGS) : ""}] rgr_top
+
+# The mode's constraints are written in ps and fF.
+read_sdc $::env(SDC)
+if {$::env(PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+if {$::env(VIEW) eq "flat"} {
+  foreach part $::env(PARTS) {
+    read_spef -path $part $::env(PART_SPEF)
+  }
+}
+
+# FIGURES
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns [sta::total_negative_slack -min]
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+
+set out [open $::env(RESULT) w]
+puts $out [format "%s %s setup %.1f %.1f hold %.1f %.1f" $::env(VIEW) $::env(MODE) \
+  $setup $setup_tns $hold $hold_tns]
+close $out
