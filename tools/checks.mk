@@ -1,0 +1,246 @@
+# Checks outside sign-off (scripts/checks), run with openroad's Python, laypnr as the
+# timer, poppy as the simulator and plain Python. Each target fails on a miss or a missing input.
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 4
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEF := $(KIT)/lef
+TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PART_CELL_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef
+TOP_CELL_LEFS := $(PART_CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef
+PART_LEF := $(BUILD)/rgr_part/views/rgr_part.lef
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+
+ODB_PYTHON := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) -python
+# laypnr keeps the hierarchy that read_spef -path needs only with link_design -hier.
+TIMER := laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS)
+TIMER_LINK_FLAGS := -hier
+SIMULATOR := poppy sim -nospecify --threads $(CHECK_THREADS)
+
+# The latest database of a level, and the netlist to judge: the database's own, else synthesis's.
+latest_def = $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage)/$(1).def)))
+PART_CHECK_DEF ?= $(call latest_def,rgr_part)
+TOP_CHECK_DEF ?= $(call latest_def,rgr_top)
+PART_CHECK_NETLIST ?= $(if $(PART_CHECK_DEF),$(CHECKS)/part/db.v,$(BUILD)/rgr_part/synth/rgr_part.v)
+TOP_CHECK_NETLIST ?= $(if $(TOP_CHECK_DEF),$(CHECKS)/top/db.v,$(BUILD)/rgr_top/synth/rgr_top.v)
+PART_STITCH ?= $(firstword $(wildcard $(BUILD)/rgr_part/scan/chains.txt))
+TOP_STITCH ?= $(firstword $(wildcard $(BUILD)/rgr_top/scan/chains.txt))
+
+# need(WHAT,FILE): fail unless FILE is given and exists
+need = test -n "$(2)" -a -f "$(2)" || { echo "FAIL $(1): $(if $(2),$(2) is missing,no input)"; exit 1; }
+# shown(LOG): the checks' own lines of a tool's log, and the tool's status
+shown = status=0; $(1) > $(2) 2>&1 || status=$$?; \
+        grep -E '^(ok|MISS|FAIL|PASS|SHIFT|POWER|ERROR|FATAL|     )' $(2) | head -60 || true; \
+        test $$status -eq 0
+
+.PHONY: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-scan-part \
+        check-scan-top check-power-sim check-flat-timing check-selftest checks
+
+checks: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-power-sim \
+        check-flat-timing
+
+# DATABASE NETLISTS
+$(CHECKS)/part/db.v: $(PART_CHECK_DEF)
+	@$(call need,rgr_part database,$(PART_CHECK_DEF))
+	mkdir -p $(@D)
+	DEF=$< LEFS="$(TECH_LEF) $(PART_CELL_LEFS)" NETLIST=$@ $(TIMER) scripts/checks/db_netlist.tcl > $(@D)/db.log 2>&1
+
+$(CHECKS)/top/db.v: $(TOP_CHECK_DEF)
+	@$(call need,rgr_top database,$(TOP_CHECK_DEF))
+	@$(call need,partition abstract,$(PART_LEF))
+	mkdir -p $(@D)
+	DEF=$< LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(PART_LEF)" NETLIST=$@ $(TIMER) scripts/checks/db_netlist.tcl > $(@D)/db.log 2>&1
+
+# Chain table of the partition, which the top's chains pass through
+$(CHECKS)/part/chains.json: $(PART_CHECK_NETLIST) scripts/checks/chains.py
+	@$(call need,rgr_part netlist,$(PART_CHECK_NETLIST))
+	mkdir -p $(@D)
+	python3 scripts/checks/chains.py --netlist $< --top rgr_part $(addprefix --lef ,$(PART_CELL_LEFS)) \
+	  --json $@ --plusargs $(CHECKS)/part/chains.args > $(CHECKS)/part/chains.log || true
+	@test -f $@ || { echo "FAIL no chain table of rgr_part"; exit 1; }
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan-part: $(CHECKS)/part/db.v
+	@$(call shown,$(ODB_PYTHON) scripts/checks/floorplan.py --level part --def $(PART_CHECK_DEF) \
+	  $(addprefix --lef ,$(TECH_LEF) $(PART_CELL_LEFS)) \
+	  $(addprefix --settings ,$(wildcard flow/rgr_part/*.tcl flow/common/*.tcl)),$(CHECKS)/part/floorplan.log)
+	python3 scripts/checks/chains.py --netlist $< --top rgr_part $(addprefix --lef ,$(PART_CELL_LEFS)) \
+	  $(addprefix --stitch ,$(PART_STITCH))
+
+check-floorplan-top: $(CHECKS)/top/db.v $(CHECKS)/part/chains.json
+	@$(call shown,$(ODB_PYTHON) scripts/checks/floorplan.py --level top --def $(TOP_CHECK_DEF) \
+	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(PART_LEF)) \
+	  $(addprefix --settings ,$(wildcard flow/rgr_top/*.tcl flow/common/*.tcl)),$(CHECKS)/top/floorplan.log)
+	python3 scripts/checks/chains.py --netlist $< --top rgr_top $(addprefix --lef ,$(TOP_CELL_LEFS)) \
+	  --box rgr_part --box-ports rtl/rgr_part.sv --box-chains $(CHECKS)/part/chains.json \
+	  $(addprefix --stitch ,$(TOP_STITCH))
+
+# CLAMPS AND SLVT SHARE
+check-clamps: $(TOP_CHECK_NETLIST)
+	@$(call need,rgr_top netlist,$(TOP_CHECK_NETLIST))
+	python3 scripts/checks/clamps.py --netlist $(TOP_CHECK_NETLIST) --part-ports rtl/rgr_part.sv \
+	  $(addprefix --lef ,$(TOP_CELL_LEFS))
+
+check-slvt: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@$(call need,rgr_part netlist,$(PART_CHECK_NETLIST))
+	@$(call need,rgr_top netlist,$(TOP_CHECK_NETLIST))
+	python3 scripts/checks/slvt.py --level rgr_part=$(PART_CHECK_NETLIST) --level rgr_top=$(TOP_CHECK_NETLIST)
+
+# SCAN SHIFT
+$(CHECKS)/cells.v: scripts/checks/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/checks/cell_models.py --kit $(KIT)/verilog/stdcell $@
+
+check-scan: check-scan-part check-scan-top
+
+check-scan-part: $(PART_CHECK_NETLIST) $(CHECKS)/cells.v
+	@$(call need,rgr_part netlist,$(PART_CHECK_NETLIST))
+	mkdir -p $(CHECKS)/part
+	python3 scripts/checks/chains.py --netlist $(PART_CHECK_NETLIST) --top rgr_part \
+	  $(addprefix --lef ,$(PART_CELL_LEFS)) --plusargs $(CHECKS)/part/shift.args
+	@$(call shown,$(SIMULATOR) --top rgr_scan_tb $(CHECKS)/cells.v $(MACRO_MODELS) rtl/rgr_pkg.sv \
+	  $(PART_CHECK_NETLIST) tb/checks/rgr_scan_tb.sv $$(cat $(CHECKS)/part/shift.args),$(CHECKS)/part/shift.log)
+	@grep -q '^SHIFT PASS' $(CHECKS)/part/shift.log
+
+check-scan-top: $(TOP_CHECK_NETLIST) $(CHECKS)/part/chains.json $(CHECKS)/cells.v
+	@$(call need,rgr_top netlist,$(TOP_CHECK_NETLIST))
+	mkdir -p $(CHECKS)/top
+	python3 scripts/checks/chains.py --netlist $(TOP_CHECK_NETLIST) --top rgr_top \
+	  $(addprefix --lef ,$(TOP_CELL_LEFS)) --box rgr_part --box-ports rtl/rgr_part.sv \
+	  --box-chains $(CHECKS)/part/chains.json --plusargs $(CHECKS)/top/shift.args
+	@$(call shown,$(SIMULATOR) --top rgr_scan_tb +define+RGR_SCAN_TOP $(CHECKS)/cells.v $(MACRO_MODELS) \
+	  rtl/rgr_pkg.sv $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST) tb/checks/rgr_scan_tb.sv \
+	  $$(cat $(CHECKS)/top/shift.args),$(CHECKS)/top/shift.log)
+	@grep -q '^SHIFT PASS' $(CHECKS)/top/shift.log
+
+# POWER-OFF SIMULATION
+# POWER_SIM_VIEW is rtl or netlist. The RTL's own assertions are left out, since some fire on
+# the unknown state before the first reset, which this bench does not judge.
+POWER_SIM_VIEW ?= rtl
+POWER_BENCH := tb/checks/rgr_bank_probe.sv tb/checks/rgr_power_tb.sv
+POWER_FILES_rtl = $(RTL_FILES) tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS)
+POWER_FILES_netlist = $(CHECKS)/cells.v $(MACRO_MODELS) rtl/rgr_pkg.sv $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+
+check-power-sim: $(if $(filter netlist,$(POWER_SIM_VIEW)),$(CHECKS)/cells.v $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
+	mkdir -p $(CHECKS)/power
+	@$(call shown,$(SIMULATOR) --no-assert --top rgr_power_tb $(POWER_FILES_$(POWER_SIM_VIEW)) $(POWER_BENCH),\
+	  $(CHECKS)/power/$(POWER_SIM_VIEW).log)
+	@grep -q '^POWER PASS' $(CHECKS)/power/$(POWER_SIM_VIEW).log
+
+# FLAT TIMING
+# Extracted parasitics where routing has written them, else estimates from the placed databases.
+FLAT_CORNERS := slow fast
+FLAT_MODES := func off shift
+FLAT := $(CHECKS)/flat
+PART_SPEF ?= $(wildcard $(BUILD)/rgr_part/final/rgr_part.spef)
+TOP_SPEF ?= $(wildcard $(BUILD)/rgr_top/final/rgr_top.spef)
+PROPAGATED := $(if $(filter-out place,$(notdir $(patsubst %/,%,$(dir $(TOP_CHECK_DEF))))),1,0)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib,$(KIT)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+FLAT_LIBS_slow := $(call corner_libs,SS)
+FLAT_LIBS_fast := $(call corner_libs,FF)
+
+$(FLAT)/part.spef: $(CHECKS)/part/db.v
+	mkdir -p $(@D)
+	$(if $(PART_SPEF),cp $(PART_SPEF) $@,DEF=$(PART_CHECK_DEF) LEFS="$(TECH_LEF) $(PART_CELL_LEFS)" \
+	  LIBS="$(FLAT_LIBS_slow)" SPEF=$@ $(TIMER) scripts/checks/estimate_spef.tcl > $(FLAT)/part_spef.log 2>&1)
+
+$(FLAT)/top.spef: $(CHECKS)/top/db.v
+	mkdir -p $(@D)
+	$(if $(TOP_SPEF),cp $(TOP_SPEF) $@,DEF=$(TOP_CHECK_DEF) LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(PART_LEF)" \
+	  LIBS="$(FLAT_LIBS_slow)" SPEF=$@ $(TIMER) scripts/checks/estimate_spef.tcl > $(FLAT)/top_spef.log 2>&1)
+
+# flat_run(CORNER,MODE,VIEW)
+define flat_run
+	VIEW=$(3) MODE=$(2) SDC=constraints/rgr_top.$(2).sdc LIBS="$(FLAT_LIBS_$(1))" \
+	  LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(if $(filter top,$(3)),$(PART_LEF))" LINK_FLAGS=$(TIMER_LINK_FLAGS) \
+	  TOP_NETLIST=$(CHECKS)/top/db.v TOP_SPEF=$(FLAT)/top.spef PART_NETLIST=$(CHECKS)/part/db.v \
+	  PART_SPEF=$(FLAT)/part.spef \
+	  PART_LIB=$(BUILD)/rgr_part/views/rgr_part_$(1).lib PARTS="u_part0 u_part1 u_part2 u_part3" \
+	  PROPAGATED=$(PROPAGATED) RESULT=$(FLAT)/$(1)_$(2)_$(3).txt \
+	  $(TIMER) scripts/checks/flat_timing.tcl > $(FLAT)/$(1)_$(2)_$(3).log 2>&1 || rm -f $(FLAT)/$(1)_$(2)_$(3).txt
+
+endef
+
+check-flat-timing:
+	rm -rf $(FLAT)
+	$(MAKE) --no-print-directory $(FLAT)/part.spef $(FLAT)/top.spef
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode),flat)\
+	  $(if $(wildcard $(BUILD)/rgr_part/views/rgr_part_$(corner).lib),$(call flat_run,$(corner),$(mode),top))))
+	python3 scripts/checks/flat_summary.py --results $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+
+# SELF-TEST
+# Every check runs on its bad input from tests/cases/checks and must fail with the misses named.
+SELFTEST := $(CHECKS)/selftest
+CASES := tests/cases/checks
+EXPECT := scripts/checks/expect_miss.sh
+TINY_LEFS = LEFS="$(TECH_LEF) $(TOP_CELL_LEFS)"
+
+check-selftest: $(CHECKS)/cells.v
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)
+	python3 $(CASES)/tiny_level.py part $(SELFTEST)/part.v
+	python3 $(CASES)/tiny_level.py part $(SELFTEST)/part_loose.v --loose-flop
+	python3 $(CASES)/tiny_level.py part $(SELFTEST)/part_dead.v --dead-shift
+	python3 $(CASES)/tiny_level.py top $(SELFTEST)/top.v
+	python3 $(CASES)/tiny_level.py top $(SELFTEST)/top_mixed.v --mixed-clocks
+	python3 $(CASES)/tiny_level.py top $(SELFTEST)/top_free.v --free-request
+	@$(EXPECT) clamps $(SELFTEST)/clamps.log 'MISS u_part0.v reaches port v' 'MISS u_part0.q\[1\] reaches' -- \
+	  python3 scripts/checks/clamps.py --netlist $(CASES)/clamps_bad.v --part-ports $(CASES)/clamps_part.v \
+	  $(addprefix --lef ,$(TOP_CELL_LEFS))
+	@$(EXPECT) slvt $(SELFTEST)/slvt.log 'rgr_part: 2 SLVT of 4 cells, 50.0% MISS' -- \
+	  python3 scripts/checks/slvt.py --level rgr_part=$(CASES)/slvt_bad.v
+	@$(EXPECT) chains-loose $(SELFTEST)/chains_loose.log 'u_loose.q_reg .* is on no chain' -- \
+	  python3 scripts/checks/chains.py --netlist $(SELFTEST)/part_loose.v --top rgr_part $(addprefix --lef ,$(TOP_CELL_LEFS))
+	python3 scripts/checks/chains.py --netlist $(SELFTEST)/part.v --top rgr_part $(addprefix --lef ,$(TOP_CELL_LEFS)) \
+	  --json $(SELFTEST)/part.json --plusargs $(SELFTEST)/part.args > $(SELFTEST)/chains_part.log
+	@$(EXPECT) chains-clocks $(SELFTEST)/chains_clocks.log 'chain 40 mixes clocks clk rclk' -- \
+	  python3 scripts/checks/chains.py --netlist $(SELFTEST)/top_mixed.v --top rgr_top \
+	  $(addprefix --lef ,$(TOP_CELL_LEFS)) --box rgr_part --box-ports $(SELFTEST)/part.v --box-chains $(SELFTEST)/part.json
+	python3 scripts/checks/chains.py --netlist $(SELFTEST)/top_free.v --top rgr_top $(addprefix --lef ,$(TOP_CELL_LEFS)) \
+	  --box rgr_part --box-ports $(SELFTEST)/part.v --box-chains $(SELFTEST)/part.json \
+	  --plusargs $(SELFTEST)/top.args > $(SELFTEST)/chains_top.log
+	@$(EXPECT) shift-dead $(SELFTEST)/shift_dead.log 'SHIFT FAIL' -- \
+	  $(SIMULATOR) --top rgr_scan_tb $(CHECKS)/cells.v $(MACRO_MODELS) rtl/rgr_pkg.sv $(SELFTEST)/part_dead.v \
+	  tb/checks/rgr_scan_tb.sv $$(cat $(SELFTEST)/part.args)
+	@$(EXPECT) shift-request $(SELFTEST)/shift_request.log 'pwr_off_req left 0' -- \
+	  $(SIMULATOR) --top rgr_scan_tb +define+RGR_SCAN_TOP $(CHECKS)/cells.v $(MACRO_MODELS) rtl/rgr_pkg.sv \
+	  $(SELFTEST)/part.v $(SELFTEST)/top_free.v tb/checks/rgr_scan_tb.sv $$(cat $(SELFTEST)/top.args)
+	LEVEL=part NETLIST=$(SELFTEST)/part_loose.v DEF=$(SELFTEST)/part_bad.def LEF=$(SELFTEST)/part.lef \
+	  FAULTS="utilization orientation pins layers channel" \
+	  $(TIMER) $(CASES)/tiny_layout.tcl > $(SELFTEST)/layout_part.log 2>&1
+	LEVEL=top NETLIST=$(SELFTEST)/top_mixed.v DEF=$(SELFTEST)/top_bad.def PART_LEF=$(SELFTEST)/part.lef \
+	  FAULTS="orientation pins tracks channel" $(TIMER) $(CASES)/tiny_layout.tcl > $(SELFTEST)/layout_top.log 2>&1
+	@$(EXPECT) floorplan-part $(SELFTEST)/floorplan_part.log 'MISS utilization' 'MISS channel of 16.00 um' \
+	  'MISS pins on the north edge: req_ready' 'MISS lane 0' 'MISS facing pairs' 'MISS signal routing up to M6' -- \
+	  $(ODB_PYTHON) scripts/checks/floorplan.py --level part --def $(SELFTEST)/part_bad.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS))
+	@$(EXPECT) floorplan-top $(SELFTEST)/floorplan_top.log 'MISS channel of 18.00 um' 'MISS link pins in partition order' \
+	  'MISS facing pairs' 'MISS M7 tracks' 'MISS no routed net' -- \
+	  $(ODB_PYTHON) scripts/checks/floorplan.py --level top --def $(SELFTEST)/top_bad.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(SELFTEST)/part.lef)
+	DEF=$(SELFTEST)/part_bad.def LEFS="$(TECH_LEF) $(TOP_CELL_LEFS)" NETLIST=$(SELFTEST)/part_db.v \
+	  $(TIMER) scripts/checks/db_netlist.tcl > $(SELFTEST)/db_part.log 2>&1
+	DEF=$(SELFTEST)/top_bad.def LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(SELFTEST)/part.lef" NETLIST=$(SELFTEST)/top_db.v \
+	  $(TIMER) scripts/checks/db_netlist.tcl > $(SELFTEST)/db_top.log 2>&1
+	@$(EXPECT) chains-database $(SELFTEST)/chains_database.log 'u_loose.q_reg .* is on no chain' -- \
+	  python3 scripts/checks/chains.py --netlist $(SELFTEST)/part_db.v --top rgr_part $(addprefix --lef ,$(TOP_CELL_LEFS))
+	DEF=$(SELFTEST)/part_bad.def LEFS="$(TECH_LEF) $(TOP_CELL_LEFS)" LIBS="$(FLAT_LIBS_slow)" \
+	  SPEF=$(SELFTEST)/part.spef $(TIMER) scripts/checks/estimate_spef.tcl > $(SELFTEST)/spef_part.log 2>&1
+	DEF=$(SELFTEST)/top_bad.def LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(SELFTEST)/part.lef" LIBS="$(FLAT_LIBS_slow)" \
+	  SPEF=$(SELFTEST)/top.spef $(TIMER) scripts/checks/estimate_spef.tcl > $(SELFTEST)/spef_top.log 2>&1
+	VIEW=flat MODE=func SDC=$(CASES)/tiny.sdc LIBS="$(FLAT_LIBS_slow)" LEFS="$(TECH_LEF) $(TOP_CELL_LEFS)" \
+	  LINK_FLAGS=$(TIMER_LINK_FLAGS) TOP_NETLIST=$(SELFTEST)/top_db.v TOP_SPEF=$(SELFTEST)/top.spef \
+	  PART_NETLIST=$(SELFTEST)/part_db.v PART_SPEF=$(SELFTEST)/part.spef PARTS="u_part0 u_part1 u_part2 u_part3" \
+	  PROPAGATED=0 RESULT=$(SELFTEST)/slow_func_flat.txt $(TIMER) scripts/checks/flat_timing.tcl \
+	  > $(SELFTEST)/flat.log 2>&1
+	@$(EXPECT) flat-timing $(SELFTEST)/flat_summary.log 'MISS func slow: flat setup slack' -- \
+	  python3 scripts/checks/flat_summary.py --results $(SELFTEST) --modes func --corners slow
+	python3 $(CASES)/open_clamp.py rtl/rgr_top.sv $(SELFTEST)/rgr_top.sv u_clamp_ret_valid
+	@$(EXPECT) power-open-clamp $(SELFTEST)/power.log 'unknown block output while the partitions are off' \
+	  'POWER FAIL' -- $(SIMULATOR) --no-assert --top rgr_power_tb \
+	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top.sv,$(POWER_FILES_rtl)) $(POWER_BENCH)
+	@echo "PASS check-selftest"
