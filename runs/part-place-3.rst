@@ -69,7 +69,14 @@ of the tracks used), so the floorplan stays as it is; detailed routing will
 tell.
 
 The floorplan check passes (63.4% utilization, channels of at most 12 um,
-pins on their edges and quarters, facing pairs). The early sign-off check
+pins on their edges and quarters, facing pairs). On the database's netlist
+the chain check finds eight chains of 873 and 874 flops holding all 6,988
+flops, the scan shift simulation passes (SHIFT PASS, 1,292 bits compared) and
+the SLVT check reads 2.1%. The equivalence checker proves the database's
+netlist, with its scan outputs removed and ``scan_en`` held at 0, equal to the
+RTL in 7 s, and the synthesized netlist in 6 s, both with the synthesis
+stages as hints. These ran by hand with their outputs outside the build
+tree. The early sign-off check
 passed lock, taps, constraints, exceptions and SDC (SIGNOFF PARTIAL). Hold
 repair, the fast corner, the clock tree and routing were not run as flow
 stages.
