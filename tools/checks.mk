@@ -24,8 +24,9 @@ PART_CHECK_DEF ?= $(call latest_def,rgr_part)
 TOP_CHECK_DEF ?= $(call latest_def,rgr_top)
 PART_CHECK_NETLIST ?= $(if $(PART_CHECK_DEF),$(CHECKS)/part/db.v,$(BUILD)/rgr_part/synth/rgr_part.v)
 TOP_CHECK_NETLIST ?= $(if $(TOP_CHECK_DEF),$(CHECKS)/top/db.v,$(BUILD)/rgr_top/synth/rgr_top.v)
-PART_STITCH ?= $(firstword $(wildcard $(BUILD)/rgr_part/scan/chains.txt))
-TOP_STITCH ?= $(firstword $(wildcard $(BUILD)/rgr_top/scan/chains.txt))
+# The stitch step's list of chain members, written at placement
+PART_STITCH ?= $(wildcard $(BUILD)/rgr_part/place/scan_chains.txt)
+TOP_STITCH ?= $(wildcard $(BUILD)/rgr_top/place/scan_chains.txt)
 
 # need(WHAT,FILE): fail unless FILE is given and exists
 need = test -n "$(2)" -a -f "$(2)" || { echo "FAIL $(1): $(if $(2),$(2) is missing,no input)"; exit 1; }
@@ -243,4 +244,8 @@ check-selftest: $(CHECKS)/cells.v
 	@$(EXPECT) power-open-clamp $(SELFTEST)/power.log 'unknown block output while the partitions are off' \
 	  'POWER FAIL' -- $(SIMULATOR) --no-assert --top rgr_power_tb \
 	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top.sv,$(POWER_FILES_rtl)) $(POWER_BENCH)
+	python3 $(CASES)/bank_leak.py rtl/rgr_top.sv $(SELFTEST)/rgr_top_leak.sv
+	@$(EXPECT) power-bank-leak $(SELFTEST)/power_leak.log 'unknown input while the partitions are off' \
+	  'POWER FAIL' -- $(SIMULATOR) --no-assert --top rgr_power_tb \
+	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top_leak.sv,$(POWER_FILES_rtl)) $(POWER_BENCH)
 	@echo "PASS check-selftest"
