@@ -1,5 +1,4 @@
-// CRC-32 of a return flit and its header in two stages, the second of which
-// is the return register.
+// CRC-32 of each return flit in two stages.
 module rgr_crc
   import rgr_pkg::*;
 (

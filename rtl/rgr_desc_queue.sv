@@ -1,5 +1,4 @@
-// Per-source descriptor queues in one register-file macro, and the count of
-// outstanding gets that drops a fifth.
+// Descriptor queues of the sources and their counts of outstanding gets.
 module rgr_desc_queue
   import rgr_pkg::*;
 (

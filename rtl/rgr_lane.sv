@@ -1,5 +1,4 @@
-// One read lane: walks its line sequences, keeps up to eight reads in flight
-// and registers the returned lines.
+// One read lane of the partition.
 module rgr_lane
   import rgr_pkg::*;
 (
@@ -100,7 +99,7 @@ module rgr_lane
                                                              : {seg_addr, seg_entry, seg_count};
     end else if (issue) begin
       cur_addr <= cur_addr + LINE_ADDR_W'(LANES);
-      cur_entry <= cur_entry + 7'(32'(cur_addr[1:0]) + LANES >= 4);
+      cur_entry <= cur_entry + 7'(int'(cur_addr[1:0]) + LANES >= 4);
       cur_left <= cur_left - 7'd1;
     end
   end

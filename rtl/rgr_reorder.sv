@@ -1,5 +1,4 @@
-// Reorder buffer of 128 quads on eight register-file macros, read in order
-// once each entry holds every line its get needs.
+// Reorder buffer of 128 quads, read in entry order.
 module rgr_reorder
   import rgr_pkg::*;
 (
@@ -48,7 +47,8 @@ module rgr_reorder
   localparam int GROUPS_PER_QUAD = QUAD_W / LINE_W;
 
   // Waiting gets
-  logic [GET_W-1:0]      get_fifo [GET_DEPTH];
+  logic [GET_DEPTH-1:0][GET_W-1:0] get_fifo;
+  logic [GET_W-1:0]      get_in;
   logic [GET_PTR_W-1:0]  get_head;
   logic [GET_PTR_W-1:0]  get_tail;
   logic [GET_PTR_W:0]    get_count;
@@ -66,6 +66,7 @@ module rgr_reorder
   logic [3:0]            cur_end_word;
   logic                  cur_flush;
   logic                  cur_load;
+  logic                  cur_clk;
 
   // Reader
   logic [6:0]            read_ptr;
@@ -95,6 +96,7 @@ module rgr_reorder
   logic [3:0]            read_line;
   logic [3:0][LINE_W-1:0] through_data;
   logic [3:0]            through_clk;
+  logic                  out_clk;
 
   // GET BUFFER
   assign get_ready = get_count != (GET_PTR_W+1)'(GET_DEPTH);
@@ -114,11 +116,25 @@ module rgr_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (get_push) begin
-      get_fifo[get_tail] <= {get_tile, get_tag, get_offset, get_end_line, get_entries,
-                             get_flits, get_end_word, get_flush};
+  assign get_in = {get_tile, get_tag, get_offset, get_end_line, get_entries, get_flits,
+                   get_end_word, get_flush};
+
+  for (genvar i = 0; i < GET_DEPTH; i++) begin : g_get_entry
+    logic             entry_clk;
+    logic [GET_W-1:0] entry;
+
+    rgr_icg u_icg (
+      .clk         (clk),
+      .enable      ((get_push && get_tail == GET_PTR_W'(i)) || !rst_n),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= get_in;
     end
+
+    assign get_fifo[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -129,11 +145,16 @@ module rgr_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (get_pop) begin
-      {cur_tile, cur_tag, cur_offset, cur_end_line, cur_entries, cur_flits, cur_end_word,
-       cur_flush} <= get_fifo[get_head];
-    end
+  rgr_icg u_cur_icg (
+    .clk         (clk),
+    .enable      (get_pop || !rst_n),
+    .test_enable (scan_mode),
+    .gclk        (cur_clk)
+  );
+
+  always_ff @(posedge cur_clk) begin
+    {cur_tile, cur_tag, cur_offset, cur_end_line, cur_entries, cur_flits, cur_end_word,
+     cur_flush} <= get_fifo[get_head];
   end
 
   // LINE WRITES
@@ -259,7 +280,14 @@ module rgr_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
+  rgr_icg u_out_icg (
+    .clk         (clk),
+    .enable      (issue || !rst_n),
+    .test_enable (scan_mode),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       out_emit <= 1'b0;
       out_last <= 1'b0;
@@ -269,7 +297,7 @@ module rgr_reorder
       out_end_word <= '0;
       out_tile <= '0;
       out_tag <= '0;
-    end else if (issue) begin
+    end else begin
       out_emit <= emit;
       out_last <= emit && index == cur_flits;
       out_index <= index;

@@ -1,5 +1,4 @@
-// Splits a picked get into one line sequence per lane and allocates its
-// reorder entries.
+// Splits each picked get into line sequences for the lanes.
 module rgr_split
   import rgr_pkg::*;
 (
