@@ -68,7 +68,8 @@ $(PART)/%/rgr_part.png: $(PART)/%/rgr_part.odb flow/common/picture.tcl
 # Constraints, exceptions and taps on the placed partition.
 .PHONY: part-early
 part-early: $(PART)/place/rgr_part.odb
-	signoff run signoff/rgr_part.toml --early $(PART)/place/rgr_part.def --out $(BUILD)/signoff/part-early
+	signoff run signoff/rgr_part.toml --early $(PART)/place/rgr_part.def --out $(BUILD)/signoff/part-early \
+	  -j $(LAYOUT_THREADS)
 
 .PHONY: part-floorplan part-pdn part-scan part-place part-views part-pictures views
 part-floorplan: $(PART)/floorplan/rgr_part.odb
