@@ -12,11 +12,12 @@ $(BUILD)/stamps/part_sdc.sha: FORCE
 $(BUILD)/stamps/top_sdc.sha: FORCE
 	$(STAMP) $@ $(wildcard constraints/rgr_top.*.sdc)
 
-# The top reads the partition's slow view where one has been written.
-PART_SLOW_VIEW := $(wildcard $(BUILD)/rgr_part/views/rgr_part_slow.lib)
+# The top is timed against the partition's slow view, so the partition is laid
+# out first.
+PART_SLOW_VIEW := $(BUILD)/rgr_part/views/rgr_part_slow.lib
 
-$(BUILD)/stamps/part_slow_view.sha: FORCE
-	$(STAMP) $@ $(PART_SLOW_VIEW)
+$(BUILD)/stamps/part_slow_view.sha: $(PART_SLOW_VIEW) FORCE
+	$(STAMP) $@ $<
 
 $(BUILD)/rgr_part/synth/rgr_part.v: $(BUILD)/stamps/part_rtl.sha $(BUILD)/stamps/synth_script.sha \
                                      $(BUILD)/stamps/part_sdc.sha
