@@ -32,14 +32,14 @@ TOP_STITCH ?= $(wildcard $(BUILD)/rgr_top/place/scan_chains.txt)
 need = test -n "$(2)" -a -f "$(2)" || { echo "FAIL $(1): $(if $(2),$(2) is missing,no input)"; exit 1; }
 # shown(LOG): the checks' own lines of a tool's log, and the tool's status
 shown = status=0; $(1) > $(2) 2>&1 || status=$$?; \
-        grep -E '^(ok|MISS|FAIL|PASS|SHIFT|POWER|ERROR|FATAL|     )' $(2) | head -60 || true; \
+        grep -E '^(ok|MISS|FAIL|PASS|SHIFT|POWER|XCHECK|ERROR|FATAL|     )' $(2) | head -60 || true; \
         test $$status -eq 0
 
 .PHONY: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-scan-part \
-        check-scan-top check-power-sim check-flat-timing check-selftest checks
+        check-scan-top check-power-sim check-xcheck check-flat-timing check-selftest checks
 
 checks: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-power-sim \
-        check-flat-timing
+        check-xcheck check-flat-timing
 
 # DATABASE NETLISTS
 $(CHECKS)/part/db.v: $(PART_CHECK_DEF)
@@ -129,6 +129,16 @@ check-power-sim: $(if $(filter netlist,$(POWER_SIM_VIEW)),$(CHECKS)/cells.v $(PA
 	  $(CHECKS)/power/$(POWER_SIM_VIEW).log)
 	@grep -q '^POWER PASS' $(CHECKS)/power/$(POWER_SIM_VIEW).log
 
+# UNKNOWN CONTROL OUTPUTS AFTER RESET
+# XCHECK_VIEW is rtl or netlist, with the same files as the power-off bench.
+XCHECK_VIEW ?= rtl
+
+check-xcheck: $(if $(filter netlist,$(XCHECK_VIEW)),$(CHECKS)/cells.v $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
+	mkdir -p $(CHECKS)/xcheck
+	@$(call shown,$(SIMULATOR) --no-assert --top rgr_xcheck_tb $(POWER_FILES_$(XCHECK_VIEW)) \
+	  tb/checks/rgr_xcheck_tb.sv,$(CHECKS)/xcheck/$(XCHECK_VIEW).log)
+	@grep -q '^XCHECK PASS' $(CHECKS)/xcheck/$(XCHECK_VIEW).log
+
 # FLAT TIMING
 # Extracted parasitics where routing has written them, else estimates from the placed databases.
 FLAT_CORNERS := slow fast
@@ -156,7 +166,7 @@ $(FLAT)/top.spef: $(CHECKS)/top/db.v
 
 # flat_run(CORNER,MODE,VIEW)
 define flat_run
-	VIEW=$(3) MODE=$(2) SDC=constraints/rgr_top.$(2).sdc LIBS="$(FLAT_LIBS_$(1))" \
+	@VIEW=$(3) MODE=$(2) SDC=constraints/rgr_top.$(2).sdc LIBS="$(FLAT_LIBS_$(1))" \
 	  LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(if $(filter top,$(3)),$(PART_LEF))" LINK_FLAGS=$(TIMER_LINK_FLAGS) \
 	  TOP_NETLIST=$(CHECKS)/top/db.v TOP_SPEF=$(FLAT)/top.spef PART_NETLIST=$(CHECKS)/part/db.v \
 	  PART_SPEF=$(FLAT)/part.spef \
@@ -240,7 +250,7 @@ check-selftest: $(CHECKS)/cells.v
 	  > $(SELFTEST)/flat.log 2>&1
 	@$(EXPECT) flat-timing $(SELFTEST)/flat_summary.log 'MISS func slow: flat setup slack' -- \
 	  python3 scripts/checks/flat_summary.py --results $(SELFTEST) --modes func --corners slow
-	python3 $(CASES)/open_clamp.py rtl/rgr_top.sv $(SELFTEST)/rgr_top.sv u_clamp_ret_valid
+	python3 $(CASES)/tie_pin.py rtl/rgr_top.sv $(SELFTEST)/rgr_top.sv u_clamp_ret_valid open "1'b1"
 	@$(EXPECT) power-open-clamp $(SELFTEST)/power.log 'unknown block output while the partitions are off' \
 	  'POWER FAIL' -- $(SIMULATOR) --no-assert --top rgr_power_tb \
 	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top.sv,$(POWER_FILES_rtl)) $(POWER_BENCH)
@@ -248,4 +258,8 @@ check-selftest: $(CHECKS)/cells.v
 	@$(EXPECT) power-bank-leak $(SELFTEST)/power_leak.log 'unknown input while the partitions are off' \
 	  'POWER FAIL' -- $(SIMULATOR) --no-assert --top rgr_power_tb \
 	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top_leak.sv,$(POWER_FILES_rtl)) $(POWER_BENCH)
+	python3 $(CASES)/tie_pin.py rtl/rgr_top.sv $(SELFTEST)/rgr_top_float.sv u_clamp_req_ready open "1'bz"
+	@$(EXPECT) xcheck-float $(SELFTEST)/xcheck.log 'unknown control output after reset: req_ready x' 'XCHECK FAIL' -- \
+	  $(SIMULATOR) --no-assert --top rgr_xcheck_tb \
+	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top_float.sv,$(POWER_FILES_rtl)) tb/checks/rgr_xcheck_tb.sv
 	@echo "PASS check-selftest"
