@@ -179,6 +179,7 @@ endef
 check-flat-timing:
 	rm -rf $(FLAT)
 	$(MAKE) --no-print-directory $(FLAT)/part.spef $(FLAT)/top.spef
+	python3 scripts/checks/spef_lines.py $(FLAT)/part.spef $(FLAT)/top.spef
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode),flat)\
 	  $(if $(wildcard $(BUILD)/rgr_part/views/rgr_part_$(corner).lib),$(call flat_run,$(corner),$(mode),top))))
 	python3 scripts/checks/flat_summary.py --results $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
@@ -250,6 +251,9 @@ check-selftest: $(CHECKS)/cells.v
 	  > $(SELFTEST)/flat.log 2>&1
 	@$(EXPECT) flat-timing $(SELFTEST)/flat_summary.log 'MISS func slow: flat setup slack' -- \
 	  python3 scripts/checks/flat_summary.py --results $(SELFTEST) --modes func --corners slow
+	sed '30a\ this line is no SPEF' $(SELFTEST)/part.spef > $(SELFTEST)/part_bad.spef
+	@$(EXPECT) spef-lines $(SELFTEST)/spef_lines.log "part_bad.spef:31: cannot parse 'this line is no SPEF'" -- \
+	  python3 scripts/checks/spef_lines.py $(SELFTEST)/part_bad.spef
 	python3 $(CASES)/tie_pin.py rtl/rgr_top.sv $(SELFTEST)/rgr_top.sv u_clamp_ret_valid open "1'b1"
 	@$(EXPECT) power-open-clamp $(SELFTEST)/power.log 'unknown block output while the partitions are off' \
 	  'POWER FAIL' -- $(SIMULATOR) --no-assert --top rgr_power_tb \
