@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the kit's cell models for every threshold flavour into one build file."""
 
 import argparse
 import os

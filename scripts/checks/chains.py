@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Scan chains traced through a netlist: length, clock, and every flop on a chain."""
 
 import argparse
 import json

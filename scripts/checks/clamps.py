@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Every partition output reaches the top only through an rgr_clamp AND cell."""
 
 import argparse
 import os

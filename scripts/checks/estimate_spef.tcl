@@ -1,6 +1,3 @@
-# Parasitics estimated from a placed database, for flat timing before routing.
-# Environment: DEF, LEFS (the technology LEF first), LIBS, and SPEF to write.
-
 foreach lef $::env(LEFS) {
   read_lef $lef
 }

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Run a check on a bad input. It must fail, and its log must hold every pattern given.
-# Usage: expect_miss.sh NAME LOG PATTERN... -- COMMAND...
 set -uo pipefail
 
+# NAME LOG PATTERN... -- COMMAND...: the command must fail and its log hold every pattern.
 name=$1
 log=$2
 shift 2

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Flat timing against the top's own timing, for every mode and corner."""
 
 import argparse
 import os

@@ -1,8 +1,3 @@
-# Timing of one mode and corner across the hierarchy, or of the top alone with the partition's view.
-# Environment: VIEW (flat or top), MODE, SDC, LIBS, TOP_NETLIST, TOP_SPEF, PART_NETLIST and
-# PART_SPEF (flat), PART_LIB (top), PARTS (instance names), PROPAGATED (1 after the clock tree),
-# RESULT (a file for one line of figures), and LEFS where the timer keeps a layout database.
-
 if {[info exists ::env(LEFS)]} {
   foreach lef $::env(LEFS) {
     read_lef $lef

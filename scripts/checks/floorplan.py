@@ -1,5 +1,3 @@
-"""Floorplan targets on a placed or routed database: utilization, channels, pins, macros, layers, M7."""
-
 import argparse
 import re
 import sys

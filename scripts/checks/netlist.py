@@ -1,5 +1,3 @@
-"""Structural Verilog netlists and LEF pin directions for the project's checks."""
-
 import gzip
 import re
 import sys

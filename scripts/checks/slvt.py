@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""SLVT share of the standard cells in each level and over the whole design."""
 
 import argparse
 import os

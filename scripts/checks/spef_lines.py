@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Every line of a SPEF file is one that the format allows, since the timer passes over others."""
 
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy the top's RTL with a partition's unclamped idle output mixed into the banks' write enable."""
 
 import re
 import sys

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy the top's RTL with one pin of one instance tied to a constant, a bad input for the benches."""
 
 import argparse
 import re

@@ -1,10 +1,6 @@
-# Place and route a netlist of tiny_level.py into a DEF for the floorplan check's own tests.
-# Environment: LEVEL (part or top), NETLIST, DEF, LEF (an abstract to write), PART_LEF (top only),
-# and FAULTS, a list
-# of: utilization orientation pins layers tracks channel.
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
+# Faults: utilization orientation pins layers tracks channel
 set faults [expr {[info exists ::env(FAULTS)] ? $::env(FAULTS) : ""}]
 proc fault {name} { expr {[lsearch $::faults $name] >= 0} }
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write a small scan-stitched netlist of rgr_part or rgr_top for the checks' own tests."""
 
 import argparse
 
