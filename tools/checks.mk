@@ -36,10 +36,13 @@ shown = status=0; $(1) > $(2) 2>&1 || status=$$?; \
         test $$status -eq 0
 
 .PHONY: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-scan-part \
-        check-scan-top check-power-sim check-xcheck check-flat-timing check-selftest checks
+        check-scan-top check-power-sim check-xcheck check-flat-timing check-selftest checks checks-ci
 
 checks: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-power-sim \
         check-xcheck check-flat-timing
+
+# The share that CI runs on the placed databases it builds
+checks-ci: check-selftest check-floorplan-part check-floorplan-top
 
 # DATABASE NETLISTS
 $(CHECKS)/part/db.v: $(PART_CHECK_DEF)
