@@ -24,9 +24,12 @@ global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 
 # REPAIR
-# scan_en is held by case analysis and would keep all its loads unbuffered.
-# The setup margin is kept for the clock tree and the routes to come.
-repair_design -case_ports
+# scan_en is held by case analysis, under which its net would keep all its
+# loads unbuffered: free it while the design is repaired. The setup margin is
+# kept for the clock tree and the routes to come.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement
@@ -34,16 +37,15 @@ estimate_parasitics -placement
 
 # REPORTS
 set reports $build_dir/place/reports
+file delete -force $reports
 file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold.txt
-report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
 report_worst_slack -max -digits 1 > $reports/summary.txt
 report_tns -digits 1 >> $reports/summary.txt
 report_worst_slack -min -digits 1 >> $reports/summary.txt
 report_design_area >> $reports/summary.txt
 report_cell_usage -verbose > $reports/cells.txt
-tee -file $reports/congestion.txt [list check_routability -allow_congestion -report_file $reports/congestion.drc]
 
 # Threshold mix, taps and fill left out
 set counts {L 0 R 0 SL 0}
@@ -61,3 +63,8 @@ dict for {vt count} $counts {
 close $summary
 
 save_stage place
+
+# CONGESTION
+# A global route after the database is saved, for the congestion report alone
+tee -file $reports/congestion.txt [list global_route -allow_congestion -verbose \
+  -congestion_report_file $reports/congestion.rpt]
