@@ -11,9 +11,6 @@ and the signal layers held to M2 to M6.
    tns max 0.0
    worst slack min -9.4
    Design area 7440 um^2 64% utilization.
-   The tightest area, (57.0, 17.1) (59.3, 19.4) um, asks for 122% of what
-   detailed routing fills with ease; 0% of the die asks for over 100%, and what
-   passes 115% adds up to 62 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +41,10 @@ The worst placed path runs from ``lane_rsp_valid[1]`` through five gates
 (62 ps) into ``g_lane[1].u_lane.tag_head[0]``. ``lane_rsp_data`` reaches its
 registers 6 ps after the pins, well within the 60 ps that the plan allows. The
 worst register-to-register path, from ``u_queue.rd_valid`` to
-``u_pick.above[31]``, has 21 gates and meets by 36 ps. The tightest routing
-spot is at the pins of ``u_reorder.g_line[1].g_half[1]``, where the lanes'
-writes enter the pair's channel.
+``u_pick.above[31]``, has 21 gates and meets by 36 ps. The routability check
+found its tightest spot, at 122% of what detailed routing fills with ease, at
+the pins of ``u_reorder.g_line[1].g_half[1]``, where the lanes' writes enter
+the pair's channel; 62 tracks passed 115%.
 
 The placement repair, which aims past its 10 ps margin and allows for the
 wires and the tree to come, ended 38.5 ps short of its aim at the lane clock

@@ -11,16 +11,11 @@ clock).
 
 .. code-block:: text
 
-   Note: [FLOW-040] 27814 cells, 6988 of them registers, area 6652.5; the clock
-   of 833 ps is met with 1 ps to spare, by an estimate of the layout
    core 136.404 x 85.860 um (318 rows of 2526 sites), die 138.564 x 88.020 um
    worst slack max 48.4
    tns max 0.0
    worst slack min -9.9
    Design area 7431 um^2 63% utilization.
-   The tightest area, (93.5, 19.4) (95.8, 21.7) um, asks for 134% of what
-   detailed routing fills with ease; 6% of the die asks for over 100%, and what
-   passes 115% adds up to 464 tracks, 2 gcell edges lack tracks.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +56,10 @@ trial clock tree (188.7 to 206.6 ps of latency, 17.9 ps of skew) every clock
 gate enable meets, and the worst path is the same pick-to-split path at
 28.6 ps.
 
-Routing is tighter than in part-place-2: the crowded spots are the pin edges
-of the reorder macros, the worst at ``u_reorder.g_line[2].g_half[1]``, where
+Routing is tighter than in part-place-2: the routability check read 464
+tracks over 115% of easy fill, 6% of the die over 100%, and the crowded spots
+at the pin edges of the reorder macros, the worst (134%) at
+``u_reorder.g_line[2].g_half[1]``, where
 the lanes' write data and the reader's read data share the pair's channel. A
 global route in a scratch session on M2 to M6 ended with no overflow (22.6%
 of the tracks used), so the floorplan stays as it is; detailed routing will

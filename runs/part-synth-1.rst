@@ -6,12 +6,8 @@ lanes, at the slow corner with the functional constraints. It has half the
 cells that the plan estimated, so the outline is rederived from this netlist
 and not from the planned 150 x 95 um.
 
-.. code-block:: text
-
-   Note: [FLOW-040] 28885 cells, 6760 of them registers, area 6671.5; the clock
-   of 833 ps is missed by 28 ps, by an estimate of the layout
-   Note: [FLOW-046] the latest path runs from lane_rsp_valid[0] to
-   g_lane[0].u_lane.u_data_icg.u_cell/ENA
+Synthesis's own estimate of the layout missed the clock by 28 ps, on the
+path from ``lane_rsp_valid[0]`` to ``g_lane[0].u_lane.u_data_icg.u_cell/ENA``.
 
 .. list-table::
    :header-rows: 1

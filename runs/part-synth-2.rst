@@ -6,12 +6,9 @@ feed registers with no logic, ``tag_head`` steps with the registered
 ``line_valid``, and the lane data clock gate is enabled while any read is in
 flight. Synthesis now meets the clock by its own estimate.
 
-.. code-block:: text
-
-   Note: [FLOW-040] 27814 cells, 6988 of them registers, area 6652.5; the clock
-   of 833 ps is met with 1 ps to spare, by an estimate of the layout
-   Note: [FLOW-046] the latest path runs from u_align.out_flit[355]$_DFF_P_/QN
-   to u_tx.u_crc.part_q[176]$_DFF_P_/D
+By its estimate of the layout the clock is met with 1 ps to spare, and the
+latest path runs from ``u_align.out_flit[355]`` into the first CRC stage
+(``u_tx.u_crc.part_q[176]``).
 
 .. list-table::
    :header-rows: 1
