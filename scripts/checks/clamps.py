@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import CheckError, Flat, fail, read_lef_pins, read_modules, read_port_directions  # noqa: E402
 
 CLAMP_NAME = re.compile(r"(^|[/.])g_bit\[\d+\][./]u_and$")
-PASS_CELL = re.compile(r"^(BUF|HB\dx|INV)")
+PASS_CELL = re.compile(r"^(BUF|HB\dx|INV|CKINV)")
 
 
 def main():
