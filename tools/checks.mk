@@ -31,9 +31,9 @@ TOP_STITCH ?= $(wildcard $(BUILD)/rgr_top/place/scan_chains.txt)
 # need(WHAT,FILE): fail unless FILE is given and exists
 need = test -n "$(2)" -a -f "$(2)" || { echo "FAIL $(1): $(if $(2),$(2) is missing,no input)"; exit 1; }
 # shown(LOG): the checks' own lines of a tool's log, and the tool's status
-shown = status=0; $(1) > $(2) 2>&1 || status=$$?; \
+shown = { status=0; $(1) > $(2) 2>&1 || status=$$?; \
         grep -E '^(ok|MISS|FAIL|PASS|SHIFT|POWER|XCHECK|ERROR|FATAL|     )' $(2) | head -60 || true; \
-        test $$status -eq 0
+        test $$status -eq 0; }
 
 .PHONY: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-scan-part \
         check-scan-top check-power-sim check-xcheck check-flat-timing check-selftest checks checks-ci
@@ -65,20 +65,27 @@ $(CHECKS)/part/chains.json: $(PART_CHECK_NETLIST) scripts/checks/chains.py
 	@test -f $@ || { echo "FAIL no chain table of rgr_part"; exit 1; }
 
 # FLOORPLAN AND SCAN TARGETS
+# The floorplan and the chains are both judged before either fails the target.
 check-floorplan-part: $(CHECKS)/part/db.v
-	@$(call shown,$(ODB_PYTHON) scripts/checks/floorplan.py --level part --def $(PART_CHECK_DEF) \
+	@failed=0; \
+	$(call shown,$(ODB_PYTHON) scripts/checks/floorplan.py --level part --def $(PART_CHECK_DEF) \
 	  $(addprefix --lef ,$(TECH_LEF) $(PART_CELL_LEFS)) \
-	  $(addprefix --settings ,$(wildcard flow/rgr_part/*.tcl flow/common/*.tcl)),$(CHECKS)/part/floorplan.log)
+	  $(addprefix --settings ,$(wildcard flow/rgr_part/*.tcl flow/common/*.tcl)),$(CHECKS)/part/floorplan.log) \
+	  || failed=1; \
 	python3 scripts/checks/chains.py --netlist $< --top rgr_part $(addprefix --lef ,$(PART_CELL_LEFS)) \
-	  $(addprefix --stitch ,$(PART_STITCH))
+	  $(addprefix --stitch ,$(PART_STITCH)) || failed=1; \
+	exit $$failed
 
 check-floorplan-top: $(CHECKS)/top/db.v $(CHECKS)/part/chains.json
-	@$(call shown,$(ODB_PYTHON) scripts/checks/floorplan.py --level top --def $(TOP_CHECK_DEF) \
+	@failed=0; \
+	$(call shown,$(ODB_PYTHON) scripts/checks/floorplan.py --level top --def $(TOP_CHECK_DEF) \
 	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(PART_LEF)) \
-	  $(addprefix --settings ,$(wildcard flow/rgr_top/*.tcl flow/common/*.tcl)),$(CHECKS)/top/floorplan.log)
+	  $(addprefix --settings ,$(wildcard flow/rgr_top/*.tcl flow/common/*.tcl)),$(CHECKS)/top/floorplan.log) \
+	  || failed=1; \
 	python3 scripts/checks/chains.py --netlist $< --top rgr_top $(addprefix --lef ,$(TOP_CELL_LEFS)) \
 	  --box rgr_part --box-ports rtl/rgr_part.sv --box-chains $(CHECKS)/part/chains.json \
-	  $(addprefix --stitch ,$(TOP_STITCH))
+	  $(addprefix --stitch ,$(TOP_STITCH)) || failed=1; \
+	exit $$failed
 
 # CLAMPS AND SLVT SHARE
 check-clamps: $(TOP_CHECK_NETLIST)
