@@ -48,7 +48,7 @@ def main():
                 drivers[flat.find(net)] = (path, pin)
 
     def is_clamp(path):
-        return flat.cells[path].startswith("AND2x2_ASAP7_75t_") and CLAMP_NAME.search(path)
+        return flat.cells[path].startswith("AND2x") and CLAMP_NAME.search(path)
 
     parts = sorted(p for p, cell in flat.cells.items() if cell == args.part)
     if not parts:
