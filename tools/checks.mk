@@ -18,12 +18,14 @@ TIMER := laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS)
 TIMER_LINK_FLAGS := -hier
 SIMULATOR := poppy sim -nospecify --threads $(CHECK_THREADS)
 
-# The latest database of a level, and the netlist to judge: the database's own, else synthesis's.
+# The latest database of a level, else the placed one. The checks never rebuild a layout: run
+# them after the layout targets. The netlist to judge is the latest database's own, else
+# synthesis's.
 latest_def = $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage)/$(1).def)))
-PART_CHECK_DEF ?= $(call latest_def,rgr_part)
-TOP_CHECK_DEF ?= $(call latest_def,rgr_top)
-PART_CHECK_NETLIST ?= $(if $(PART_CHECK_DEF),$(CHECKS)/part/db.v,$(BUILD)/rgr_part/synth/rgr_part.v)
-TOP_CHECK_NETLIST ?= $(if $(TOP_CHECK_DEF),$(CHECKS)/top/db.v,$(BUILD)/rgr_top/synth/rgr_top.v)
+PART_CHECK_DEF ?= $(or $(call latest_def,rgr_part),$(BUILD)/rgr_part/place/rgr_part.def)
+TOP_CHECK_DEF ?= $(or $(call latest_def,rgr_top),$(BUILD)/rgr_top/place/rgr_top.def)
+PART_CHECK_NETLIST ?= $(if $(call latest_def,rgr_part),$(CHECKS)/part/db.v,$(BUILD)/rgr_part/synth/rgr_part.v)
+TOP_CHECK_NETLIST ?= $(if $(call latest_def,rgr_top),$(CHECKS)/top/db.v,$(BUILD)/rgr_top/synth/rgr_top.v)
 # The stitch step's list of chain members, written at placement
 PART_STITCH ?= $(wildcard $(BUILD)/rgr_part/place/scan_chains.txt)
 TOP_STITCH ?= $(wildcard $(BUILD)/rgr_top/place/scan_chains.txt)
