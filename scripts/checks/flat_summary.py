@@ -40,10 +40,11 @@ def main():
                 except ValueError as error:
                     misses.append(str(error))
             print(f"{mode:<6} {corner:<6} {setup:>11.1f} {setup_tns:>9.1f} {hold:>10.1f} {hold_tns:>9.1f} {own}")
+            paths = flat_path.replace(".txt", ".log")
             if setup < 0:
-                misses.append(f"{mode} {corner}: flat setup slack {setup:.1f} ps")
+                misses.append(f"{mode} {corner}: flat setup slack {setup:.1f} ps, paths in {paths}")
             if hold < 0:
-                misses.append(f"{mode} {corner}: flat hold slack {hold:.1f} ps")
+                misses.append(f"{mode} {corner}: flat hold slack {hold:.1f} ps, paths in {paths}")
 
     for miss in misses:
         print(f"MISS {miss}")
