@@ -10,11 +10,14 @@ set_voltage_domain -name Core -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # Rails on M1 and M2, straps on M5 and M6. Every M6 strap is a supply pin,
-# which the top's M7 straps reach wherever they cross the partition.
+# which the top's M7 straps reach wherever they cross the partition. The rails
+# reach M5 through one stack of vias at each crossing, and these stacks carry
+# most of the drop: at the platform's 5.4 um the M5 straps left about twice the
+# partition's 0.6% budget, so they stand three times as dense.
 define_pdn_grid -name core -voltage_domains Core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

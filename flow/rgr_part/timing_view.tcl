@@ -11,7 +11,7 @@ load_stage $stage
 set views $build_dir/views
 file mkdir $views
 set sdc_in [open $sdc_func]
-set sdc_out [open $views/$design.views.sdc w]
+set sdc_out [open $views/${design}_$corner.sdc w]
 while {[gets $sdc_in line] >= 0} {
   if {![string match set_driving_cell* $line]} {
     puts $sdc_out $line
@@ -19,7 +19,7 @@ while {[gets $sdc_in line] >= 0} {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $views/$design.views.sdc
+read_sdc $views/${design}_$corner.sdc
 
 source $platform/setRC.tcl
 estimate_parasitics -placement
