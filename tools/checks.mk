@@ -32,7 +32,7 @@ TOP_STITCH ?= $(wildcard $(BUILD)/rgr_top/place/scan_chains.txt)
 
 # need(WHAT,FILE): fail unless FILE is given and exists
 need = test -n "$(2)" -a -f "$(2)" || { echo "FAIL $(1): $(if $(2),$(2) is missing,no input)"; exit 1; }
-# shown(LOG): the checks' own lines of a tool's log, and the tool's status
+# shown(COMMAND,LOG): run COMMAND into LOG, show the checks' own lines, keep its status
 shown = { status=0; $(1) > $(2) 2>&1 || status=$$?; \
         grep -E '^(ok|MISS|FAIL|PASS|SHIFT|POWER|XCHECK|ERROR|FATAL|     )' $(2) | head -60 || true; \
         test $$status -eq 0; }
