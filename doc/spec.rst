@@ -524,9 +524,9 @@ Pins and crossing wires
      - 596
      - 150 um
 
-The tightest edge is a column of the top's north side, at 0.23 um per pin
-against an M7 pitch of 0.064 um. The pins fit in the two thirds of M7 that are
-not reserved, with M5 as a second pin layer if needed.
+The tightest edge is a column of the top's north side, with 714 pins in
+162 um. That is 0.23 um per pin against the 0.048 um track pitch of M5, which
+carries the pins and stays clear of the M7 reservation.
 
 The read data of the lanes crosses columns on M6 and M7. The worst cut is
 between columns 1 and 2, which eight 128-bit buses and eight lane request
