@@ -354,40 +354,43 @@ Column ``p`` holds, from north to south:
 - bank group ``p`` and its placement region
 - local slot ``p`` in the local band, over its pins on the south edge
 
-.. list-table:: Outline (estimates until first synthesis)
+.. list-table:: Outline, width x height in um
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 27 27
 
    * - item
-     - width (um)
-     - height (um)
+     - plan (estimate)
+     - from the first synthesis
    * - die
-     - 650
-     - 325
+     - 650 x 325
+     - 630 x 315
    * - column pitch
      - 162
-     - 325
-   * - partition
      - 150
-     - 95
+   * - partition
+     - 150 x 95
+     - 138 x 88
    * - gap between partitions
      - 12
-     - 95
-   * - clamp channel, along the north edge
-     - 650
      - 12
+   * - clamp channel, along the north edge
+     - 12 high
+     - 12 high
    * - lane clamp row and FIFO strip
-     - 162
-     - 23
+     - 23 high
+     - 20 high
    * - bank group block
-     - 91
-     - 180
+     - 91 x 180
+     - 91 x 180
    * - group placement region
-     - 71
-     - 180
+     - 71 x 180
+     - 59 x 180
    * - local band, along the south edge
-     - 650
-     - 15
+     - 15 high
+     - 15 high
+
+The section on sizes and margins derives both columns. The outline is frozen
+with the RTL.
 
 Clamp channel
 ~~~~~~~~~~~~~
@@ -477,21 +480,35 @@ measured figures.
 Partition area and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We plan 60,000 cells per partition at about 0.1 um² each, or 6,000 um²
+We planned 60,000 cells per partition at about 0.1 um² each, or 6,000 um²
 (estimate). The nine 1R1W macros are 8.36 x 33.6 um each, or 2,528 um². At 64%
 utilization, counting macros, the partition needs
 
     (6,000 + 2,528) / 0.64 = 13,300 um²
 
-and we take 150 x 95 um (14,250 um²). The extra 7% is for the macros' halos,
-the reorder row's pin channels and the buffers that placement adds.
+and the plan took 150 x 95 um (14,250 um²). The extra 7% was for the macros'
+halos, the reorder row's pin channels and the buffers that placement adds.
 
-The column pitch is the partition width and one 12 um gap, 162 um. Four
-columns give a die 650 um wide, and the 2:1 outline makes it 325 um high. The
-column height then splits as 12 um of clamp channel, 95 um of partition,
+The column pitch is the partition width and one 12 um gap, 162 um in the plan.
+Four columns give a die 650 um wide, and the 2:1 outline makes it 325 um high.
+The column height then splits as 12 um of clamp channel, 95 um of partition,
 23 um of lane clamps and FIFOs, 180 um of bank group and 15 um of local band.
 The die is about 211,000 um², of which 44,900 um² are banks and 57,000 um²
 partitions.
+
+The first synthesis gave under half the planned cells (run part-synth-1), and
+the layout scripts now size the partition from the synthesized area. They count
+the scan flops' extra area exactly and allow 3% for repair and 2% for taps, as
+measured in the first placement, at 64% with macros. This gives a partition of
+about 138 x 88 um (run part-place-2 and later). The pitch is then 150 um, and
+2:1 would make the die 600 x 300 um. The column no longer fits in 300 um,
+because the bank group fixes 180 um of it:
+
+    12 + 88 + 20 + 180 + 15 = 315 um
+
+The die is therefore 315 um high and 630 um wide, and the spare width goes to
+the margins at the east and west edges. The lane strip is held at 20 um, which
+is the least that its clamps and FIFOs need (estimate).
 
 The top holds about 35,000 cells of logic and about 20,000 hold buffers on the
 banks' address and write-data pins, which need 50 ps of hold at every corner
@@ -525,8 +542,9 @@ Pins and crossing wires
      - 150 um
 
 The tightest edge is a column of the top's north side, with 714 pins in
-162 um. That is 0.23 um per pin against the 0.048 um track pitch of M5, which
-carries the pins and stays clear of the M7 reservation.
+150 um after the first synthesis (162 um in the plan). That is 0.21 um per pin
+against the 0.048 um track pitch of M5, which carries the pins and stays clear
+of the M7 reservation.
 
 The read data of the lanes crosses columns on M6 and M7. The worst cut is
 between columns 1 and 2, which eight 128-bit buses and eight lane request
@@ -582,7 +600,8 @@ Bank read path
 A remote line read runs in one cycle from the bank's clock through the
 requester's eight-way mux and the crossing wire into the partition's lane
 register. The longest run, from group 0 to partition 3, has up to 650 um of
-wire.
+wire in the planned outline and somewhat less in the outline from the first
+synthesis.
 
 .. list-table:: Bank read path, slow corner, LVT repeaters (estimate)
    :header-rows: 1
@@ -791,7 +810,7 @@ Power grid
 
 Bumps sit on a 48 um grid over the whole die, about 13 x 6 sites (estimate).
 Over the partitions they carry ``VDD_SW`` and ``VSS``, and elsewhere ``VDD``
-and ``VSS``. The switched rail has bumps only over the partitions, about six
+and ``VSS``. The switched rail has bumps only over the partitions, four to six
 sites per partition (estimate).
 
 The top's grid has a mesh on M8 and M9 under the bumps and straps on M7. The
@@ -830,9 +849,10 @@ in each level. In the RTL every ``scan_out`` is tied to 0 and ``scan_in`` and
      - 1
      - 40
 
-A chain holds at most about 1,000 flops. We expect 7,000 to 8,000 flops per
-partition and about 5,000 on the top's ``clk`` side, both estimates until
-synthesis, and eight chains per level keep within the limit. The ``rclk`` flops
+A chain holds at most about 1,000 flops. The partition has 6,988 flops after
+synthesis (run part-synth-2), or about 875 per chain. We expect about 5,000 on
+the top's ``clk`` side (estimate), and eight chains keep within the limit
+there too. The ``rclk`` flops
 are on a chain of their own, and no chain crosses between the clocks.
 
 ``scan_mode`` opens the clamps, bypasses the reset synchronizers, holds the
