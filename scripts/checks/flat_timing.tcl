@@ -33,8 +33,8 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set setup_tns [sta::total_negative_slack -max]
 set hold_tns [sta::total_negative_slack -min]
-report_checks -path_delay max -group_path_count 5 -digits 1
-report_checks -path_delay min -group_path_count 5 -digits 1
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1
 
 set out [open $::env(RESULT) w]
 puts $out [format "%s %s setup %.1f %.1f hold %.1f %.1f" $::env(VIEW) $::env(MODE) \
