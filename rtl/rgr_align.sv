@@ -1,7 +1,9 @@
 // Shifts the quads of a get so that each flit starts at the get's first word.
 module rgr_align
   import rgr_pkg::*;
-(
+#(
+  parameter int WORDS = QUAD_W / 32
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_mode,
@@ -12,9 +14,9 @@ module rgr_align
   input  logic                    in_emit,
   input  logic                    in_last,
   input  logic [FLIT_INDEX_W-1:0] in_index,
-  input  logic [3:0]              in_offset,
   input  logic [3:0][3:0]         in_shift,         // copies of the offset, one per line
-  input  logic [3:0]              in_end_word,
+  input  logic [WORDS-1:0]        in_from_new,      // words taken from this quad
+  input  logic [WORDS-1:0]        in_keep,          // words inside the get
   input  logic [TILE_W-1:0]       in_tile,
   input  logic [TAG_W-1:0]        in_tag,
 
@@ -27,16 +29,12 @@ module rgr_align
   output logic [TAG_W-1:0]        out_tag
 );
 
-  localparam int WORDS = QUAD_W / 32;
-
   logic [QUAD_W-1:0] rotated;
   logic [QUAD_W-1:0] previous;      // last quad, already rotated
   logic [QUAD_W-1:0] merged;
   logic              previous_clk;
   logic              flit_clk;
   logic              load_flit;
-  logic [WORDS-1:0]  from_new;      // word comes from the newer quad
-  logic [WORDS-1:0]  keep;
 
   // ROTATE
   // Word t of the rotated quad is word (t + offset) mod 16, so the words of
@@ -69,12 +67,9 @@ module rgr_align
 
   // MERGE
   // Words past the end of the get are zero in its last flit.
-  assign from_new = (in_offset == 4'd0) ? '1 : ~({WORDS{1'b1}} >> in_offset);
-  assign keep = in_last ? {WORDS{1'b1}} >> (4'd15 - in_end_word) : '1;
-
   for (genvar t = 0; t < WORDS; t++) begin : g_word
-    assign merged[32*t +: 32] = !keep[t] ? '0
-                              : from_new[t] ? rotated[32*t +: 32] : previous[32*t +: 32];
+    assign merged[32*t +: 32] = !in_keep[t] ? '0
+                              : in_from_new[t] ? rotated[32*t +: 32] : previous[32*t +: 32];
   end
 
   // FLIT REGISTER

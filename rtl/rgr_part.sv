@@ -111,9 +111,9 @@ module rgr_part
   logic                         quad_emit;
   logic                         quad_last;
   logic [FLIT_INDEX_W-1:0]      quad_index;
-  logic [3:0]                   quad_offset;
   logic [3:0][3:0]              quad_shift;
-  logic [3:0]                   quad_end_word;
+  logic [15:0]                  quad_from_new;
+  logic [15:0]                  quad_keep;
   logic [TILE_W-1:0]            quad_tile;
   logic [TAG_W-1:0]             quad_tag;
   logic                         reorder_busy;
@@ -248,6 +248,7 @@ module rgr_part
     .bypass_addr    (bypass_addr),
     .bypass_len     (bypass_len),
     .bypass_last_line (bypass_last_line),
+    .pick_read      (pick_valid && !pick_bypass),
     .rd_valid       (rd_valid),
     .rd_tile        (rd_tile),
     .rd_tag         (rd_tag),
@@ -322,9 +323,9 @@ module rgr_part
     .out_emit      (quad_emit),
     .out_last      (quad_last),
     .out_index     (quad_index),
-    .out_offset    (quad_offset),
     .out_shift     (quad_shift),
-    .out_end_word  (quad_end_word),
+    .out_from_new  (quad_from_new),
+    .out_keep      (quad_keep),
     .out_tile      (quad_tile),
     .out_tag       (quad_tag),
     .busy          (reorder_busy)
@@ -339,9 +340,9 @@ module rgr_part
     .in_emit     (quad_emit),
     .in_last     (quad_last),
     .in_index    (quad_index),
-    .in_offset   (quad_offset),
     .in_shift    (quad_shift),
-    .in_end_word (quad_end_word),
+    .in_from_new (quad_from_new),
+    .in_keep     (quad_keep),
     .in_tile     (quad_tile),
     .in_tag      (quad_tag),
     .out_valid   (flit_valid),

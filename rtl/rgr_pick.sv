@@ -43,6 +43,8 @@ module rgr_pick
 
   logic [SOURCES-1:0] eligible;
   logic [SOURCES-1:0] eligible_next;
+  logic [SOURCES-1:0] request;
+  logic [SOURCES-1:0] bypass_onehot;
   logic               take;
   logic [SOURCES-1:0] above;            // sources after the last grant
   logic [SOURCES-1:0] grant;
@@ -74,11 +76,15 @@ module rgr_pick
   end
 
   // ARBITER
-  // A pick waits while the get of the one before is read from the queue, so
-  // that only one get enters the splitter in a cycle.
-  assign grant = first_set(eligible & above) | (|(eligible & above) ? '0 : first_set(eligible));
-  assign any = |eligible;
-  assign take = any && room && !pick_valid && !queue_read;
+  // The source picked at the last edge is left out, since it is not yet in
+  // the registered eligibility. The bypass register's source is left out
+  // while a get read from the queue enters the splitter, which then takes
+  // no second get in the same cycle.
+  assign bypass_onehot = bypass_valid ? SOURCES'(1) << bypass_src : '0;
+  assign request = eligible & ~pick_onehot & ~(queue_read ? bypass_onehot : '0);
+  assign grant = first_set(request & above) | (|(request & above) ? '0 : first_set(request));
+  assign any = |request;
+  assign take = any && room;
 
   always_comb begin
     grant_src = '0;
@@ -89,7 +95,7 @@ module rgr_pick
     end
   end
 
-  assign grant_bypass = bypass_valid && |(grant & (SOURCES'(1) << bypass_src));
+  assign grant_bypass = |(grant & bypass_onehot);
   assign bypass_push = take && grant_bypass;
 
   // Bits above the lowest set bit, with a logarithmic prefix OR
@@ -162,5 +168,7 @@ module rgr_pick
     (grant & (grant - SOURCES'(1))) == '0);
   a_pick_eligible : assert property (@(posedge clk) disable iff (!rst_n)
     !take || |(grant & head_valid_next));
+  a_one_pick : assert property (@(posedge clk) disable iff (!rst_n)
+    !take || (grant & pick_onehot) == '0);
 
 endmodule

@@ -32,9 +32,9 @@ module rgr_reorder
   output logic                          out_emit,         // the quad completes a flit
   output logic                          out_last,
   output logic [FLIT_INDEX_W-1:0]       out_index,
-  output logic [3:0]                    out_offset,
   output logic [3:0][3:0]               out_shift,        // copies of the offset
-  output logic [3:0]                    out_end_word,
+  output logic [15:0]                   out_from_new,     // words taken from this quad
+  output logic [15:0]                   out_keep,         // words inside the get
   output logic [TILE_W-1:0]             out_tile,
   output logic [TAG_W-1:0]              out_tag,
 
@@ -83,6 +83,8 @@ module rgr_reorder
   logic [3:0]            hit;
   logic                  issue;
   logic                  emit;
+  logic                  single;
+  logic                  last_flit;
   logic                  get_end;
   logic                  step;             // an entry is issued
 
@@ -205,7 +207,10 @@ module rgr_reorder
                 & (last_entry ? 4'b1111 >> (2'd3 - cur_end_line) : 4'b1111);
 
   assign issue = cur_valid && &(~need | head_valid | hit);
-  assign emit = cur_offset == '0 || !first;
+  // A get of one quad gives its only flit from that quad.
+  assign single = cur_entries == '0;
+  assign emit = cur_offset == '0 || !first || single;
+  assign last_flit = emit && index == cur_flits;
   assign get_end = issue && (flush_slot || (last_entry && !cur_flush));
   assign step = issue && !flush_slot;
 
@@ -292,18 +297,18 @@ module rgr_reorder
       out_emit <= 1'b0;
       out_last <= 1'b0;
       out_index <= '0;
-      out_offset <= '0;
       out_shift <= '0;
-      out_end_word <= '0;
+      out_from_new <= '0;
+      out_keep <= '0;
       out_tile <= '0;
       out_tag <= '0;
     end else begin
       out_emit <= emit;
-      out_last <= emit && index == cur_flits;
+      out_last <= last_flit;
       out_index <= index;
-      out_offset <= cur_offset;
       out_shift <= {4{cur_offset}};
-      out_end_word <= cur_end_word;
+      out_from_new <= (cur_offset == '0 || single) ? '1 : ~(16'hFFFF >> cur_offset);
+      out_keep <= last_flit ? 16'hFFFF >> (4'd15 - cur_end_word) : '1;
       out_tile <= cur_tile;
       out_tag <= cur_tag;
     end

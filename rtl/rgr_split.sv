@@ -13,6 +13,7 @@ module rgr_split
   input  logic [WORD_ADDR_W-1:0]     bypass_addr,
   input  logic [LEN_W-1:0]           bypass_len,
   input  logic [7:0]                 bypass_last_line,
+  input  logic                       pick_read,        // a picked get is read from the queue
   input  logic                       rd_valid,
   input  logic [TILE_W-1:0]          rd_tile,
   input  logic [TAG_W-1:0]           rd_tag,
@@ -37,7 +38,7 @@ module rgr_split
   output logic [5:0]                 get_entries,      // entries minus one
   output logic [4:0]                 get_flits,        // flits minus one
   output logic [3:0]                 get_end_word,     // last word in the last flit
-  output logic                       get_flush,        // one flit more than entries
+  output logic                       get_flush,        // a flit after the last entry
   input  logic                       get_ready,
 
   input  logic                       release_entry,
@@ -46,14 +47,14 @@ module rgr_split
 
   localparam int DESC_W = TILE_W + TAG_W + WORD_ADDR_W + LEN_W + 8;
   localparam int LANE_SHIFT = $clog2(LANES);
+  localparam int DEPTH = 3;
 
   // Input buffer
   logic [1:0]          count;
+  logic [1:0]          kept;             // entries left after the pop
+  logic [DEPTH-1:0][DESC_W-1:0] entry;
   logic [DESC_W-1:0]   head;
-  logic [DESC_W-1:0]   spare;
   logic [DESC_W-1:0]   incoming;
-  logic [1:0]          load;
-  logic [1:0]          entry_clk;
   logic                push;
   logic                pop;
 
@@ -74,40 +75,54 @@ module rgr_split
 
   // INPUT BUFFER
   // A get picked from the bypass register enters at the pick, one from the
-  // queue a cycle later. The picker keeps the two apart.
+  // queue two edges later, and the picker keeps them from meeting. Entry 0
+  // is the head, a pop moves the others down and a push fills the first
+  // free entry. Room counts the queue reads still on their way.
   assign incoming = rd_valid ? {rd_last_line, rd_len, rd_addr, rd_tag, rd_tile}
                              : {bypass_last_line, bypass_len, bypass_addr, bypass_tag, bypass_tile};
   assign push = rd_valid || bypass_push;
   assign pop = count != 2'd0 && take;
-  assign room = count + 2'(rd_valid) <= 2'd1;
-
-  assign load[0] = (push && (count == 2'd0 || (count == 2'd1 && pop))) || (pop && count == 2'd2);
-  assign load[1] = push && ((count == 2'd1 && !pop) || count == 2'd2);
+  assign kept = count - 2'(pop);
+  assign room = 3'(count) + 3'(rd_valid) + 3'(pick_read) < 3'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
+      count <= kept + 2'(push);
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry_clock
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic fill;
+    logic shift;
+    logic entry_clk;
+
+    assign fill = push && kept == 2'(i);
+
     rgr_icg u_icg (
       .clk         (clk),
-      .enable      (load[i] || !rst_n),
+      .enable      (fill || shift || !rst_n),
       .test_enable (scan_mode),
-      .gclk        (entry_clk[i])
+      .gclk        (entry_clk)
     );
+
+    if (i < DEPTH - 1) begin : g_inner
+      assign shift = pop && count > 2'(i + 1);
+
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= fill ? incoming : entry[i+1];
+      end
+    end else begin : g_last
+      assign shift = 1'b0;
+
+      always_ff @(posedge entry_clk) begin
+        entry[i] <= incoming;
+      end
+    end
   end
 
-  always_ff @(posedge entry_clk[0]) begin
-    head <= (count == 2'd2) ? spare : incoming;
-  end
-
-  always_ff @(posedge entry_clk[1]) begin
-    spare <= incoming;
-  end
+  assign head = entry[0];
 
   // CHOSEN GET
   assign have = count != 2'd0;
@@ -160,7 +175,8 @@ module rgr_split
   assign get_entries = last_line[7:2];
   assign get_flits = len[LEN_W-1:4];
   assign get_end_word = len[3:0];
-  assign get_flush = addr[3:0] != 4'd0 && last_line[7:2] == 6'(len[LEN_W-1:4]);
+  assign get_flush = addr[3:0] != 4'd0 && last_line[7:2] == 6'(len[LEN_W-1:4])
+                     && last_line[7:2] != 6'd0;
 
   assign busy = count != 2'd0;
 
@@ -168,7 +184,7 @@ module rgr_split
   a_one_source : assert property (@(posedge clk) disable iff (!rst_n)
     !(rd_valid && bypass_push));
   a_buffer_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    !(count == 2'd2 && push && !pop));
+    !(kept == 2'(DEPTH) && push));
   a_free_bound : assert property (@(posedge clk) disable iff (!rst_n)
     free <= 8'(REORDER_ENTRIES));
 
