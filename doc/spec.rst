@@ -472,10 +472,9 @@ Pins
 Sizes and margins
 -----------------
 
-Every cell count below is an estimate until synthesis, and every figure that
-rests on the typical-only SRAM views is an estimate. The outline is rederived
-from the first synthesis and frozen with the RTL. The run records hold the
-measured figures.
+Figures that rest on planned cell counts or on the typical-only SRAM views are
+estimates and are marked as such. Figures taken from a run name it, and the run
+records hold the measurements.
 
 Partition area and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
