@@ -1,0 +1,11 @@
+set clk_period 833.3
+set rclk_period 4000.0
+set scan_share 0.1
+
+# TEST INPUTS
+# Scan is idle in operation.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan is idle in operation.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/rgr_top.common.sdc
