@@ -133,7 +133,9 @@ module rgr_part
 
   // RESET
   // The sequencer's reset is registered once here, so that its tree to every
-  // register of the partition starts at the clock edge.
+  // register of the partition starts at the clock edge. Ready and ret_up
+  // therefore follow rst_n an edge later, which the top does not see,
+  // because the sequencer closes the clamps whenever it holds the reset.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end

@@ -196,8 +196,9 @@ module rgr_reorder
   end
 
   // READER
-  // Slot indices past the last entry stand for the extra flit of a get whose
-  // words reach into one more flit than quads.
+  // With a start offset, flit k leaves with entry k + 1. A get with as many
+  // flits as entries therefore takes one slot past its last entry, which
+  // reads nothing and sends the last flit.
   assign first = slot == '0;
   assign last_entry = slot == cur_entries;
   assign flush_slot = slot > cur_entries;
@@ -207,6 +208,7 @@ module rgr_reorder
                 & (last_entry ? 4'b1111 >> (2'd3 - cur_end_line) : 4'b1111);
 
   assign issue = cur_valid && &(~need | head_valid | hit);
+
   // A get of one quad gives its only flit from that quad.
   assign single = cur_entries == '0;
   assign emit = cur_offset == '0 || !first || single;
