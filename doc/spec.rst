@@ -807,18 +807,19 @@ activity.
 Power grid
 ----------
 
-Bumps sit on a 48 um grid over the whole die, about 13 x 6 sites (estimate).
-Over the partitions they carry ``VDD_SW`` and ``VSS``, and elsewhere ``VDD``
-and ``VSS``. The switched rail has bumps only over the partitions, four to six
-sites per partition (estimate).
+Bumps sit on a 48 um grid centred on the die, about 13 x 6 sites (estimate),
+with supply and ground bumps in a checkerboard. Over the partitions the supply
+bumps carry ``VDD_SW``, and elsewhere ``VDD``. The switched rail therefore has
+bumps only over the partitions, four to six sites per partition (estimate).
 
-The top's grid has a mesh on M8 and M9 under the bumps and straps on M7. The
-M7 straps reach down to the partitions' supply pins and to the top's lower
-grid, which serves the standard-cell rows and the banks' M4 supply pins. One
-third of the M7 tracks over the whole outline is reserved for the tile
-network's wires passing over. It is laid as evenly spaced blockages that carry
-neither straps nor signal wires, and the straps and the top's M7 routing share
-the other two thirds.
+The top's grid has rails on M1 and M2, straps on M5 and M6, straps on M7 and a
+mesh on M8 and M9. Each bump line has an M8 or M9 strap of each net beside it,
+so every bump lands on a strap of its own net. The M7 straps reach down to the
+partitions' supply pins and to the lower grid, whose M5 straps cross the banks'
+M4 supply pins. One third of the M7 tracks over the whole outline is reserved
+for the tile network's wires passing over. It is a 16 um band halfway between
+bump columns, a third of every 48 um, which carries neither straps nor signal
+wires.
 
 A partition routes up to M6. Its grid ends in ``VDD_SW`` and ``VSS`` pins on
 M6, which the top's M7 straps meet where they cross. The top routes up to M7.
