@@ -1,0 +1,221 @@
+Dakar-RGR design review
+=======================
+
+The plan and the requirements were given to reviewers who had no part in the
+plan. They worked concrete cases through it step by step, recomputed its
+budgets and reported only faults that they could show with a failing case.
+
+Each row gives the failing case, the fix now in the specification or the reason
+for none, and the run that covers it. A run named ``+test=NAME`` is a run of the
+top-level testbench, which builds the default four lanes. A ``make check-*``
+target is one of the checks outside sign-off.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - DR-1
+     - At two lanes, lane 0 asks for line A in group 0 and then line B in
+       group 2. The local slot holds A's bank, so B is granted first and
+       returns first, or both return in one cycle on the lane's single 128-bit
+       port. A line lands in the wrong reorder slot or is lost.
+     - serious
+     - One request FIFO per partition lane, of which only the head is offered,
+       to the group that its address names. A lane gets its lines back in
+       order, at most one a cycle.
+     - ``+test=conflict``, at the default four lanes, where a lane reads one
+       group. Not yet covered at two lanes, since no run builds
+       ``RGR_LANES`` = 2.
+   * - DR-2
+     - At three lanes, lane 0 serves groups 0 and 3 and carries half of every
+       get. ``get_cycles`` is at least 64 and the efficiency 0.67.
+     - serious
+     - ``LANES`` is 2 or 4 only.
+     - Not yet covered by a run. ``rgr_part`` fails to elaborate for any
+       other value.
+   * - DR-3
+     - A get that starts at word 9 never reads lines 0 and 1 of its first
+       quad. The entry never gets four valid bits, the in-order reader stops
+       and the partition hangs. About three gets in four start this way.
+     - serious
+     - The splitter stores a mask of the lines each entry needs, and an entry
+       is complete when its valid bits equal the mask.
+     - ``+test=offsets``
+   * - DR-4
+     - ``pwr_off_req`` has risen and the rail is falling while
+       ``pwr_rail_good`` still reads 1. A power-up write or ``rst_n`` sees
+       rail-good and opens the clamps, and the rail drops under them, so X
+       reaches the links and the banks. A reset of ``rrst_n`` alone cleared
+       ``pwr_off_req`` and brought the rail back behind the sequencer.
+     - serious
+     - A four-phase handshake. Power-up waits until ``pwr_rail_good`` has
+       fallen, and the clamps open only after it has risen again.
+       ``pwr_off_req`` follows the sequencer and is not cleared by
+       ``rrst_n``.
+     - ``+test=power`` (power-up written in the down window, slow
+       rail-good), ``+test=reset_clk`` and ``+test=reset_reg`` (each reset
+       in every power phase), ``make check-power-sim``
+   * - DR-5
+     - Two CRC stages and a send register had been fitted into two cycles.
+       Counted in full, the first flit left in cycle 16 or 17 at four lanes
+       and 17 at two.
+     - serious
+     - The second CRC stage is the return flit register, and the first quads
+       reach the aligner by a write-through path. The first flit register
+       loads at edge 13 at four lanes and 15 at two.
+     - ``+test=latency`` (``FIGURE first_flit_cycles``)
+   * - DR-6
+     - A source with four gets queued stops returning credits. Its fifth
+       request stalls the shared request link for all 32 sources, and a drain
+       never ends.
+     - serious
+     - A source keeps at most four gets outstanding. A fifth is dropped and
+       flagged without stalling the link. A power-up write cancels a drain.
+     - ``+test=credits`` (a silent source with four gets, then its fifth),
+       ``+test=power`` (a drain held by a silent source and cancelled)
+   * - DR-7
+     - The local port had no ready, so a write in the first cycle after
+       ``rst_n`` was lost while the synchronizer still held reset. A register
+       write during a ``clk``-side reset was acknowledged and lost.
+     - serious
+     - ``lp_ready`` comes from a register and is 0 only in reset. A register
+       access is acknowledged only once the ``clk`` side is out of reset.
+     - ``+test=reset_clk``, ``+test=reset_reg``, ``+test=reset_both``
+   * - DR-8
+     - With random local reads the local slot takes a lane's bank one cycle
+       in eight. A lane then moves at most 7/8 of a line a cycle,
+       ``get_cycles`` is at least 36.9 and the efficiency 0.87, under the
+       goal of 0.90. An unaligned get also reads 33 entries, not 32.
+     - serious
+     - The workload's local pipeline streams through memory, four consecutive
+       lines a cycle. The specification states the 87% bound for random local
+       reads, which follows from the local-first rule.
+     - ``+test=workload`` (``FIGURE get_cycles``, then random local reads
+       held to the 0.87 bound)
+   * - DR-9
+     - Group 0 to partition 3 is about 650 um of wire, not 500. Bank 240 ps,
+       mux 117, wire 325, input buffer, setup, uncertainty and derates leave
+       about 20 ps with LVT cells at the slow corner, and RVT cells fail.
+     - serious
+     - Lane ``k``'s pins in the ``k``-th quarter of the partition's south
+       edge, each requester's last mux level at its group's side facing the
+       partition, the crossing on M6 and M7 with LVT repeaters, and
+       ``lane_rsp_data`` registered within 60 ps of the pins. A register at
+       the column edge is the fallback.
+     - Partition share only, run part-place-2 (``lane_rsp_data``
+       registered 6 ps after the pins). Not yet covered as a whole, since the
+       top has not been placed. ``make check-flat-timing`` times it across
+       both levels.
+   * - DR-10
+     - Partition 0's FIFO holds r1 (bank 2) and then r2 (bank 5). Partition
+       1's head s1 (bank 5) entered after r2. Local traffic holds r1 back, s1
+       ages as a head and beats the older r2.
+     - minor
+     - Heads are ranked by the cycle they entered their FIFO.
+     - ``+test=conflict``
+   * - DR-11
+     - A credit overflow sets a flag inside the partition, but no port carries
+       it to the register port.
+     - minor
+     - Partition output ``err``, through a clamp, read in ``PART_STATUS``.
+     - ``+test=credits``, ``+test=regs``
+   * - DR-12
+     - Every flop resets synchronously. A clock gate whose enable comes from
+       unreset state gives no edges during the partitions' reset, so flops can
+       still be X when the clamps open.
+     - minor
+     - ``rgr_icg`` is enabled while its domain is in reset.
+     - ``make check-xcheck`` and ``make check-power-sim``, on the RTL and,
+       with ``XCHECK_VIEW`` and ``POWER_SIM_VIEW`` set to ``netlist``, on the
+       netlists
+   * - DR-13
+     - Each column has about 70 x 180 um beside its bank group, far wider than
+       the 12 um channel rule.
+     - minor
+     - None needed. The strip is the group's placement region, and the rule
+       holds for every gap between hard blocks that has none.
+     - ``make check-floorplan-top``, which has no top layout to judge
+       yet
+
+The review of the budgets also found the outline, the macro areas, the pin counts, the
+grant path, the local read and the IR split sound. It estimated about 20,000
+hold buffers on the banks' address and write-data pins, which the top's cell
+and area estimates now include.
+
+Second review
+-------------
+
+The revised plan was reviewed again in the same way, and six more cases were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - SR-1
+     - At power-up the partition leaves reset while its clamps are still
+       closed. It takes a get that is offered then, while the source sees
+       ``ready`` at 0 and offers the get again once the clamps open. The get
+       is answered twice.
+     - serious
+     - ``drain`` is 1 in every sequencer state but ``ON``. It is still 1 when
+       the clamps open, and ``ready`` stays 0 until after they have opened.
+     - ``+test=power`` (gets offered through the whole power-up)
+   * - SR-2
+     - Scan shifting passes patterns through the flip-flop of
+       ``pwr_off_req``, and the power controller sees requests to switch the
+       rail off during test.
+     - serious
+     - ``scan_mode`` holds ``pwr_off_req`` at 0 after its flip-flop.
+     - ``+test=regs`` (scan mode with the ``rclk`` side shifting),
+       ``make check-scan-top``
+   * - SR-3
+     - ``rst_n`` during power-down cleared ``pwr_off_req`` while the rail was
+       falling. The power controller brought the rail back while the
+       sequencer started again from reset without knowing the rail's state.
+     - serious
+     - ``pwr_off_req`` is an ``rclk`` flip-flop that ``rst_n`` does not reset.
+       It falls only after ``pwr_rail_good`` has fallen. It is reset only when
+       both resets are asserted, and the power controller is then reset with
+       the block.
+     - ``+test=reset_clk`` (``rst_n`` in every power phase)
+   * - SR-4
+     - After ``ret_up`` rises again, the network grants its initial credits to
+       a source whose return buffer still holds flits from before. The
+       partition sends more flits than the buffer has room for.
+     - serious
+     - After ``ret_up`` rises the network grants one credit per free slot of
+       the return buffer, counting flits in flight as occupied.
+     - ``+test=credits`` (a power cycle with a full buffer),
+       ``+test=reset_clk`` (``rst_n`` with a full buffer)
+   * - SR-5
+     - ``idle`` was a level that the partition could hold from before the
+       drain. A get that transfers in the cycle ``drain`` arrives finds
+       ``idle`` already 1, and the clamps close on it.
+     - serious
+     - ``idle`` is a register that answers ``drain``. It rises only after
+       ``drain`` has been seen, ``ready`` is 0 and the partition is empty.
+     - ``+test=power`` (gets offered in each cycle around the rise of
+       ``drain``)
+   * - SR-6
+     - With the fallback register on the bank read path the lane loop is 5
+       cycles. Four outstanding reads then carry a lane at 4/5 of a line a
+       cycle, and throughput falls to 80%.
+     - serious
+     - Each lane keeps up to eight reads outstanding, and the top's lane
+       FIFOs are eight deep.
+     - ``+test=workload`` at the built read latency. Not yet covered with
+       the fallback register, which is not built.
