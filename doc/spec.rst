@@ -517,13 +517,13 @@ limited by wiring, not by cell area.
 Pins and crossing wires
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Pin counts (four lanes)
+.. list-table:: Pin counts at four lanes
    :header-rows: 1
    :widths: 46 18 36
 
    * - edge
      - pins
-     - length
+     - length in the plan
    * - top north, per column
      - 714
      - 162 um
