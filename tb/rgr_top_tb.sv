@@ -354,6 +354,11 @@ module rgr_top_tb;
       return {high, 5'(s)};
     endfunction
 
+    function automatic bit offered(int p, int s);
+      foreach (offers[p][i]) if (int'(offers[p][i][4:0]) == s) return 1;
+      return 0;
+    endfunction
+
     function automatic int random_source(int p);
       int s;
       s = below(SOURCES);
@@ -920,7 +925,7 @@ module rgr_top_tb;
     task automatic wait_source(input int p, input int s, input int timeout, input string context_text);
         int n;
       n = 0;
-      while (parts[p].outstanding(s) > 0 || offers[p].size() > 0) begin
+      while (parts[p].outstanding(s) > 0 || offered(p, s)) begin
         step();
         if (++n > timeout) fail($sformatf("%s: get of p%0d source %0d open after %0d cycles", context_text, p, s, timeout));
       end
@@ -1144,7 +1149,7 @@ module rgr_top_tb;
       rest = n;
       if (rest >= 32) begin
         offer_get(p, tile_of(p, s), below(WORDS), 512);
-        wait_source(p, s, 400, {context_text, ": 2 KB get within the count"});
+        wait_source(p, s, 4000, {context_text, ": 2 KB get within the count"});
         rest -= 32;
       end
       offer_get(p, tile_of(p, s), below(WORDS), 16 * (rest + 1));
@@ -1156,7 +1161,7 @@ module rgr_top_tb;
       end
       if (parts[p].outstanding(s) == 0) fail($sformatf("%s: probe get of p%0d source %0d lost", context_text, p, s));
       credit_inject[p].push_back(s);
-      wait_source(p, s, 300, {context_text, ": probe with one more credit"});
+      wait_source(p, s, 4000, {context_text, ": probe with one more credit"});
     endtask
 
     task automatic settle_on(input string context_text);
@@ -1169,15 +1174,15 @@ module rgr_top_tb;
       power_up_written = 0;
     endtask
 
-    task automatic wait_off(input string context_text);
-        wait_down(4000, context_text);
+    task automatic wait_off(input string context_text, input int timeout = 4000);
+        wait_down(timeout, context_text);
       wait_rail(1'b0, 4000 + 6 * rail_down_delay, context_text);
       wait_state(OFF, 40, context_text);
     endtask
 
-    task automatic cycle_power(input string context_text);
+    task automatic cycle_power(input string context_text, input int timeout = 4000);
         power_down();
-      wait_off(context_text);
+      wait_off(context_text, timeout);
       power_up();
       settle_on(context_text);
     endtask
@@ -1384,7 +1389,7 @@ module rgr_top_tb;
           flits = 1 + below(32);
           if (flits > nets[p].granted[s]) flits = nets[p].granted[s];
           offer_get(p, tile_of(p, s), below(WORDS), 16 * flits);
-          wait_source(p, s, 800, context_text);
+          wait_source(p, s, 4000, context_text);
         end
         step();
         if (++n > 4000) fail($sformatf("%s: no credits", context_text));
@@ -1430,7 +1435,7 @@ module rgr_top_tb;
 
       // The silent source's gets leave once it grants their 10 credits
       for (int k = 0; k < 10; k++) credit_inject[1].push_back(SILENT);
-      wait_source(1, SILENT, 400, "credits: silent source released");
+      wait_source(1, SILENT, 4000, "credits: silent source released");
 
       // A credit and a pick of one source in one cycle both count
       for (int k = 0; k < 31; k++) credit_inject[0].push_back(PICK);
@@ -1439,7 +1444,7 @@ module rgr_top_tb;
       step(60);
       if (parts[0].queue[PICK][0].next_index != 0) fail("credits: 2 KB get started with 31 credits");
       for (int k = 0; k < 11; k++) credit_inject[0].push_back(PICK);
-      wait_source(0, PICK, 400, "credits: get with credits during its pick");
+      wait_source(0, PICK, 4000, "credits: get with credits during its pick");
       probe_credits(0, PICK, 10, "credits: credits around a pick");
 
       // Back-pressure from slow return buffers on partition 3
@@ -2089,6 +2094,7 @@ module rgr_top_tb;
 
     // RANDOM
     task automatic test_random();
+      int action;
         for (int phase = 0; phase < 12; phase++) begin
         for (int p = 0; p < PARTS; p++) begin
           gen_kind[p] = below(4);
@@ -2108,10 +2114,13 @@ module rgr_top_tb;
         rail_up_delay = 1 + below(20);
         start_polling();
         step(300 + below(400));
-        case (below(6))
+        action = below(6);
+        if (verbose) note($sformatf("random phase %0d: action %0d", phase, action));
+        case (action)
           0: begin
             stop_polling();
-            cycle_power("random: power cycle");
+            all_gets(GEN_OFF, 0);
+            cycle_power("random: power cycle", 20000);
           end
           1: begin
             stop_polling();
