@@ -54,7 +54,7 @@ module rgr_credit
       end
     end
 
-    a_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !pick_onehot[s] || 7'(credit[s]) + pick_minus_flits < 7'd64);
   end
 

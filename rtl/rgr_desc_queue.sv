@@ -142,11 +142,11 @@ module rgr_desc_queue
 
   // CHECKS
   for (genvar s = 0; s < SOURCES; s++) begin : g_check
-    a_outstanding_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    a_outstanding_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       outstanding[s] <= COUNT_W'(GETS_PER_SOURCE) && count[s] <= outstanding[s]);
-    a_no_empty_pick : assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_empty_pick : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(pick_valid && pick_src == SRC_W'(s)) || count[s] != '0);
-    a_no_idle_done : assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_idle_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(done_valid && done_src == SRC_W'(s)) || outstanding[s] != '0);
   end
 

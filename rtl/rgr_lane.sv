@@ -179,9 +179,9 @@ module rgr_lane
   assign busy = cur_valid || seg_count_q != '0 || outstanding != '0;
 
   // CHECKS
-  a_outstanding_limit : assert property (@(posedge clk) disable iff (!rst_n)
+  a_outstanding_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     outstanding <= OUT_W'(LANE_OUTSTANDING));
-  a_response_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  a_response_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !rsp_valid || outstanding != '0);
 
 endmodule

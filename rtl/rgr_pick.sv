@@ -164,11 +164,11 @@ module rgr_pick
   end
 
   // CHECKS
-  a_onehot_grant : assert property (@(posedge clk) disable iff (!rst_n)
+  a_onehot_grant : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (grant & (grant - SOURCES'(1))) == '0);
-  a_pick_eligible : assert property (@(posedge clk) disable iff (!rst_n)
+  a_pick_eligible : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !take || |(grant & head_valid_next));
-  a_one_pick : assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_pick : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !take || (grant & pick_onehot) == '0);
 
 endmodule

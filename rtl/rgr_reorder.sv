@@ -320,11 +320,11 @@ module rgr_reorder
 
   // CHECKS
   for (genvar g = 0; g < GROUPS_PER_QUAD; g++) begin : g_check
-    a_no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_overwrite : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !write[g] || !valid[write_entry[g]][g]);
-    a_no_double : assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_double : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(hit[g] && head_valid[g]));
-    a_one_lane : assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_lane : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !line_valid[g % LANES] || (line_group[g % LANES] & 2'(LANES - 1)) == 2'(g % LANES));
   end
 

@@ -181,11 +181,11 @@ module rgr_split
   assign busy = count != 2'd0;
 
   // CHECKS
-  a_one_source : assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rd_valid && bypass_push));
-  a_buffer_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  a_buffer_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(kept == 2'(DEPTH) && push));
-  a_free_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  a_free_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free <= 8'(REORDER_ENTRIES));
 
 endmodule
