@@ -1301,13 +1301,14 @@ module rgr_top_tb;
 
     task automatic test_latency();
         int latency;
-      check_back_to_back = 1;
+      // At two lanes a lane reads two lines of each quad, so flits leave every other cycle.
+      check_back_to_back = LANES == 4;
+      // Each partition takes the same lengths, so that their times must agree
       for (int o = 0; o < 16; o++) begin
+        int words [4];
+        words = '{512, 32 + below(64), 1 + below(16 - o), 17 + below(15)};
         for (int p = 0; p < PARTS; p++) begin
-          timed_get(p, 16 * below(2048) + o, 512, latency_table[0][o][p]);
-          timed_get(p, 16 * below(2048) + o, 32 + below(64), latency_table[1][o][p]);
-          timed_get(p, 16 * below(2048) + o, 1 + below(16 - o), latency_table[2][o][p]);
-          timed_get(p, 16 * below(2048) + o, 17 + below(15), latency_table[3][o][p]);
+          for (int k = 0; k < 4; k++) timed_get(p, 16 * below(2048) + o, words[k], latency_table[k][o][p]);
         end
       end
       for (int o = 0; o < 16; o++) begin
