@@ -279,7 +279,9 @@ must hold its flit until it transfers. Every transferred get is answered exactly
 once, except a fifth get (below).
 
 A source may keep at most four gets outstanding at its partition, counted from
-the transfer of the request to the return of its last flit. A get that
+the edge at which the request transfers to the edge at which its last flit is
+on the return link. A request that transfers at that same edge already sees the
+slot free. A get that
 transfers while its source already has four outstanding is dropped: it gets no
 flit, and the partition sets its error flag ``fifth_get``. The link never stalls
 for it.
@@ -290,7 +292,9 @@ Return link and credits
 One credit allows one return flit to one source. The partition counts credits
 per source, from 0 to 63. A credit arrives at an edge where
 ``ret<p>_credit_valid`` is 1. A credit that would take a count past 63 is lost,
-and the partition sets its error flag ``credit_overflow``.
+and the partition sets its error flag ``credit_overflow``. The count is judged
+after the pick of the same cycle, so a credit that arrives at 63 while a pick
+takes credits from that source is kept.
 
 The partition picks the next get round-robin over the sources whose queue is not
 empty and whose credits cover every flit of their oldest get, and it takes all
@@ -300,8 +304,10 @@ start.
 
 Flits leave in this order:
 
-- The flits of one get leave in index order, in consecutive cycles when the
-  memory is free, and the flits of two gets never interleave.
+- The flits of one get leave in index order, and the flits of two gets never
+  interleave. At four lanes they leave in consecutive cycles when the memory is
+  free. At two lanes the lanes bring half a quad a cycle, so a long get leaves
+  a flit every second cycle after its first flits.
 - The gets of one source are answered in the order of their requests.
 - The order between sources is free.
 
@@ -532,7 +538,8 @@ Where requests meet
    * - local accesses of one line in two cycles
      - They take effect in port order. A read after a write returns the new data.
    * - a credit and a pick of the same source in one cycle
-     - Both take effect. The pick is decided on the count before the credit.
+     - Both take effect. The pick is decided on the count before the credit,
+       and overflow on the count after both.
    * - a fifth get
      - Dropped and flagged, as above.
    * - ``drain`` while a request is offered
