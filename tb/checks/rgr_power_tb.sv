@@ -180,8 +180,10 @@ module rgr_power_tb;
   `RGR_RAIL(2)
   `RGR_RAIL(3)
 
-  // UNKNOWN OUTPUTS WHILE OFF
+  // UNKNOWN OUTPUTS
+  // Every output while the partitions are off, and the control outputs from the end of reset on.
   int output_unknown = 0;
+  logic reset_done = 1'b0;
 
   always @(negedge clk) begin
     if (watch && $isunknown({req_ready, ret_flit, ret_hdr, ret_valid, ret_up, lp_ready, lp_rvalid, lp_rdata,
@@ -190,6 +192,13 @@ module rgr_power_tb;
       if (output_unknown <= 5) begin
         $error("unknown block output while the partitions are off: ready %b valid %b up %b lp_ready %b reg_ack %b",
                req_ready, ret_valid, ret_up, lp_ready, reg_ack);
+      end
+    end else if (reset_done && $isunknown({req_ready, ret_valid, ret_up, lp_ready, lp_rvalid, reg_ack,
+                                           pwr_off_req})) begin
+      output_unknown++;
+      if (output_unknown <= 5) begin
+        $error("unknown control output after reset: req_ready %b ret_valid %b ret_up %b lp_ready %b lp_rvalid %b reg_ack %b pwr_off_req %b",
+               req_ready, ret_valid, ret_up, lp_ready, lp_rvalid, reg_ack, pwr_off_req);
       end
     end
   end
@@ -455,10 +464,11 @@ module rgr_power_tb;
     logic [31:0] value;
     int cycles;
 
-    // Cold start with the rail up
-    repeat (64) @(negedge clk);
+    // Cold start with the rail up, both resets at their minimum length
+    repeat (48) @(negedge clk);
     rst_n = 1'b1;
     rrst_n = 1'b1;
+    reset_done = 1'b1;
     wait_until_up("after reset");
 
     // Traffic
@@ -516,7 +526,7 @@ module rgr_power_tb;
       $fatal(1, "POWER FAIL: %0d errors, %0d cycles with unknown outputs, %0d with unknown bank inputs",
              errors, output_unknown, bank_unknown);
     end
-    $display("POWER PASS: %0d gets, %0d local reads, no unknown output or bank input while off",
+    $display("POWER PASS: %0d gets, %0d local reads, nothing unknown while off, no unknown control output",
              answered, local_checked);
     $finish;
   end
