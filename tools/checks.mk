@@ -34,14 +34,14 @@ TOP_STITCH ?= $(wildcard $(BUILD)/rgr_top/place/scan_chains.txt)
 need = test -n "$(2)" -a -f "$(2)" || { echo "FAIL $(1): $(if $(2),$(2) is missing,no input)"; exit 1; }
 # shown(COMMAND,LOG): run COMMAND into LOG, show the checks' own lines, keep its status
 shown = { status=0; $(1) > $(2) 2>&1 || status=$$?; \
-        grep -E '^(ok|MISS|FAIL|PASS|SHIFT|POWER|XCHECK|ERROR|FATAL|     )' $(2) | head -60 || true; \
+        grep -E '^(ok|MISS|FAIL|PASS|SHIFT|POWER|ERROR|FATAL|     )' $(2) | head -60 || true; \
         test $$status -eq 0; }
 
 .PHONY: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-scan-part \
-        check-scan-top check-power-sim check-xcheck check-flat-timing check-selftest checks checks-ci
+        check-scan-top check-power-sim check-flat-timing check-selftest checks checks-ci
 
 checks: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-power-sim \
-        check-xcheck check-flat-timing
+        check-flat-timing
 
 # The share that CI runs on the placed databases it builds
 checks-ci: check-selftest check-floorplan-part check-floorplan-top
@@ -140,16 +140,6 @@ check-power-sim: $(if $(filter netlist,$(POWER_SIM_VIEW)),$(CHECKS)/cells.v $(PA
 	@$(call shown,$(SIMULATOR) --no-assert --top rgr_power_tb $(POWER_FILES_$(POWER_SIM_VIEW)) $(POWER_BENCH),\
 	  $(CHECKS)/power/$(POWER_SIM_VIEW).log)
 	@grep -q '^POWER PASS' $(CHECKS)/power/$(POWER_SIM_VIEW).log
-
-# UNKNOWN CONTROL OUTPUTS AFTER RESET
-# XCHECK_VIEW is rtl or netlist, with the same files as the power-off bench.
-XCHECK_VIEW ?= rtl
-
-check-xcheck: $(if $(filter netlist,$(XCHECK_VIEW)),$(CHECKS)/cells.v $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
-	mkdir -p $(CHECKS)/xcheck
-	@$(call shown,$(SIMULATOR) --no-assert --top rgr_xcheck_tb $(POWER_FILES_$(XCHECK_VIEW)) \
-	  tb/checks/rgr_xcheck_tb.sv,$(CHECKS)/xcheck/$(XCHECK_VIEW).log)
-	@grep -q '^XCHECK PASS' $(CHECKS)/xcheck/$(XCHECK_VIEW).log
 
 # FLAT TIMING
 # Extracted parasitics where routing has written them, else estimates from the placed databases.
@@ -275,7 +265,7 @@ check-selftest: $(CHECKS)/cells.v
 	  'POWER FAIL' -- $(SIMULATOR) --no-assert --top rgr_power_tb \
 	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top_leak.sv,$(POWER_FILES_rtl)) $(POWER_BENCH)
 	python3 $(CASES)/tie_pin.py rtl/rgr_top.sv $(SELFTEST)/rgr_top_float.sv u_clamp_req_ready open "1'bz"
-	@$(EXPECT) xcheck-float $(SELFTEST)/xcheck.log 'unknown control output after reset: req_ready x' 'XCHECK FAIL' -- \
-	  $(SIMULATOR) --no-assert --top rgr_xcheck_tb \
-	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top_float.sv,$(POWER_FILES_rtl)) tb/checks/rgr_xcheck_tb.sv
+	@$(EXPECT) power-float $(SELFTEST)/power_float.log 'unknown control output after reset: req_ready x' \
+	  'POWER FAIL' -- $(SIMULATOR) --no-assert --top rgr_power_tb \
+	  $(subst rtl/rgr_top.sv,$(SELFTEST)/rgr_top_float.sv,$(POWER_FILES_rtl)) $(POWER_BENCH)
 	@echo "PASS check-selftest"
