@@ -7,8 +7,9 @@ budgets and reported only faults that they could show with a failing case.
 
 Each row gives the failing case, the fix now in the specification or the reason
 for none, and the run that covers it. A run named ``+test=NAME`` is a run of the
-top-level testbench, which builds the default four lanes. A ``make check-*``
-target is one of the checks outside sign-off.
+top-level testbench at the default four lanes, and ``make bench-lanes2`` runs
+every one of them at two lanes. A ``make check-*`` target is one of the checks
+outside sign-off.
 
 First review
 ------------
@@ -31,9 +32,8 @@ First review
      - One request FIFO per partition lane, of which only the head is offered,
        to the group that its address names. A lane gets its lines back in
        order, at most one a cycle.
-     - ``+test=conflict``, at the default four lanes, where a lane reads one
-       group. Not yet covered at two lanes, since no run builds
-       ``RGR_LANES`` = 2.
+     - ``+test=conflict`` in ``make bench-lanes2``, where a lane reads two
+       groups
    * - DR-2
      - At three lanes, lane 0 serves groups 0 and 3 and carries half of every
        get. ``get_cycles`` is at least 64 and the efficiency 0.67.
@@ -71,7 +71,8 @@ First review
      - The second CRC stage is the return flit register, and the first quads
        reach the aligner by a write-through path. The first flit register
        loads at edge 13 at four lanes and 15 at two.
-     - ``+test=latency`` (``FIGURE first_flit_cycles``)
+     - ``+test=latency`` (``FIGURE first_flit_cycles``), also in
+       ``make bench-lanes2``
    * - DR-6
      - A source with four gets queued stops returning credits. Its fifth
        request stalls the shared request link for all 32 sources, and a drain
@@ -133,9 +134,8 @@ First review
        still be X when the clamps open.
      - minor
      - ``rgr_icg`` is enabled while its domain is in reset.
-     - ``make check-xcheck`` and ``make check-power-sim``, on the RTL and,
-       with ``XCHECK_VIEW`` and ``POWER_SIM_VIEW`` set to ``netlist``, on the
-       netlists
+     - ``make bench-xcheck`` (four states from time 0, ``+test=power``),
+       ``make check-power-sim`` with ``POWER_SIM_VIEW`` set to ``netlist``
    * - DR-13
      - Each column has about 70 x 180 um beside its bank group, far wider than
        the 12 um channel rule.
