@@ -69,8 +69,8 @@ First review
        and 17 at two.
      - serious
      - The second CRC stage is the return flit register, and the first quads
-       reach the aligner by a write-through path. The first flit register
-       loads at edge 13 at four lanes and 15 at two.
+       reach the aligner by a write-through path. The specification's
+       first-flit table counts the stages at both lane counts.
      - ``+test=latency`` (``FIGURE first_flit_cycles``), also in
        ``make bench-lanes2``
    * - DR-6

@@ -81,8 +81,9 @@ A partition takes one request a cycle and keeps up to four gets per source.
        entry at the read pointer also go straight to the aligner.
    * - ``rgr_align``
      - Shifts words across two consecutive quads so that a flit starts at the
-       get's first word. It keeps the previous quad and takes the next from the
-       macro read port or the write-through path. Two pipeline stages.
+       get's first word. It keeps the previous quad, rotated, and takes the
+       next from the macro read port or the write-through path. The rotation
+       and merge take one pipeline stage, which ends in the flit register.
    * - ``rgr_crc``
      - CRC-32 over the 544 bits of payload and header in two stages. The
        second stage is the return flit register.
@@ -649,10 +650,11 @@ First flit
 ~~~~~~~~~~
 
 A get's first flit must be on the return link within 16 cycles of its request
-when nothing else runs. The worst case is a get of at least 32 words that
-starts inside the first line of a quad, because flit 0 then needs every line
-of quads 0 and 1. The table gives the edge, counted from the edge at which the
-request transfers, at which each register loads.
+when nothing else runs. The worst case is a get of at least 32 words that does
+not start on a quad, because flit 0 then needs all of quad 1. At two lanes it
+is worst when the get starts in line 0 or 1 of its quad, so that one lane has
+two lines of quad 0 to read. The table gives the edge, counted from the edge
+at which the request transfers, at which each register loads.
 
 .. list-table:: First flit, no contention
    :header-rows: 1
@@ -693,21 +695,23 @@ request transfers, at which each register loads.
    * - quad 1 likewise
      - 9
      - 11
-   * - realignment
-     - 10 and 11
-     - 12 and 13
+   * - aligner flit register
+     - 10
+     - 12
    * - CRC stage 1
+     - 11
+     - 13
+   * - CRC stage 2 with the header, the return flit register
      - 12
      - 14
-   * - CRC stage 2 with the header, the return flit register
-     - 13
-     - 15
 
 At two lanes each lane reads two lines of a quad. Quad 0 completes one
 cycle later and quad 1 two cycles later than at four lanes. The fallback
-register on the read path adds one cycle to both columns, giving 14 and 16.
-Two lanes with the fallback therefore meet the limit with no cycle to spare.
-The bench reports this count as ``FIGURE first_flit_cycles``.
+register on the read path adds one cycle to both columns, giving 13 and 15.
+Two lanes with the fallback therefore meet the limit with one cycle to spare.
+A get that starts on a quad needs only quad 0 for its first flit and is
+faster. The bench reports the worst count over all start offsets as
+``FIGURE first_flit_cycles``.
 
 Local read
 ~~~~~~~~~~
