@@ -62,35 +62,17 @@ module rgr_top_tb;
   end
 
   // DUT
-  logic         rst_n;
-  logic         rrst_n;
-  logic [127:0] req_flit [PARTS];
-  logic         req_valid [PARTS];
   logic         req_ready [PARTS];
   logic [511:0] ret_flit [PARTS];
   logic [63:0]  ret_hdr [PARTS];
   logic         ret_valid [PARTS];
   logic         ret_up [PARTS];
-  logic         ret_credit_valid [PARTS];
-  logic [4:0]   ret_credit_src [PARTS];
-  logic [3:0]   lp_valid;
-  logic [3:0]   lp_write;
-  logic [43:0]  lp_addr;
-  logic [511:0] lp_wdata;
   logic         lp_ready;
   logic [3:0]   lp_rvalid;
   logic [511:0] lp_rdata;
-  logic         reg_req;
-  logic         reg_write;
-  logic [7:0]   reg_addr;
-  logic [31:0]  reg_wdata;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         pwr_off_req;
-  logic         pwr_rail_good;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [TOP_SCAN_W-1:0] scan_in;
   logic [TOP_SCAN_W-1:0] scan_out;
 
   // The procedures below set the variables above, and module-level copies of them drive the pins. A write
@@ -140,42 +122,6 @@ module rgr_top_tb;
   typedef class bench_procedures;
   bench_procedures bench;
 
-  // RESULT
-  string test_name;
-  bit    failed;
-  longint cycle;                              // clk edges so far
-  longint rcycle;                             // rclk edges so far
-  longint watchdog_cycles;
-
-  always @(posedge clk) begin
-    cycle = cycle + 1;
-    if (cycle > watchdog_cycles && bench != null)
-      bench.fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
-  end
-
-  always @(posedge rclk) rcycle = rcycle + 1;
-
-  // RANDOM
-  longint unsigned random_state;
-
-  // MODELS
-  memory_model  memory;
-  part_model    parts [PARTS];
-  network_model nets [PARTS];
-
-  // REQUEST SOURCES
-  logic [127:0] offers [PARTS][$];            // flits to offer, in order
-  longint       offer_since [PARTS];          // cycle the head was first offered
-  int           gen_kind [PARTS];
-  int           gen_permille [PARTS];
-  bit           gen_source_on [PARTS][SOURCES];
-  bit           gen_random_tile;              // random tile bits [6:5]
-  int           gen_addr_base;                // GEN_RANDOM and GEN_SHORT draw from this window
-  int           gen_addr_span;
-  logic [7:0]   next_tag [PARTS][SOURCES];
-  longint       recent_done [PARTS][SOURCES][$];
-
-  // LOCAL PORT
   typedef struct {
     longint       due;
     longint       transfer;
@@ -193,118 +139,183 @@ module rgr_top_tb;
     logic [511:0] wdata;
   } local_op_t;
 
-  int           local_kind;
-  int           local_permille;
-  int           local_write_permille;
-  int           local_base;                   // LOCAL_MIX draws lines of the group from this window
-  int           local_span;
-  int           local_pointer;
-  bit           local_fill_done;
-  local_op_t    local_script [$];
-  local_op_t    local_offer;
-  local_read_t  local_reads [$];
-  longint       local_reads_done;
-  int           local_worst;
-  int           recent_write_line [$];
-  longint       recent_write_edge [$];
+  longint cycle;                              // clk edges so far
+  longint rcycle;                             // rclk edges so far
 
-  // RESET AND POWER STATE AS THE BENCH SEES IT
-  logic   rst_n_next;
-  logic   rrst_n_next;
-  longint rst_fall_cycle;
-  longint rst_rise_cycle;
-  longint last_rst_low_edge;
-  longint rail_rise_cycle;
-  longint up_rise_cycle [PARTS];
-  longint up_fall_cycle [PARTS];
-  bit     power_down_armed;                   // a power-down write may be taken
-  longint armed_clear_rcycle;
-  bit     checks_on;                          // after the first reset has acted
-  bit     scan_active;
-  bit     link_check_on;                      // requests must transfer while the links are open
-  int     rail_down_delay;                    // rclk cycles
-  int     rail_up_delay;
-  bit     rail_frozen;
-  int     rail_timer;
-  bit     reg_abort;
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (bench != null && cycle > bench.watchdog_cycles)
+      bench.fail($sformatf("watchdog: run still going after %0d cycles", bench.watchdog_cycles));
+  end
 
-  // SAMPLED OUTPUTS
-  logic         s_req_ready [PARTS];
-  logic         s_ret_valid [PARTS];
-  logic         s_ret_up [PARTS];
-  logic         s_lp_ready;
-  logic         s_up_prev [PARTS];
-  logic         s_rail_prev;
-
-  // STATISTICS
-  longint gets_done_total;
-  longint window_start;
-  longint window_gets;
-  bit     window_open;
-  int     first_flit_worst;
-  bit     measure_latency;
-  bit     check_back_to_back;
-  longint last_flit_cycle [PARTS];
-  int     credit_inject [PARTS][$];           // extra credits that ignore the network rule
-  get_record last_get [PARTS];
-  longint last_get_of [PARTS][SOURCES];       // first flit of each source's last get
-  longint last_request_of [PARTS][SOURCES];
-  bit     power_up_written;
-  bit     poll_on;
-  bit     poll_running;
-  bit     reg_busy;
-  bit     verbose;
+  always @(posedge rclk) rcycle = rcycle + 1;
 
   // CLK CYCLE
   // Runs between edges: samples the cycle that the last edge began and drives the inputs of the next.
   always @(negedge clk) begin
-    if (bench != null) bench.clk_cycle();
-    for (int p = 0; p < PARTS; p++) begin
-      pin_req_flit[p] = req_flit[p];
-      pin_req_valid[p] = req_valid[p];
-      pin_ret_credit_valid[p] = ret_credit_valid[p];
-      pin_ret_credit_src[p] = ret_credit_src[p];
+    if (bench != null) begin
+      bench.clk_cycle();
+      for (int p = 0; p < PARTS; p++) begin
+        pin_req_flit[p] = bench.req_flit[p];
+        pin_req_valid[p] = bench.req_valid[p];
+        pin_ret_credit_valid[p] = bench.ret_credit_valid[p];
+        pin_ret_credit_src[p] = bench.ret_credit_src[p];
+      end
+      pin_lp_valid = bench.lp_valid;
+      pin_lp_write = bench.lp_write;
+      pin_lp_addr = bench.lp_addr;
+      pin_lp_wdata = bench.lp_wdata;
+      pin_rst_n = bench.rst_n;
+      pin_rrst_n = bench.rrst_n;
     end
-    pin_lp_valid = lp_valid;
-    pin_lp_write = lp_write;
-    pin_lp_addr = lp_addr;
-    pin_lp_wdata = lp_wdata;
-    pin_rst_n = rst_n;
-    pin_rrst_n = rrst_n;
   end
 
   always @(inputs_changed) begin
-    pin_reg_req = reg_req;
-    pin_reg_write = reg_write;
-    pin_reg_addr = reg_addr;
-    pin_reg_wdata = reg_wdata;
-    pin_pwr_rail_good = pwr_rail_good;
-    pin_scan_en = scan_en;
-    pin_scan_mode = scan_mode;
-    pin_scan_in = scan_in;
+    pin_reg_req = bench.reg_req;
+    pin_reg_write = bench.reg_write;
+    pin_reg_addr = bench.reg_addr;
+    pin_reg_wdata = bench.reg_wdata;
+    pin_pwr_rail_good = bench.pwr_rail_good;
+    pin_scan_en = bench.scan_en;
+    pin_scan_mode = bench.scan_mode;
+    pin_scan_in = bench.scan_in;
   end
 
-  // POWER CONTROLLER AND REGISTER-SIDE CHECKS
-  logic   r_off_prev;
-  logic   r_ack_prev;
-  logic   r_req_prev;
-  logic   r_scan_prev;
-  int     r_ack_hold;
-  logic [31:0] r_rdata_prev;
-  int     r_rst_low_count;
-  int     r_rrst_low_count;
-  int     r_cold_count;
 
   always @(negedge rclk) begin
-    if (checks_on && bench != null) bench.rclk_cycle();
-    pin_pwr_rail_good = pwr_rail_good;
+    if (bench != null) begin
+      if (bench.checks_on) bench.rclk_cycle();
+      pin_pwr_rail_good = bench.pwr_rail_good;
+    end
   end
 
-  int latency_table [4][16][PARTS];
 
   // PROCEDURES
   // They sit in a class so that each is compiled once rather than at every call.
   class bench_procedures;
+
+    // PIN VALUES, COPIED TO THE PINS BY THE MODULE
+    logic         rst_n;
+    logic         rrst_n;
+    logic [127:0] req_flit [PARTS];
+    logic         req_valid [PARTS];
+    logic         ret_credit_valid [PARTS];
+    logic [4:0]   ret_credit_src [PARTS];
+    logic [3:0]   lp_valid;
+    logic [3:0]   lp_write;
+    logic [43:0]  lp_addr;
+    logic [511:0] lp_wdata;
+    logic         reg_req;
+    logic         reg_write;
+    logic [7:0]   reg_addr;
+    logic [31:0]  reg_wdata;
+    logic         pwr_rail_good;
+    logic         scan_en;
+    logic         scan_mode;
+    logic [TOP_SCAN_W-1:0] scan_in;
+
+    // RESULT
+    string test_name;
+    bit    failed;
+    longint watchdog_cycles;
+
+
+
+    // RANDOM
+    longint unsigned random_state;
+
+    // MODELS
+    memory_model  memory;
+    part_model    parts [PARTS];
+    network_model nets [PARTS];
+
+    // REQUEST SOURCES
+    logic [127:0] offers [PARTS][$];            // flits to offer, in order
+    int           ready_low [PARTS];            // cycles with ret_up 1 and req_ready 0
+    int           gen_kind [PARTS];
+    int           gen_permille [PARTS];
+    bit           gen_source_on [PARTS][SOURCES];
+    bit           gen_random_tile;              // random tile bits [6:5]
+    int           gen_addr_base;                // GEN_RANDOM and GEN_SHORT draw from this window
+    int           gen_addr_span;
+    logic [7:0]   next_tag [PARTS][SOURCES];
+    longint       recent_done [PARTS][SOURCES][$];
+
+    // LOCAL PORT
+
+
+    int           local_kind;
+    int           local_permille;
+    int           local_write_permille;
+    int           local_base;                   // LOCAL_MIX draws lines of the group from this window
+    int           local_span;
+    int           local_pointer;
+    bit           local_fill_done;
+    local_op_t    local_script [$];
+    local_op_t    local_offer;
+    local_read_t  local_reads [$];
+    longint       local_reads_done;
+    int           local_worst;
+    int           recent_write_line [$];
+    longint       recent_write_edge [$];
+
+    // RESET AND POWER STATE AS THE BENCH SEES IT
+    logic   rst_n_next;
+    logic   rrst_n_next;
+    longint rst_fall_cycle;
+    longint rst_rise_cycle;
+    longint last_rst_low_edge;
+    longint rail_rise_cycle;
+    longint up_rise_cycle [PARTS];
+    longint up_fall_cycle [PARTS];
+    bit     power_down_armed;                   // a power-down write may be taken
+    longint armed_clear_rcycle;
+    bit     checks_on;                          // after the first reset has acted
+    bit     scan_active;
+    int     rail_down_delay;                    // rclk cycles
+    int     rail_up_delay;
+    bit     rail_frozen;
+    int     rail_timer;
+    bit     reg_abort;
+
+    // SAMPLED OUTPUTS
+    logic         s_req_ready [PARTS];
+    logic         s_ret_valid [PARTS];
+    logic         s_ret_up [PARTS];
+    logic         s_lp_ready;
+    logic         s_up_prev [PARTS];
+    logic         s_rail_prev;
+
+    // STATISTICS
+    longint window_gets;
+    bit     window_open;
+    int     first_flit_worst;
+    bit     check_back_to_back;
+    longint last_flit_cycle [PARTS];
+    int     credit_inject [PARTS][$];           // extra credits that ignore the network rule
+    get_record last_get [PARTS];
+    longint last_get_of [PARTS][SOURCES];       // first flit of each source's last get
+    longint last_request_of [PARTS][SOURCES];
+    bit     power_up_written;
+    bit     poll_on;
+    bit     poll_running;
+    bit     reg_busy;
+    bit     verbose;
+
+    // POWER CONTROLLER AND REGISTER-SIDE CHECKS
+    logic   r_off_prev;
+    logic   r_ack_prev;
+    logic   r_req_prev;
+    logic   r_scan_prev;
+    int     r_ack_hold;
+    logic [31:0] r_rdata_prev;
+    int     r_rst_low_count;
+    int     r_rrst_low_count;
+    int     r_cold_count;
+
+    int latency_table [4][16][PARTS];
+    int heads_met;
+
 
     function automatic void fail(string reason);
       if (!failed) begin
@@ -562,12 +573,20 @@ module rgr_top_tb;
           if ((s_req_ready[p] || s_ret_valid[p]) && !s_ret_up[p])
             fail($sformatf("p%0d ready %b or valid %b while ret_up is 0", p, s_req_ready[p], s_ret_valid[p]));
 
+          // The request link stalls for nothing while the partition is on
+          ready_low[p] = (s_ret_up[p] && !s_req_ready[p]) ? ready_low[p] + 1 : 0;
+          if (ready_low[p] > 2 && !power_down_armed && !rst_recent && cycle - up_rise_cycle[p] > 3)
+            fail($sformatf("p%0d req_ready low for %0d cycles with the partition on", p, ready_low[p]));
+
           // Link up and down
           if (s_ret_up[p] && !s_up_prev[p]) begin
             up_rise_cycle[p] = cycle;
-            if (cycle - rail_rise_cycle < 20 && rail_rise_cycle > 0)
+            if (verbose && p == 0) note($sformatf("links up %0d cycles after pwr_rail_good, %0d after rst_n",
+                                                  cycle - rail_rise_cycle, cycle - rst_rise_cycle));
+            // UP_RESET and UP_RELEASE behind the rail's synchronizer, and SETTLE before them after rst_n
+            if (cycle - rail_rise_cycle < 22 && rail_rise_cycle > 0)
               fail($sformatf("p%0d ret_up rose %0d cycles after pwr_rail_good", p, cycle - rail_rise_cycle));
-            if (cycle - rst_rise_cycle < 26)
+            if (cycle - rst_rise_cycle < 30)
               fail($sformatf("p%0d ret_up rose %0d cycles after rst_n", p, cycle - rst_rise_cycle));
             if (parts[p].total_outstanding() > 0) fail($sformatf("p%0d model holds gets at ret_up", p));
           end
@@ -599,10 +618,7 @@ module rgr_top_tb;
               last_get[p] = get;
               last_get_of[p][get.source] = get.t_first;
               last_request_of[p][get.source] = get.t_request;
-              gets_done_total++;
               if (window_open) window_gets++;
-              if (measure_latency && get.t_first - get.t_request > first_flit_worst)
-                first_flit_worst = int'(get.t_first - get.t_request);
             end
           end
           begin
@@ -666,17 +682,12 @@ module rgr_top_tb;
       for (int p = 0; p < PARTS; p++) begin
         generate_gets(p);
         if (offers[p].size() > 0) begin
-          if (!req_valid[p]) offer_since[p] = cycle;
           req_valid[p] = 1'b1;
           req_flit[p] = offers[p][0];
           if (s_req_ready[p]) begin
             if (verbose) note($sformatf("p%0d request %h transfers at edge %0d", p, offers[p][0], next_edge));
             void'(parts[p].request(offers[p][0], next_edge));
             void'(offers[p].pop_front());
-            offer_since[p] = cycle + 1;
-          end else if (link_check_on && s_ret_up[p] && !power_down_armed && cycle - up_rise_cycle[p] > 8 &&
-                       cycle - offer_since[p] > 8) begin
-            fail($sformatf("p%0d request link stalled for %0d cycles", p, cycle - offer_since[p]));
           end
         end else begin
           req_valid[p] = 1'b0;
@@ -724,6 +735,7 @@ module rgr_top_tb;
       if (pwr_off_req && scan_mode && r_scan_prev) fail("pwr_off_req is 1 in scan mode");
       if (pwr_off_req && !r_off_prev) begin
         for (int p = 0; p < PARTS; p++) if (ret_up[p]) fail($sformatf("pwr_off_req rose with ret_up[%0d] = 1", p));
+        if (verbose) note($sformatf("pwr_off_req rose %0d cycles after the links fell", cycle - up_fall_cycle[0]));
       end
       r_off_prev = pwr_off_req;
       r_scan_prev = scan_mode;
@@ -833,6 +845,11 @@ module rgr_top_tb;
       bit ok;
       if (addr == POWER_CTRL && data[0] && !data[1]) power_down_armed = 1;
       reg_access(1, addr, data, unused, ok);
+
+      // Acknowledged once done: a power-down leaves every state with drain set
+      if (addr == POWER_CTRL && data[0] && !data[1]) begin
+        for (int p = 0; p < PARTS; p++) if (s_req_ready[p]) fail($sformatf("p%0d req_ready is 1 after a power-down", p));
+      end
     endtask
 
     task automatic power_down();
@@ -996,8 +1013,6 @@ module rgr_top_tb;
     task automatic begin_run();
         int bad;
       failed = 0;
-      cycle = 0;
-      rcycle = 0;
       watchdog_cycles = 60000;
       random_state = 64'h9E37_79B9_7F4A_7C15;
       begin
@@ -1032,7 +1047,7 @@ module rgr_top_tb;
         up_rise_cycle[p] = 0;
         up_fall_cycle[p] = 0;
         last_flit_cycle[p] = 0;
-        offer_since[p] = 0;
+        ready_low[p] = 0;
       end
       gen_random_tile = 0;
       gen_addr_base = 0;
@@ -1077,12 +1092,9 @@ module rgr_top_tb;
       scan_active = 0;
       power_down_armed = 0;
       armed_clear_rcycle = -1;
-      link_check_on = 1;
-      gets_done_total = 0;
       window_open = 0;
       window_gets = 0;
       first_flit_worst = 0;
-      measure_latency = 0;
       check_back_to_back = 0;
       rail_rise_cycle = 0;
       s_rail_prev = 1'b1;
@@ -1124,7 +1136,7 @@ module rgr_top_tb;
           fail($sformatf("state %0d while starting up", state));
       end
       wait_up(200, "cold start");
-      if (up_rise_cycle[0] - rst_rise_cycle > 48)
+      if (up_rise_cycle[0] - rst_rise_cycle > 40)
         fail($sformatf("links up %0d cycles after rst_n", up_rise_cycle[0] - rst_rise_cycle));
       note($sformatf("links up %0d cycles after rst_n", up_rise_cycle[0] - rst_rise_cycle));
       while (!local_fill_done) step();
@@ -1176,6 +1188,7 @@ module rgr_top_tb;
 
     task automatic wait_off(input string context_text, input int timeout = 4000);
         wait_down(timeout, context_text);
+      wait_off_req(1'b1, 40, {context_text, ": pwr_off_req after isolation"});
       wait_rail(1'b0, 4000 + 6 * rail_down_delay, context_text);
       wait_state(OFF, 40, context_text);
     endtask
@@ -1462,6 +1475,19 @@ module rgr_top_tb;
       if (parts[3].queue[SPARE][0].next_index != 0) fail("credits: get started with its buffer full");
       nets[3].hold[SPARE] = 0;
       wait_quiet(3000, "credits: full buffer freed");
+
+      // Every source's count saturates at 63 and still covers a 2 KB get. The partitions then hold
+      // credits that the network did not grant, so this comes last.
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int p = 0; p < PARTS; p++) repeat (64) credit_inject[p].push_back(s);
+      end
+      while (credit_inject[0].size() > 0) step();
+      step(4);
+      for (int p = 0; p < PARTS; p++) begin
+        if (parts[p].overflow_flag != 1) fail($sformatf("credits: p%0d overflow not seen by the model", p));
+        for (int s = 0; s < SOURCES; s++) offer_get(p, tile_of(p, s), below(WORDS), 512);
+      end
+      wait_quiet(4000, "credits: 2 KB get of every source after saturation");
     endtask
 
     // Waits for every get except those of one source
@@ -1982,70 +2008,69 @@ module rgr_top_tb;
     endtask
 
     // CONFLICTS
-    // DR-10 conflict: r1 (bank 2) then r2 (bank 5) in one partition's FIFO, s1 (bank 5) of another later;
-    // the local slot holds bank 2, then bank 5. When bank 5 frees, r2 must go before s1.
-    task automatic bank_order_trial(input int holder, input int other, input int delay, output int result);
+    // DR-10 conflict: r1 (bank a) then r2 (bank b) in one partition's FIFO, s1 (bank b) of another later,
+    // with or without s0 (bank a) ahead of it; the local slot holds bank a, then bank b. When a bank frees,
+    // the older head goes first. The gets start off the first word of a quad, so that they take the same
+    // time from grant to flit, and a late flit within two cycles of its rival shows the order of grants.
+    task automatic bank_order_trial(input int group, input int holder, input int other, input bit with_s0,
+                                    input int delay);
         local_op_t op;
-      int rows [3];
-      int r1, r2, s1;
-      longint first_r2, first_s1;
-      int hold_a;
-      int hold_b;
-      longint script_start;
-      hold_a = 24;
-      hold_b = 24;
-      for (int i = 0; i < 3; i++) rows[i] = below(256);
-      r1 = (rows[0] << 5) | (2 << 2);
-      r2 = (rows[1] << 5) | (5 << 2);
-      s1 = (rows[2] << 5) | (5 << 2);
-      op.valid = 4'b0001;
+      int bank_a;
+      int bank_b;
+      bank_a = below(8);
+      bank_b = (bank_a + 1 + below(7)) % 8;
+      op.valid = 4'b0001 << group;
       op.write = '0;
       op.wdata = '0;
       op.addr = '0;
-      for (int n = 0; n < hold_a; n++) begin
-        op.addr[10:0] = {8'(below(256)), 3'd2};
-        local_script.push_back(op);
-      end
-      for (int n = 0; n < hold_b; n++) begin
-        op.addr[10:0] = {8'(below(256)), 3'd5};
+      for (int n = 0; n < 48; n++) begin
+        op.addr[11*group +: 11] = {8'(below(256)), 3'(n < 24 ? bank_a : bank_b)};
         local_script.push_back(op);
       end
       local_kind = LOCAL_SCRIPT;
-      script_start = cycle;
-      offer_get(holder, tile_of(holder, 1), 4 * r1 + 1 + below(3), 1);
-      offer_get(holder, tile_of(holder, 2), 4 * r2 + 1 + below(3), 1);
+      offer_get(holder, tile_of(holder, 1), bank_word(group, bank_a), 1);
+      offer_get(holder, tile_of(holder, 2), bank_word(group, bank_b), 1);
       step(delay);
-      offer_get(other, tile_of(other, 3), 4 * s1 + 1 + below(3), 1);
+      if (with_s0) offer_get(other, tile_of(other, 3), bank_word(group, bank_a), 1);
+      offer_get(other, tile_of(other, 4), bank_word(group, bank_b), 1);
       while (local_script.size() > 0) step();
       local_kind = LOCAL_IDLE;
       wait_quiet(400, "conflict: bank order trial");
-      first_r2 = last_get_of[holder][2];
-      first_s1 = last_get_of[other][3];
-      if (verbose) note($sformatf("DR-10 trial p%0d/p%0d delay %0d: script from %0d, r1 flit %0d, r2 flit %0d, s1 flit %0d, requests %0d %0d %0d",
-                                 holder, other, delay, script_start, last_get_of[holder][1], first_r2, first_s1,
-                                 last_request_of[holder][1], last_request_of[holder][2], last_request_of[other][3]));
-      // 1: both waited for bank 5, r2 first; 0: s1 did not wait; s1 first is a failure
-      if (first_s1 >= first_r2 - 2 && first_s1 <= first_r2)
-        fail($sformatf("conflict: DR-10 s1 of p%0d (flit at %0d) went before the older r2 of p%0d (flit at %0d), delay %0d",
-                       other, first_s1, holder, first_r2, delay));
-      result = first_s1 > first_r2 ? 1 : 0;
+      if (with_s0) older_first(holder, 1, other, 3);
+      older_first(holder, 2, other, 4);
     endtask
 
-    task automatic test_conflict();
-        int seen;
-      int result;
-      local_op_t op;
+    function automatic int bank_word(int group, int bank);
+      return 4 * ((below(256) << 5) | (bank << 2) | group) + 1 + below(3);
+    endfunction
 
-      // DR-10 conflict, in both orders of partition index
-      seen = 0;
-      for (int delay = 0; delay < 30; delay += 2) begin
-        bank_order_trial(0, 1, delay, result);
-        seen += result;
-        bank_order_trial(3, 2, delay + 1, result);
-        seen += result;
+    function automatic void older_first(int older_part, int older_source, int younger_part, int younger_source);
+      longint older_flit;
+      longint younger_flit;
+      older_flit = last_get_of[older_part][older_source];
+      younger_flit = last_get_of[younger_part][younger_source];
+      if (younger_flit >= older_flit - 2 && younger_flit <= older_flit)
+        fail($sformatf("conflict: DR-10 p%0d's younger read (flit at %0d) went before p%0d's older one (flit at %0d)",
+                       younger_part, younger_flit, older_part, older_flit));
+      if (younger_flit - older_flit <= 2 && younger_flit > older_flit) heads_met++;
+    endfunction
+
+    task automatic test_conflict();
+        local_op_t op;
+
+      // DR-10 conflict, every group and every ordered pair of partitions
+      heads_met = 0;
+      for (int group = 0; group < 4; group++) begin
+        for (int holder = 0; holder < PARTS; holder++) begin
+          for (int other = 0; other < PARTS; other++) begin
+            if (other == holder) continue;
+            bank_order_trial(group, holder, other, 1, 2 + below(10));
+            bank_order_trial(group, holder, other, 0, 18 + below(12));
+          end
+        end
       end
-      note($sformatf("conflict: r2 and s1 met at bank 5 in %0d trials", seen));
-      if (seen < 4) fail("conflict: DR-10 case not reached");
+      note($sformatf("conflict: %0d meetings of heads", heads_met));
+      if (heads_met < 100) fail("conflict: DR-10 case not reached");
 
       // DR-1 conflict: the local slot holds one bank of a lane while the lane reads two groups
       for (int k = 0; k < 24; k++) begin
@@ -2146,6 +2171,16 @@ module rgr_top_tb;
       clear_traffic();
     endtask
 
+    task automatic run();
+      failed = 0;
+      checks_on = 0;
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      verbose = $test$plusargs("verbose");
+      begin_run();
+      run_test(test_name);
+      end_run();
+    endtask
+
     task automatic run_test(input string name);
         case (name)
         "workload": test_workload();
@@ -2167,19 +2202,10 @@ module rgr_top_tb;
   endclass
 
   initial begin
-    failed = 0;
-    checks_on = 0;
     cycle = 0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    verbose = $test$plusargs("verbose");
-    rst_n = 1'b0;
-    rrst_n = 1'b0;
-    rst_n_next = 1'b0;
-    rrst_n_next = 1'b0;
+    rcycle = 0;
     bench = new();
-    bench.begin_run();
-    bench.run_test(test_name);
-    bench.end_run();
+    bench.run();
   end
 
 endmodule
