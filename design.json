@@ -81,7 +81,8 @@
   "model": "tb/rgr_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "rgr_part"
   ],
   "platform": "asap7",
   "flow": {
