@@ -1,0 +1,45 @@
+# Continuous integration with signoff, the layout stages and eqcheck: the bench with its
+# coverage and mutants at both levels, the flow at full size through detailed routing,
+# early sign-off, the routed layouts against signoff/pending, the floorplan and scan
+# targets, and equivalence of the last partition netlist.
+
+CI_OUT := $(BUILD)/signoff/ci
+CI_THREADS ?= 6
+
+.PHONY: ci ci-bench ci-flow ci-early ci-layout ci-checks ci-equiv
+
+# Each step in its own make call, so that a later one never starts on a half-built layout.
+ci:
+	$(MAKE) ci-bench
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
+	$(MAKE) ci-layout
+	$(MAKE) ci-checks
+	$(MAKE) ci-equiv
+	@echo "ci: every step passed"
+
+ci-bench:
+	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/top-function
+	signoff run signoff/rgr_part.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/part-function
+
+ci-flow: part-final part-views top-final
+
+ci-early:
+	signoff run signoff/rgr_part.toml --early $(BUILD)/rgr_part/place/rgr_part.def -j $(CI_THREADS) \
+	  --out $(CI_OUT)/part-early
+	signoff run signoff/rgr_top.toml --early $(BUILD)/rgr_top/place/rgr_top.def -j $(CI_THREADS) \
+	  --out $(CI_OUT)/top-early
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
+# supplies, unrouted nets, router violations and negative slack fail unless pending lists them.
+CI_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,corners,parasitics,slack
+
+ci-layout:
+	signoff run signoff/rgr_part.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/part-layout
+	signoff run signoff/rgr_top.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/top-layout
+
+ci-checks: checks-ci
+
+ci-equiv: eqcheck-part
