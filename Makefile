@@ -27,3 +27,19 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all
 all: views
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, then the
+# project's own checks. One whole sign-off runs at a time on a machine.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
+
+.PHONY: signoff signoff-part signoff-top
+signoff: signoff-part signoff-top
+	$(MAKE) checks
+
+signoff-part: part-final part-gds part-views
+	$(SIGNOFF_LOCK) signoff run signoff/rgr_part.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: signoff-part top-final top-gds
+	$(SIGNOFF_LOCK) signoff run signoff/rgr_top.toml -j $(SIGNOFF_THREADS)
