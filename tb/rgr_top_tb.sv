@@ -287,8 +287,7 @@ module rgr_top_tb;
     logic         s_rail_prev;
 
     // STATISTICS
-    longint window_gets;
-    bit     window_open;
+    longint gets_done;                        // since the start of the run
     int     first_flit_worst;
     bit     check_back_to_back;
     longint last_flit_cycle [PARTS];
@@ -509,6 +508,7 @@ module rgr_top_tb;
     endfunction
 
     // X CHECK
+    // DR-12 every run: no control output is X or Z once the first reset has acted
     function automatic void check_known();
       for (int p = 0; p < PARTS; p++) begin
         if ($isunknown(req_ready[p]) || $isunknown(ret_valid[p]) || $isunknown(ret_up[p]))
@@ -618,7 +618,7 @@ module rgr_top_tb;
               last_get[p] = get;
               last_get_of[p][get.source] = get.t_first;
               last_request_of[p][get.source] = get.t_request;
-              if (window_open) window_gets++;
+              gets_done++;
             end
           end
           begin
@@ -1092,8 +1092,8 @@ module rgr_top_tb;
       scan_active = 0;
       power_down_armed = 0;
       armed_clear_rcycle = -1;
-      window_open = 0;
-      window_gets = 0;
+      gets_done = 0;
+      heads_met = 0;
       first_flit_worst = 0;
       check_back_to_back = 0;
       rail_rise_cycle = 0;
@@ -1265,8 +1265,13 @@ module rgr_top_tb;
     endtask
 
     // WORKLOAD
+    // DR-8 workload and second review 6: every source keeps its four gets outstanding
+    // A window's count is the difference of two readings of the running total, because the simulator at
+    // sign-off may keep a variable that a task zeroed at zero across the calls that change it.
     task automatic test_workload();
         int window;
+      longint start;
+      longint gets;
       real get_cycles;
       real efficiency;
       all_gets(GEN_WORKLOAD, 1000);
@@ -1275,26 +1280,24 @@ module rgr_top_tb;
 
       // Figure window: local pipeline streaming through the memory
       window = 4000;
-      window_gets = 0;
-      window_open = 1;
+      start = gets_done;
       step(window);
-      window_open = 0;
-      if (window_gets == 0) fail("no get completed in the workload window");
-      get_cycles = 4.0 * window / window_gets;
+      gets = gets_done - start;
+      if (gets == 0) fail("no get completed in the workload window");
+      get_cycles = 4.0 * window / gets;
       efficiency = 128.0 / (get_cycles * LANES);
       $display("FIGURE get_cycles %0.3f", get_cycles);
       $display("FIGURE get_lanes %0d", LANES);
-      note($sformatf("workload: %0d gets in %0d cycles, efficiency %0.3f", window_gets, window, efficiency));
+      $display("workload: %0d gets in %0d cycles, efficiency %0.3f", gets, window, efficiency);
 
       // DR-8 workload: random local reads, limited to 7/8 of a lane by the local-first rule
       local_kind = LOCAL_RANDOM_READ;
       local_permille = 1000;
       step(300);
-      window_gets = 0;
-      window_open = 1;
+      start = gets_done;
       step(2000);
-      window_open = 0;
-      get_cycles = 4.0 * 2000 / window_gets;
+      gets = gets_done - start;
+      get_cycles = 4.0 * 2000 / gets;
       efficiency = 128.0 / (get_cycles * LANES);
       $display("random local reads: get_cycles %0.2f, efficiency %0.3f (bound 0.87)", get_cycles, efficiency);
       if (efficiency > 0.88) fail($sformatf("random local reads: efficiency %0.3f above the 0.87 bound", efficiency));
@@ -1312,6 +1315,7 @@ module rgr_top_tb;
       step(2);
     endtask
 
+    // DR-5 latency: first flit at every start offset, one get at a time
     task automatic test_latency();
         int latency;
       // At two lanes a lane reads two lines of each quad, so flits leave every other cycle.
@@ -1478,10 +1482,12 @@ module rgr_top_tb;
 
       // Every source's count saturates at 63 and still covers a 2 KB get. The partitions then hold
       // credits that the network did not grant, so this comes last.
+      // A count that wrapped instead would be left at 1.
       for (int s = 0; s < SOURCES; s++) begin
-        for (int p = 0; p < PARTS; p++) repeat (64) credit_inject[p].push_back(s);
+        for (int p = 0; p < PARTS; p++) repeat (CREDIT_MAX + 2 - parts[p].credits[s]) credit_inject[p].push_back(s);
       end
-      while (credit_inject[0].size() > 0) step();
+      while (credit_inject[0].size() > 0 || credit_inject[1].size() > 0 || credit_inject[2].size() > 0 ||
+             credit_inject[3].size() > 0) step();
       step(4);
       for (int p = 0; p < PARTS; p++) begin
         if (parts[p].overflow_flag != 1) fail($sformatf("credits: p%0d overflow not seen by the model", p));
@@ -1514,7 +1520,7 @@ module rgr_top_tb;
       logic [31:0] value;
       longint start;
 
-      // Every state of a power-down with traffic running and a slow rail
+      // DR-4 power: every state of a power-down with traffic running and a slow rail
       rail_down_delay = 30;
       rail_up_delay = 30;
       all_gets(GEN_RANDOM, 300);
@@ -1549,7 +1555,8 @@ module rgr_top_tb;
       expect_state(OFF, "power: power-down write in OFF");
       if (!pwr_off_req) fail("power: pwr_off_req fell in OFF");
 
-      // Up with a slow rail-good; offered gets wait at the closed clamps and transfer once
+      // DR-4 and second review 1 power: up with a slow rail-good; offered gets wait at the closed clamps
+      // and transfer once
       power_up();
       previous = OFF;
       start = cycle;
@@ -2040,6 +2047,40 @@ module rgr_top_tb;
       older_first(holder, 2, other, 4);
     endtask
 
+    // Both FIFOs pop their heads (banks a and c, free) in one cycle, so their second entries (bank b,
+    // held by the local slot) become heads together. Entered in one cycle they tie and the lower
+    // partition goes first; a cycle later the other is younger.
+    task automatic bank_pair_trial(input int group, input int holder, input int other, input int delay);
+        local_op_t op;
+      int bank_a;
+      int bank_b;
+      int bank_c;
+      int first;
+      bank_b = below(8);
+      bank_a = (bank_b + 1 + below(7)) % 8;
+      bank_c = (bank_b + 1 + below(7)) % 8;
+      op.valid = 4'b0001 << group;
+      op.write = '0;
+      op.wdata = '0;
+      op.addr = '0;
+      for (int n = 0; n < 30; n++) begin
+        op.addr[11*group +: 11] = {8'(below(256)), 3'(bank_b)};
+        local_script.push_back(op);
+      end
+      local_kind = LOCAL_SCRIPT;
+      offer_get(holder, tile_of(holder, 1), bank_word(group, bank_a), 1);
+      offer_get(holder, tile_of(holder, 2), bank_word(group, bank_b), 1);
+      if (delay > 0) step(delay);
+      offer_get(other, tile_of(other, 3), bank_word(group, bank_c), 1);
+      offer_get(other, tile_of(other, 4), bank_word(group, bank_b), 1);
+      while (local_script.size() > 0) step();
+      local_kind = LOCAL_IDLE;
+      wait_quiet(400, "conflict: bank pair trial");
+      first = (delay == 0 && other < holder) ? other : holder;
+      if (first == holder) older_first(holder, 2, other, 4);
+      else older_first(other, 4, holder, 2);
+    endtask
+
     function automatic int bank_word(int group, int bank);
       return 4 * ((below(256) << 5) | (bank << 2) | group) + 1 + below(3);
     endfunction
@@ -2059,18 +2100,19 @@ module rgr_top_tb;
         local_op_t op;
 
       // DR-10 conflict, every group and every ordered pair of partitions
-      heads_met = 0;
       for (int group = 0; group < 4; group++) begin
         for (int holder = 0; holder < PARTS; holder++) begin
           for (int other = 0; other < PARTS; other++) begin
             if (other == holder) continue;
             bank_order_trial(group, holder, other, 1, 2 + below(10));
-            bank_order_trial(group, holder, other, 0, 18 + below(12));
+            for (int delay = 17; delay < 22; delay++) bank_order_trial(group, holder, other, 0, delay);
+            bank_pair_trial(group, holder, other, 0);
+            bank_pair_trial(group, holder, other, 1);
           end
         end
       end
-      note($sformatf("conflict: %0d meetings of heads", heads_met));
-      if (heads_met < 100) fail("conflict: DR-10 case not reached");
+      $display("conflict: heads met at a bank %0d times", heads_met);
+      if (heads_met < 200) fail("conflict: DR-10 case not reached");
 
       // DR-1 conflict: the local slot holds one bank of a lane while the lane reads two groups
       for (int k = 0; k < 24; k++) begin
