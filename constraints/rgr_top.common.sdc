@@ -74,16 +74,25 @@ set_output_delay {*}$rclk_outside -max [expr {$scan_share * $rclk_period}] $rclk
 set_output_delay {*}$rclk_outside -min 0 $rclk_scan_output
 
 # RESETS
-# Asynchronous paths are bounded to one functional clk period in every mode.
+# Crossings and, in operation, the resets are bounded to one functional clk period.
 set async_bound 833.3
 
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$rclk_outside 0 [get_ports rrst_n]
+if {$resets_bypassed} {
+  # Test mode bypasses the reset synchronizers, and the tester drives rst_n and rrst_n as it does
+  # the scan inputs, so in this mode they are timed as inputs of their clocks at the tester's share.
+  set_input_delay {*}$clk_outside -max [expr {$scan_share * $clk_period}] [get_ports rst_n]
+  set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$rclk_outside -max [expr {$scan_share * $rclk_period}] [get_ports rrst_n]
+  set_input_delay {*}$rclk_outside -min 0 [get_ports rrst_n]
+} else {
+  set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+  set_input_delay {*}$rclk_outside 0 [get_ports rrst_n]
 
-# rst_n and rrst_n are asynchronous and enter through two-stage reset synchronizers, so their
-# first stage is bounded to one clk period and has no hold check.
-set_max_delay -ignore_clock_latency $async_bound -from [get_ports {rst_n rrst_n}]
-set_false_path -hold -from [get_ports {rst_n rrst_n}]
+  # rst_n and rrst_n are asynchronous and enter through two-stage reset synchronizers, so their
+  # first stage is bounded to one clk period and has no hold check.
+  set_max_delay -ignore_clock_latency $async_bound -from [get_ports {rst_n rrst_n}]
+  set_false_path -hold -from [get_ports {rst_n rrst_n}]
+}
 
 # CROSSINGS BETWEEN CLK AND RCLK
 # The clocks are asynchronous. Every crossing goes through a synchronizer or carries data that a
