@@ -7,3 +7,10 @@ part-place-3,2026-12-24,rgr_part,placement,48.4,0,-9.9,0,,32527,7430.8,placement
 part-place-4,2026-12-24,rgr_part,placement,44.5,0,-9.9,0,,32535,7439.0,same netlist as part-place-3 with the placement stage on plain OpenROAD commands; scan_en buffered with its case analysis lifted during repair; global route after placement ends with no overflow
 part-place-5,2026-12-24,rgr_part,placement,51.3,0,-9.9,0,,32538,7433.2,M5 supply straps at 1.8 um in place of 5.4 um; estimated static drop from 1.24% to 0.54% against the partition's 0.6%
 part-place-6,2026-12-24,rgr_part,placement,53.7,0,-9.6,0,,32582,7417.0,RTL with clock gates in the reorder buffer (27807 cells); a trial clock tree leaves 25.6 ps with no repair; estimated static drop 0.39%
+top-synth-1,2026-12-24,rgr_top,synthesis,1,,,,,31634,48404.3,first synthesis of the top RTL with the partition as a box without timing; 5178 registers; the estimate meets 833 ps
+top-synth-2,2026-12-24,rgr_top,synthesis,5,,,,,32611,77723.0,top RTL with one-hot bank requests and the partition's first slow view; 5266 registers; 18.2% LVT and 1.1% SLVT
+top-place-1,2026-12-24,rgr_top,placement,-507.3,-373475.6,,,,,,first placement; registers fenced in group regions pushed all other logic into the north channel; bank read path to partition 3 at -273.1 ps
+top-place-2,2026-12-24,rgr_top,placement,-1150.6,-828190.2,,,,,,read mux and grant logic traced into the group fences; repair buffers joined their drivers' fences and long wires folded back into them
+top-place-3,2026-12-24,rgr_top,placement,-850.7,-763036.3,,,,,,fence members released after global placement; the legalizer then kept every cell out of the empty regions
+top-place-4,2026-12-24,rgr_top,placement,-13.0,-51.6,,0,,,,free global placement with column regions drawn after it; bank read path +64.4 ps on M6 and M7; router forecast 364517 faults at repeater clusters
+top-place-5,2026-12-24,rgr_top,placement,-47.7,-2703.5,,0,,49765,100070.0,crossing nets on M4 to M7 and a second repair pass; new partition views; bank read path -27.5 ps; router forecast 29477 faults (will route)
