@@ -66,12 +66,12 @@ var
   rst_active: boolean;
   resets_left: 0..RESETS;
   up_pending: boolean;
+  release_wait: boolean;    -- the clamps stay closed for more than one cycle after release
   reg_write: write_t;
   seen_off_req: boolean;
   seen_rail_good: boolean;
 
   -- rclk side and the chip power controller
-  ask_valid: boolean;
   ask_off: boolean;
   off_req: boolean;
   rail: rail_t;
@@ -341,9 +341,14 @@ begin
     -- The reset lasts 16 cycles, which the network needs to see ret_up fall.
     if !net_up then
       sequencer := UP_RELEASE;
+      release_wait := true;
     end;
   case UP_RELEASE:
-    sequencer := UP_OPEN;
+    if release_wait then
+      release_wait := false;
+    else
+      sequencer := UP_OPEN;
+    end;
   case UP_OPEN:
     sequencer := ON;
   else
@@ -488,6 +493,7 @@ begin
   resets_left := resets_left - 1;
   sequencer := SETTLE;
   up_pending := false;
+  release_wait := false;
   reset_partition();
 
   -- gets inside the partition are lost
@@ -500,32 +506,32 @@ end;
 -- The minimum length of rst_n covers a power-off request on its way to rclk and
 -- the synchronizers that bring pwr_off_req and pwr_rail_good back.
 rule "rst_n released"
-  rst_active & !(ask_valid & ask_off) & seen_off_req = off_req & seen_rail_good = rail_good()
+  rst_active & !ask_off & seen_off_req = off_req & seen_rail_good = rail_good()
 ==>
 begin
   rst_active := false;
 end;
 
+-- The pwr_off_req flop holds its value through rrst_n until its synchronizer has
+-- refilled. That is only a delay, which the free timing here already covers, so
+-- rrst_n only loses a register write that had not yet crossed.
 rule "rrst_n"
-  reg_write != WRITE_NONE | ask_valid
+  reg_write != WRITE_NONE
 ==>
 begin
   reg_write := WRITE_NONE;
-  ask_valid := false;
-  undefine ask_off;
 end;
 
 -- RCLK SIDE
 rule "power request crosses to rclk"
-  !ask_valid | ask_off != asks_off()
+  ask_off != asks_off()
 ==>
 begin
-  ask_valid := true;
   ask_off := asks_off();
 end;
 
 rule "pwr_off_req flop"
-  ask_valid & ((ask_off & !off_req) | (!ask_off & off_req & !rail_good()))
+  (ask_off & !off_req) | (!ask_off & off_req & !rail_good())
 ==>
 begin
   if ask_off then
@@ -598,10 +604,10 @@ ruleset first: source_t do
     rst_active := false;
     resets_left := RESETS;
     up_pending := false;
+    release_wait := false;
     reg_write := WRITE_NONE;
     seen_off_req := false;
     seen_rail_good := true;
-    ask_valid := true;
     ask_off := false;
     off_req := false;
     rail := RAIL_UP;
