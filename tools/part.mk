@@ -38,13 +38,50 @@ $(PART)/place/rgr_part.odb: $(BUILD)/stamps/part_scan.odb.sha $(BUILD)/stamps/pa
                             $(BUILD)/stamps/part_flow_place.sha
 	$(call part_stage,place)
 
-# VIEWS
-# The abstract comes from the floorplan with its grid, so that the top can
-# start; the timing views from the latest stage, one corner a session.
-PART_VIEW_STAGE ?= place
+$(PART)/cts/rgr_part.odb: $(BUILD)/stamps/part_place.odb.sha $(BUILD)/stamps/part_sdc.sha \
+                          $(BUILD)/stamps/part_flow_cts.sha
+	$(call part_stage,cts)
 
-$(PART)/views/rgr_part.lef: $(BUILD)/stamps/part_pdn.odb.sha $(BUILD)/stamps/part_flow_abstract.sha
-	$(call part_stage,abstract)
+$(PART)/route/rgr_part.odb: $(BUILD)/stamps/part_cts.odb.sha $(BUILD)/stamps/part_sdc.sha \
+                            $(BUILD)/stamps/part_flow_route.sha
+	$(call part_stage,route)
+
+# ECO
+# The last repairs on the routed database, which give the final one. With
+# ECO_SPEF_DIR naming a sign-off run's parasitics (slow.spef and fast.spef of
+# the routed database), the repairs take those; else the stage extracts its own.
+ECO_SPEF_DIR ?=
+ECO_SPEF_FILES := $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/slow.spef $(ECO_SPEF_DIR)/fast.spef)
+
+$(BUILD)/stamps/part_eco_spef.sha: FORCE
+	$(STAMP) $@ $(ECO_SPEF_FILES)
+
+$(PART)/final/rgr_part.odb: $(BUILD)/stamps/part_route.odb.sha $(BUILD)/stamps/part_sdc.sha \
+                            $(BUILD)/stamps/part_eco_spef.sha $(BUILD)/stamps/part_flow_eco.sha
+	mkdir -p $(@D)
+	PART_BUILD=$(PART) ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(LAYPNR) $(PART_FLOW)/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || (tail -5 $(@D)/eco.log; exit 1)
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts. The register
+# files have no layout and stay black boxes.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+PART_GDS_INPUTS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART)/final/rgr_part.gds: $(BUILD)/stamps/part_final.odb.sha flow/common/stream.py
+	klayout -zz -rd def_file=$(PART)/final/rgr_part.def -rd lefs="$(PART_LEFS)" -rd gds="$(PART_GDS_INPUTS)" \
+	  -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd black_boxes=fakeregfile_128x64 -rd out=$@ \
+	  -r flow/common/stream.py > $(PART)/final/stream.log 2>&1 || (tail -5 $(PART)/final/stream.log; exit 1)
+
+# VIEWS
+# The abstract and the timing views come from the final database, the timing
+# views one corner a session.
+PART_VIEW_STAGE ?= final
+
+$(PART)/views/rgr_part.lef: $(BUILD)/stamps/part_$(PART_VIEW_STAGE).odb.sha $(BUILD)/stamps/part_flow_abstract.sha
+	mkdir -p $(@D)
+	PART_BUILD=$(PART) VIEW_STAGE=$(PART_VIEW_STAGE) $(LAYPNR) $(PART_FLOW)/abstract.tcl > $(@D)/abstract.log 2>&1 \
+	  || (tail -5 $(@D)/abstract.log; exit 1)
 
 $(PART)/views/rgr_part_%.lib: $(BUILD)/stamps/part_$(PART_VIEW_STAGE).odb.sha $(BUILD)/stamps/part_sdc.sha \
                               $(BUILD)/stamps/part_flow_timing_view.sha
@@ -71,11 +108,15 @@ part-early: $(PART)/place/rgr_part.odb
 	signoff run signoff/rgr_part.toml --early $(PART)/place/rgr_part.def --out $(BUILD)/signoff/part-early \
 	  -j $(LAYOUT_THREADS)
 
-.PHONY: part-floorplan part-pdn part-scan part-place part-views part-pictures views
+.PHONY: part-floorplan part-pdn part-scan part-place part-cts part-route part-final part-gds part-views part-pictures views
 part-floorplan: $(PART)/floorplan/rgr_part.odb
 part-pdn: $(PART)/pdn/rgr_part.odb
 part-scan: $(PART)/scan/rgr_part.odb
 part-place: $(PART)/place/rgr_part.odb
+part-cts: $(PART)/cts/rgr_part.odb
+part-route: $(PART)/route/rgr_part.odb
+part-final: $(PART)/final/rgr_part.odb
+part-gds: $(PART)/final/rgr_part.gds
 part-views: $(PART_VIEWS)
-part-pictures: $(PART)/floorplan/rgr_part.png $(PART)/place/rgr_part.png
+part-pictures: $(PART)/floorplan/rgr_part.png $(PART)/place/rgr_part.png $(PART)/final/rgr_part.png
 views: part-views
