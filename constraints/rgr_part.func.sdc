@@ -52,7 +52,15 @@ set_output_delay {*}$outside -min 0 $lane_req
 # That leaves 128 ps for setup, uncertainty and 60 ps from pin to register.
 set lane_rsp [get_ports {lane_rsp_valid[*] lane_rsp_data[*]}]
 set_input_delay {*}$outside -max 705 $lane_rsp
-set_input_delay {*}$outside -min 0 $lane_rsp
+
+# The earliest lane data is the bank's clock to output less the 10% derate
+# (196 ps), plus two mux levels at the fast corner (at least 7 ps each) and no
+# wire. A minimum of 0 would have hold repair put about 100 ps of buffers on
+# the bank read path, which has no setup to spare. The valid bit comes from a
+# register in the group: SDFHx1 clock to output at the fast corner, 27 ps less
+# the 5% derate.
+set_input_delay {*}$outside -min 210 [get_ports {lane_rsp_data[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {lane_rsp_valid[*]}]
 
 # Power sequencer: drain and the reset come from its registers, idle and the
 # error flags go back through the clamps to its registers and synchronizers.

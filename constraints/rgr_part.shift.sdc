@@ -32,5 +32,9 @@ set outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# The banks and the group registers run in shift too, so the lane inputs keep
+# the earliest arrivals of the functional constraints.
+set_input_delay {*}$outside -min 210 [get_ports {lane_rsp_data[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {lane_rsp_valid[*]}]
 set_output_delay {*}$outside -max [expr {0.40 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

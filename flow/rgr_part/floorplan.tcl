@@ -7,12 +7,15 @@ link_design $design
 read_sdc $sdc_func
 
 # SIZE
-# The core holds the synthesized cells, their growth to placement and the
-# macros at 64% utilization. Scan twins are counted exactly; repair added 3%
-# and taps 2% of the scan netlist's area at the first placement.
+# The core holds the synthesized cells, their growth to the final database
+# and the macros at 64% utilization. Scan twins are counted exactly; repair
+# and the port buffers added 4.5% and taps 2% of the scan netlist's area at
+# placement, and the clock tree, hold repair and the repairs after routing add the share
+# below of the placed area.
 set utilization 0.64
-set repair_growth 0.03
+set repair_growth 0.045
 set tap_share 0.02
+set tree_growth 0.05
 set aspect 1.6
 
 set db [ord::get_db]
@@ -37,7 +40,8 @@ foreach inst [$block getInsts] {
   }
 }
 set placed_area [expr {($cell_area + $scan_growth) * (1 + $repair_growth) * (1 + $tap_share)}]
-set core_area [expr {($placed_area + $macro_area) / $utilization}]
+set final_area [expr {$placed_area * (1 + $tree_growth)}]
+set core_area [expr {($final_area + $macro_area) / $utilization}]
 
 # OUTLINE
 # Whole sites and an even number of rows, with 1.08 um from core to die. The
@@ -83,9 +87,10 @@ puts $summary [format "cells %.1f um2, scan growth %.1f um2 (%d flops), macros %
 puts $summary [format "core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" \
   $core_width $core_height $rows $sites $die_width $die_height]
 puts $summary [format "lane flops %d of %d, south band %.1f um" $lane_flops $flops $south_band]
-puts $summary [format "utilization %.1f%% now, %.1f%% expected after placement" \
+puts $summary [format "utilization %.1f%% now, %.1f%% expected after placement, %.1f%% at the end" \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * ($final_area + $macro_area) / ($core_width * $core_height)}]]
 close $summary
 
 # MACROS
@@ -97,6 +102,32 @@ close $summary
 set channel 11.988
 proc on_grid {value step} {
   expr {round($value / $step) * $step}
+}
+
+# The pins are 24 nm wide on M4 at the macro's edge, with the macro's own M4
+# supply 48 nm inside. Where an M5 track crosses the pins, the router reaches
+# them from M5 and leaves hundreds of spacing faults there, so each macro is
+# moved by whole sites in the given direction until no M5 track crosses its
+# pins. The pins lie at the west edge (R0) or, mirrored, at the east edge (MY).
+set pin_width 0.024
+set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
+set m5_tracks [lmap track [$m5_grid getGridX] { expr {double($track) / $dbu} }]
+proc clear_of_tracks {x orientation step} {
+  global m5_tracks pin_width macro_width site_width
+  while 1 {
+    set pins [expr {$orientation eq "MY" ? $x + $macro_width - $pin_width : $x}]
+    set crossed 0
+    foreach track $m5_tracks {
+      if {$track >= $pins - 1e-6 && $track <= $pins + $pin_width + 1e-6} {
+        set crossed 1
+        break
+      }
+    }
+    if {!$crossed} {
+      return $x
+    }
+    set x [expr {$x + $step * $site_width}]
+  }
 }
 
 set register_files {}
@@ -117,7 +148,7 @@ set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 
 set queue_y [expr {$core_bottom + floor(($core_height - $macro_height) / $row_height) * $row_height}]
-place_macro -macro_name $queue -location [list $core_left $queue_y] -orientation MY
+place_macro -macro_name $queue -location [list [clear_of_tracks $core_left MY 1] $queue_y] -orientation MY
 
 set row_y [expr {$core_bottom + ceil($south_band / $row_height) * $row_height}]
 set pair_width [expr {2 * $macro_width + $channel}]
@@ -128,6 +159,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
   if {$right + $macro_width > $core_right} {
     set right [expr {$core_right - $macro_width}]
   }
+  # Moves narrow the channel, never widen it.
+  set left [clear_of_tracks $left MY 1]
+  set right [clear_of_tracks $right R0 -1]
   place_macro -macro_name [lindex $reorder [expr {2 * $pair}]] -location [list $left $row_y] -orientation MY
   place_macro -macro_name [lindex $reorder [expr {2 * $pair + 1}]] -location [list $right $row_y] -orientation R0
 }

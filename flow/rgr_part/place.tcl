@@ -23,6 +23,11 @@ source flow/common/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every port meets a buffer alone, so that the top sees one known load and
+# drive. The lane data buffers come out of the 60 ps from pin to register.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # scan_en is held by case analysis, under which its net would keep all its
 # loads unbuffered: free it while the design is repaired. The setup margin is

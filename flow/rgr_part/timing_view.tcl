@@ -19,8 +19,16 @@ while {[gets $sdc_in line] >= 0} {
 }
 close $sdc_in
 close $sdc_out
+set ::clock_tree_built [expr {$stage in {cts route final}}]
 read_sdc $views/${design}_$corner.sdc
 
+# Routed stages are timed on their extracted wires, earlier ones on estimates.
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib

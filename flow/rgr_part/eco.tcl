@@ -1,0 +1,103 @@
+source flow/rgr_part/config.tcl
+
+read_corner_libs
+load_stage route
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+bar_cells
+set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+
+# PARASITICS
+# The sign-off's extraction of the routed database where ECO_SPEF_DIR names
+# it, else our own.
+file mkdir $build_dir/final
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/final/routed.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final/routed.spef
+  }
+}
+write_reports final routed
+
+# EDITS
+# Fill comes out first so that new cells find room. Each cell's master and
+# place are kept, so that the wires of every net on a new, resized or moved
+# cell can be taken up before the incremental route.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Hold cells placed on estimates give the lane data registers more hold than
+# extraction shows they need, out of setup. The last round keeps 1 ps of hold
+# in hand, and lets setup repair take back the rest.
+global_route -start_incremental
+repair_design
+set hold_margin 1
+repair_timing -setup -setup_margin 0
+repair_hold
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+set reports $build_dir/final/reports
+file mkdir $reports
+# Each further pass starts from the wires of the one before.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt -verbose 1
+for {set pass 2} {$pass <= 4 && [detailed_route_num_drvs] > 0} {incr pass} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt -verbose 1
+}
+set violations [detailed_route_num_drvs]
+set fillers {}
+foreach vt $vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+save_stage final
+write_netlist final
+
+set summary [open $reports/route.txt w]
+puts $summary "router violations $violations"
+puts $summary "nets routed again [dict size $touched]"
+close $summary
+if {$violations == 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/final/$design.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final/$design.spef
+  }
+  write_reports final
+}
