@@ -7,15 +7,22 @@ TOP := $(BUILD)/rgr_top
 TOP_FLOW := flow/rgr_top
 TOP_PART_VIEWS := $(BUILD)/rgr_part/views
 
-# A stage is redone when the content of its scripts or inputs changes.
+# A stage is redone when the content of its scripts or inputs changes. The partition's views
+# and GDS are taken as they stand, so that no top target lays out the partition again.
 $(BUILD)/stamps/top_netlist.sha: $(TOP)/synth/rgr_top.v FORCE
 	$(STAMP) $@ $<
 
-$(BUILD)/stamps/top_part_lef.sha: $(TOP_PART_VIEWS)/rgr_part.lef FORCE
-	$(STAMP) $@ $<
+$(BUILD)/stamps/top_part_lef.sha: FORCE
+	$(STAMP) $@ $(TOP_PART_VIEWS)/rgr_part.lef
 
-$(BUILD)/stamps/top_part_lib.sha: $(TOP_PART_VIEWS)/rgr_part_slow.lib FORCE
-	$(STAMP) $@ $<
+$(BUILD)/stamps/top_part_lib.sha: FORCE
+	$(STAMP) $@ $(TOP_PART_VIEWS)/rgr_part_slow.lib
+
+$(BUILD)/stamps/top_part_libs.sha: FORCE
+	$(STAMP) $@ $(foreach corner,slow fast,$(TOP_PART_VIEWS)/rgr_part_$(corner).lib)
+
+$(BUILD)/stamps/top_part_gds.sha: FORCE
+	$(STAMP) $@ $(BUILD)/rgr_part/final/rgr_part.gds
 
 $(BUILD)/stamps/top_%.odb.sha: $(TOP)/%/rgr_top.odb FORCE
 	$(STAMP) $@ $<
@@ -24,11 +31,16 @@ $(BUILD)/stamps/top_flow_%.sha: FORCE
 	$(STAMP) $@ $(TOP_FLOW)/config.tcl $(TOP_FLOW)/$*.tcl $(TOP_FLOW_EXTRA_$*)
 
 TOP_FLOW_EXTRA_scan := flow/common/scan_swap.tcl
-TOP_FLOW_EXTRA_place := $(TOP_FLOW)/scan_stitch.tcl
+TOP_FLOW_EXTRA_place := $(TOP_FLOW)/scan_stitch.tcl tools/top_hooks.tcl
+TOP_FLOW_EXTRA_cts := tools/top_hooks.tcl
+TOP_FLOW_EXTRA_route := tools/top_hooks.tcl
+TOP_FLOW_EXTRA_eco := tools/top_hooks.tcl
 
+# Steps that need laypnr's own commands stand in tools/top_hooks.tcl.
 define top_stage
 	mkdir -p $(@D)
-	$(TOP_LAYPNR) $(TOP_FLOW)/$(1).tcl > $(@D)/$(1).log 2>&1 || (tail -5 $(@D)/$(1).log; exit 1)
+	TOP_HOOKS=tools/top_hooks.tcl $(2) $(TOP_LAYPNR) $(TOP_FLOW)/$(1).tcl > $(@D)/$(1).log 2>&1 \
+	  || (tail -5 $(@D)/$(1).log; exit 1)
 endef
 
 $(TOP)/floorplan/rgr_top.odb: $(BUILD)/stamps/top_netlist.sha $(BUILD)/stamps/top_sdc.sha \
@@ -45,6 +57,38 @@ $(TOP)/place/rgr_top.odb: $(BUILD)/stamps/top_scan.odb.sha $(BUILD)/stamps/top_s
                           $(BUILD)/stamps/top_part_lib.sha $(BUILD)/stamps/top_flow_place.sha
 	$(call top_stage,place)
 
+$(TOP)/cts/rgr_top.odb: $(BUILD)/stamps/top_place.odb.sha $(BUILD)/stamps/top_sdc.sha \
+                        $(BUILD)/stamps/top_part_libs.sha $(BUILD)/stamps/top_flow_cts.sha
+	$(call top_stage,cts)
+
+$(TOP)/route/rgr_top.odb: $(BUILD)/stamps/top_cts.odb.sha $(BUILD)/stamps/top_flow_route.sha
+	$(call top_stage,route)
+
+# The last repairs on the routed database give the final one. With TOP_ECO_SPEF_DIR set (the
+# sign-off's parasitics of the routed database) the repairs take those, else the stage extracts
+# its own.
+TOP_ECO_SPEF_DIR ?=
+
+$(BUILD)/stamps/top_eco_spef.sha: FORCE
+	$(STAMP) $@ $(if $(TOP_ECO_SPEF_DIR),$(wildcard $(TOP_ECO_SPEF_DIR)/*.spef),/dev/null)
+
+$(TOP)/final/rgr_top.odb: $(BUILD)/stamps/top_route.odb.sha $(BUILD)/stamps/top_eco_spef.sha \
+                          $(BUILD)/stamps/top_flow_eco.sha
+	$(call top_stage,eco,ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR))
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts and the partition's GDS. The banks and
+# the partition's register files have no layout and stay black boxes.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_INPUTS = $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                 $(BUILD)/rgr_part/final/rgr_part.gds
+
+$(TOP)/final/rgr_top.gds: $(BUILD)/stamps/top_final.odb.sha $(BUILD)/stamps/top_part_gds.sha \
+                          flow/common/stream.py
+	klayout -zz -rd def_file=$(TOP)/final/rgr_top.def -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS_INPUTS)" \
+	  -rd lyt=$(TOP_KIT)/KLayout/asap7.lyt -rd black_boxes="fakeram_256x128 fakeregfile_128x64" -rd out=$@ \
+	  -r flow/common/stream.py > $(TOP)/final/stream.log 2>&1 || (tail -5 $(TOP)/final/stream.log; exit 1)
+
 # PICTURES
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
            asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -60,9 +104,23 @@ $(TOP)/%/rgr_top.png: $(TOP)/%/rgr_top.odb flow/common/picture.tcl
 top-early: $(TOP)/place/rgr_top.odb
 	signoff run signoff/rgr_top.toml --early $(TOP)/place/rgr_top.def --out $(BUILD)/signoff/top-early
 
-.PHONY: top-floorplan top-pdn top-scan top-place top-pictures
+# SIGN-OFF
+# The whole run waits for any other on the lock, since a top run takes most of the machine.
+TOP_SIGNOFF_JOBS ?= 6
+
+.PHONY: top-signoff
+top-signoff: $(TOP)/final/rgr_top.gds
+	flock /var/cache/dakar-rgr/signoff.lock signoff run signoff/rgr_top.toml -j $(TOP_SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/rgr_top
+
+.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds top-pictures
 top-floorplan: $(TOP)/floorplan/rgr_top.odb
 top-pdn: $(TOP)/pdn/rgr_top.odb
 top-scan: $(TOP)/scan/rgr_top.odb
 top-place: $(TOP)/place/rgr_top.odb
-top-pictures: $(TOP)/floorplan/rgr_top.png $(TOP)/pdn/rgr_top.png $(TOP)/place/rgr_top.png
+top-cts: $(TOP)/cts/rgr_top.odb
+top-route: $(TOP)/route/rgr_top.odb
+top-final: $(TOP)/final/rgr_top.odb
+top-gds: $(TOP)/final/rgr_top.gds
+top-pictures: $(TOP)/floorplan/rgr_top.png $(TOP)/pdn/rgr_top.png $(TOP)/place/rgr_top.png \
+              $(TOP)/final/rgr_top.png
