@@ -27,6 +27,12 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib
 
+# Fast corner, for hold from the clock tree on
+set fast_libs [lmap lib $slow_libs {
+  string map {_SS_ _FF_} $lib
+}]
+set part_fast_lib [setting PART_FAST_LIB build/rgr_part/views/rgr_part_fast.lib]
+
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set_thread_count [setting THREADS 6]
@@ -46,10 +52,31 @@ proc load_libraries {} {
   }
 }
 
+# Slow and fast corners in one session, each library under its own corner
+proc load_corner_libraries {} {
+  global tech_lef cell_lefs bank_lef part_lef slow_libs fast_libs part_lib part_fast_lib
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  read_lef $bank_lef
+  read_lef $part_lef
+  define_corners slow fast
+  foreach lib [concat $slow_libs [list $part_lib]] { read_liberty -corner slow $lib }
+  foreach lib [concat $fast_libs [list $part_fast_lib]] { read_liberty -corner fast $lib }
+}
+
 proc load_stage {name} {
   global build_dir platform
   load_libraries
   read_db $build_dir/$name/rgr_top.odb
+  read_sdc constraints/rgr_top.func.sdc
+  source $platform/setRC.tcl
+}
+
+proc load_corner_stage {name} {
+  global build_dir platform
+  load_corner_libraries
+  read_db $build_dir/$name/rgr_top.odb
+  set ::clock_tree_built 1
   read_sdc constraints/rgr_top.func.sdc
   source $platform/setRC.tcl
 }
@@ -107,4 +134,84 @@ proc follow_columns {} {
       $target addInst $inst
     }
   }
+}
+
+# HOOKS
+# Steps that only some tools offer come from the file that TOP_HOOKS names, if any.
+proc route_on_layers {nets layers} {}
+proc write_routability {congestion summary} {}
+proc write_failing_paths {file} {}
+if {[info exists ::env(TOP_HOOKS)] && $::env(TOP_HOOKS) ne ""} {
+  source $::env(TOP_HOOKS)
+}
+
+# The tree builder and the repairs legalize their new cells as they go, and a cell of no group is
+# kept out of every region, which pushed clock buffers 200 um away to the north channel. Before
+# such a step every cell leaves its group, and follow_columns puts them back.
+proc free_columns {} {
+  foreach group [[ord::get_db_block] getGroups] {
+    if {![string match column* [$group getName]]} continue
+    foreach inst [$group getInsts] { $group removeInst $inst }
+  }
+}
+
+# CROSSING WIRES
+# The lane data, lane requests and partition status cross columns on the upper layers. M6 and M7
+# alone, as the read path's budget assumes, left the router's forecast with thousands of faults
+# at each cluster of repeaters, and M5 to M7 too; M4 to M7 routes.
+set crossing_layers [setting TOP_CROSSING_LAYERS M4-M7]
+proc crossing_nets {} {
+  set nets {}
+  foreach pin [get_pins {u_part*/lane_rsp_data[*] u_part*/lane_rsp_valid[*]}] {
+    lappend nets [get_nets -of_objects $pin]
+  }
+  set south_clamps {g_clamp*.u_clamp_lane_* g_clamp*.u_clamp_idle.* g_clamp*.u_clamp_err.*}
+  foreach clamp [get_cells -filter "ref_name =~ AND2x2_ASAP7_75t_*" $south_clamps] {
+    lappend nets [get_nets -of_objects [get_pins -of_objects $clamp -filter "direction == output"]]
+  }
+  return $nets
+}
+
+# REPORTS
+# Slack at each corner, the bank read path of the design review, clock tree, area and the threshold
+# mix of a stage
+proc write_top_reports {reports} {
+  file mkdir $reports
+  set summary [open $reports/summary.txt w]
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+      > $reports/setup_$corner.txt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 > $reports/hold_$corner.txt
+    puts $summary [format "%-5s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %9.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+
+  # Group 0's banks through the read mux to partition 3's lane 0, the farthest column
+  set banks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" {g_group[0]*}] \
+    -filter "direction == output"]
+  report_checks -path_delay max -corner slow -from $banks -to [get_pins {u_part3/lane_rsp_data[*]}] \
+    -fields {slew cap fanout} -format full_clock_expanded -digits 1 > $reports/bank_read.txt
+  close $summary
+
+  report_clock_skew -digits 1 > $reports/clock.txt
+  report_clock_latency -digits 1 >> $reports/clock.txt
+  report_design_area >> $reports/summary.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+  write_failing_paths $reports/failing.tsv
+
+  # Threshold mix, taps and fill left out
+  set counts {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+  set vt_file [open $reports/vt.txt w]
+  dict for {vt count} $counts {
+    puts $vt_file [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+  }
+  close $vt_file
 }

@@ -15,15 +15,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 unset_case_analysis [get_ports scan_en]
 
 # CROSSING WIRES
-# The lane data and lane requests cross columns on M6 and M7, as the read path's budget assumes.
-set crossing {}
-foreach pin [get_pins {u_part*/lane_rsp_data[*] u_part*/lane_rsp_valid[*]}] {
-  lappend crossing [get_nets -of_objects $pin]
-}
-foreach clamp [get_cells -filter "ref_name =~ AND2x2_ASAP7_75t_*" {g_clamp*.u_clamp_lane_*}] {
-  lappend crossing [get_nets -of_objects [get_pins -of_objects $clamp -filter "direction == output"]]
-}
-set_net_routing -layers M6-M7 $crossing
+route_on_layers [crossing_nets] $crossing_layers
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6
@@ -46,6 +38,13 @@ repair_timing -setup -repair_tns 100
 follow_columns
 detailed_placement
 improve_placement
+
+# Legalizing moves cells a little, so the worst paths are repaired once more.
+estimate_parasitics -placement
+free_columns
+repair_timing -setup -repair_tns 100
+follow_columns
+detailed_placement -incremental
 check_placement -verbose
 
 # TIMING
@@ -54,7 +53,7 @@ report_worst_slack -max > $reports/slack.txt
 report_tns >> $reports/slack.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
-report_failing_paths -format tsv -file $reports/failing.tsv
+write_failing_paths $reports/failing.tsv
 
 # Bank read path of the design review: group 0's banks through the read mux to partition 3's lane 0.
 set banks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" {g_group[0]*}] -filter "direction == output"]
@@ -62,6 +61,6 @@ report_checks -path_delay max -from $banks -to [get_pins {u_part3/lane_rsp_data[
   -fields {slew cap fanout} -digits 1 > $reports/bank_read.txt
 
 report_design_area > $reports/area.txt
-check_routability -report_file $reports/congestion.rpt > $reports/routability.txt
+write_routability $reports/congestion.rpt $reports/routability.txt
 
 save_stage place
