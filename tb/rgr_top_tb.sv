@@ -49,8 +49,7 @@ module rgr_top_tb;
 
   initial begin
     period_ns = 0.8333;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-    end
+    void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
     forever #(period_ns / 2.0) clk = ~clk;
   end
@@ -526,7 +525,7 @@ module rgr_top_tb;
     endfunction
 
     task automatic clk_cycle();
-        longint next_edge;
+      longint next_edge;
       bit rst_recent;
       bit unsafe_rail;
       next_edge = cycle + 1;
@@ -717,7 +716,7 @@ module rgr_top_tb;
     endfunction
 
     task automatic rclk_cycle();
-        r_rst_low_count = rst_n ? 0 : r_rst_low_count + 1;
+      r_rst_low_count = rst_n ? 0 : r_rst_low_count + 1;
       r_rrst_low_count = rrst_n ? 0 : r_rrst_low_count + 1;
       r_cold_count = (!rst_n && !rrst_n) ? r_cold_count + 1 : 0;
       if (armed_clear_rcycle >= 0 && rcycle >= armed_clear_rcycle) begin
@@ -780,14 +779,14 @@ module rgr_top_tb;
     // REGISTER ACCESS
     // Inputs change just after the falling edge, so that the checks at the edge see settled values.
     task automatic rclk_drive_point();
-        @(negedge rclk);
+      @(negedge rclk);
       #0.001;
     endtask
 
     // Returns ok = 0 when abandoned by reg_abort.
     task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit ok, input int timeout = 400);
-        int n;
+      int n;
       ok = 0;
       rdata = '0;
       while (reg_busy) @(negedge rclk);
@@ -798,7 +797,7 @@ module rgr_top_tb;
 
     task automatic reg_access_body(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                                    output logic [31:0] rdata, output bit ok, input int timeout);
-        int n;
+      int n;
       ok = 0;
       rdata = '0;
       rclk_drive_point();
@@ -836,12 +835,12 @@ module rgr_top_tb;
     endtask
 
     task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
-        bit ok;
+      bit ok;
       reg_access(0, addr, '0, data, ok);
     endtask
 
     task automatic reg_write_value(input logic [7:0] addr, input logic [31:0] data);
-        logic [31:0] unused;
+      logic [31:0] unused;
       bit ok;
       if (addr == POWER_CTRL && data[0] && !data[1]) power_down_armed = 1;
       reg_access(1, addr, data, unused, ok);
@@ -853,23 +852,23 @@ module rgr_top_tb;
     endtask
 
     task automatic power_down();
-        reg_write_value(POWER_CTRL, 32'h1);
+      reg_write_value(POWER_CTRL, 32'h1);
     endtask
 
     task automatic power_up();
-        power_up_written = 1;
+      power_up_written = 1;
       reg_write_value(POWER_CTRL, 32'h2);
     endtask
 
     task automatic read_state(output int state, output logic [31:0] value);
-        reg_read(POWER_STATUS, value);
+      reg_read(POWER_STATUS, value);
       state = int'(value[3:0]);
       if (value[31:7] !== '0) fail($sformatf("POWER_STATUS bits [31:7] are %h", value[31:7]));
       if (state > UP_RELEASE) fail($sformatf("POWER_STATUS state %0d is not a sequencer state", state));
     endtask
 
     task automatic expect_state(input int expected, input string context_text);
-        int state;
+      int state;
       logic [31:0] value;
       read_state(state, value);
       if (state != expected)
@@ -879,7 +878,7 @@ module rgr_top_tb;
     // Reads PART_STATUS and compares it with the links and the expected flags
     task automatic check_part_status(input logic [3:0] idle_expected, input string context_text,
                                      input bit idle_any = 0);
-        logic [31:0] value;
+      logic [31:0] value;
       reg_read(PART_STATUS, value);
       if (value[31:16] !== '0) fail($sformatf("%s: PART_STATUS bits [31:16] are %h", context_text, value[31:16]));
       for (int p = 0; p < PARTS; p++) begin
@@ -899,15 +898,15 @@ module rgr_top_tb;
 
     // WAITS
     task automatic step(input int n = 1);
-        repeat (n) @(posedge clk);
+      repeat (n) @(posedge clk);
     endtask
 
     task automatic rstep(input int n = 1);
-        repeat (n) @(posedge rclk);
+      repeat (n) @(posedge rclk);
     endtask
 
     task automatic wait_up(input int timeout, input string context_text);
-        int n;
+      int n;
       n = 0;
       while (!all_up()) begin
         step();
@@ -916,7 +915,7 @@ module rgr_top_tb;
     endtask
 
     task automatic wait_down(input int timeout, input string context_text);
-        int n;
+      int n;
       n = 0;
       while (s_ret_up[0] || s_ret_up[1] || s_ret_up[2] || s_ret_up[3]) begin
         step();
@@ -925,7 +924,7 @@ module rgr_top_tb;
     endtask
 
     task automatic wait_quiet(input int timeout, input string context_text);
-        int n;
+      int n;
       n = 0;
       while (!quiet()) begin
         step();
@@ -940,7 +939,7 @@ module rgr_top_tb;
     endtask
 
     task automatic wait_source(input int p, input int s, input int timeout, input string context_text);
-        int n;
+      int n;
       n = 0;
       while (parts[p].outstanding(s) > 0 || offered(p, s)) begin
         step();
@@ -949,7 +948,7 @@ module rgr_top_tb;
     endtask
 
     task automatic wait_rail(input logic value, input int timeout, input string context_text);
-        int n;
+      int n;
       n = 0;
       while (pwr_rail_good !== value) begin
         step();
@@ -958,7 +957,7 @@ module rgr_top_tb;
     endtask
 
     task automatic wait_off_req(input logic value, input int timeout, input string context_text);
-        int n;
+      int n;
       n = 0;
       while (pwr_off_req !== value) begin
         step();
@@ -967,7 +966,7 @@ module rgr_top_tb;
     endtask
 
     task automatic wait_state(input int expected, input int timeout, input string context_text);
-        int state;
+      int state;
       logic [31:0] value;
       int n;
       n = 0;
@@ -980,7 +979,7 @@ module rgr_top_tb;
 
     // RESETS
     task automatic hold_reset(input bit clk_side, input bit reg_side, input int clk_cycles, input int rclk_cycles);
-        longint start_cycle;
+      longint start_cycle;
       longint start_rcycle;
       step();
       if (clk_side) rst_n_next = 1'b0;
@@ -1003,7 +1002,7 @@ module rgr_top_tb;
     endtask
 
     task automatic clear_traffic();
-        for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < PARTS; p++) begin
         gen_kind[p] = GEN_OFF;
       end
       local_kind = LOCAL_IDLE;
@@ -1011,7 +1010,7 @@ module rgr_top_tb;
 
     // RUN FRAME
     task automatic begin_run();
-        int bad;
+      int bad;
       failed = 0;
       watchdog_cycles = 60000;
       random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -1145,7 +1144,7 @@ module rgr_top_tb;
     endtask
 
     task automatic end_run();
-        clear_traffic();
+      clear_traffic();
       wait_quiet(20000, "end of run");
       step(20);
       check_part_status(4'b0000, "end of run");
@@ -1156,7 +1155,7 @@ module rgr_top_tb;
 
     // Fails unless the partition's count for the idle source s is exactly n (n <= 63)
     task automatic probe_credits(input int p, input int s, input int n, input string context_text);
-        longint start;
+      longint start;
       int rest;
       rest = n;
       if (rest >= 32) begin
@@ -1177,7 +1176,7 @@ module rgr_top_tb;
     endtask
 
     task automatic settle_on(input string context_text);
-        int state;
+      int state;
       logic [31:0] value;
       wait_up(3000, context_text);
       read_state(state, value);
@@ -1187,21 +1186,21 @@ module rgr_top_tb;
     endtask
 
     task automatic wait_off(input string context_text, input int timeout = 4000);
-        wait_down(timeout, context_text);
+      wait_down(timeout, context_text);
       wait_off_req(1'b1, 40, {context_text, ": pwr_off_req after isolation"});
       wait_rail(1'b0, 4000 + 6 * rail_down_delay, context_text);
       wait_state(OFF, 40, context_text);
     endtask
 
     task automatic cycle_power(input string context_text, input int timeout = 4000);
-        power_down();
+      power_down();
       wait_off(context_text, timeout);
       power_up();
       settle_on(context_text);
     endtask
 
     task automatic poll_registers();
-        logic [31:0] value;
+      logic [31:0] value;
       logic [7:0] addr;
       bit ok;
       poll_running = 1;
@@ -1218,19 +1217,19 @@ module rgr_top_tb;
     endtask
 
     task automatic start_polling();
-        poll_on = 1;
+      poll_on = 1;
       fork
         poll_registers();
       join_none
     endtask
 
     task automatic stop_polling();
-        poll_on = 0;
+      poll_on = 0;
       while (poll_running) rstep();
     endtask
 
     task automatic all_gets(input int kind, input int permille);
-        for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < PARTS; p++) begin
         gen_kind[p] = kind;
         gen_permille[p] = permille;
       end
@@ -1238,7 +1237,7 @@ module rgr_top_tb;
 
     // Returns once a get of every partition has come back
     task automatic short_traffic(input string context_text);
-        for (int p = 0; p < PARTS; p++) begin
+      for (int p = 0; p < PARTS; p++) begin
         for (int k = 0; k < 4; k++) offer_get(p, tile_of(p, random_source(p)), below(WORDS), 1 + below(200));
       end
       wait_quiet(2000, context_text);
@@ -1246,7 +1245,7 @@ module rgr_top_tb;
 
     // A local write and read back of one line per slot, offered in the first cycle the bench gets
     task automatic local_write_read(input string context_text);
-        local_op_t op;
+      local_op_t op;
       int saved;
       saved = local_kind;
       op.valid = '1;
@@ -1269,7 +1268,7 @@ module rgr_top_tb;
     // A window's count is the difference of two readings of the running total, because the simulator at
     // sign-off may keep a variable that a task zeroed at zero across the calls that change it.
     task automatic test_workload();
-        int window;
+      int window;
       longint start;
       longint gets;
       real get_cycles;
@@ -1306,7 +1305,7 @@ module rgr_top_tb;
     endtask
 
     task automatic timed_get(input int p, input int addr, input int words, output int latency);
-        get_record get;
+      get_record get;
       offer_get(p, tile_of(p, random_source(p)), addr, words);
       wait_quiet(300, "latency get");
       get = null;
@@ -1317,7 +1316,7 @@ module rgr_top_tb;
 
     // DR-5 latency: first flit at every start offset, one get at a time
     task automatic test_latency();
-        int latency;
+      int latency;
       // At two lanes a lane reads two lines of each quad, so flits leave every other cycle.
       check_back_to_back = LANES == 4;
       // Each partition takes the same lengths, so that their times must agree
@@ -1345,7 +1344,7 @@ module rgr_top_tb;
 
     // LOCAL
     task automatic test_local();
-        local_op_t op;
+      local_op_t op;
       int row;
 
       // Read after write on one line in consecutive cycles, every slot
@@ -1397,7 +1396,7 @@ module rgr_top_tb;
     // CREDITS
     // Sends gets of a held source until its return buffer is full
     task automatic fill_buffer(input int p, input int s, input string context_text);
-        int n;
+      int n;
       nets[p].hold[s] = 1;
       nets[p].free_interval[s] = 0;
       n = 0;
@@ -1417,7 +1416,7 @@ module rgr_top_tb;
     endtask
 
     task automatic test_credits();
-        // Slow return buffers on partition 3 from the next power-up on
+      // Slow return buffers on partition 3 from the next power-up on
       power_down();
       wait_off("credits: first power-down");
       for (int s = 0; s < SPARE; s += 3) begin
@@ -1498,7 +1497,7 @@ module rgr_top_tb;
 
     // Waits for every get except those of one source
     task automatic wait_quiet_except(input int part, input int source, input int timeout, input string context_text);
-        int n;
+      int n;
       n = 0;
       forever begin
         bit open;
@@ -1515,7 +1514,7 @@ module rgr_top_tb;
 
     // POWER
     task automatic test_power();
-        int state;
+      int state;
       int previous;
       logic [31:0] value;
       longint start;
@@ -1623,8 +1622,11 @@ module rgr_top_tb;
             step(k);
             for (int p = 0; p < PARTS; p++) offer_get(p, tile_of(p, random_source(p)), below(WORDS), 1 + below(40));
           end
+          // Every other sweep offers a one-word get in every cycle, so one transfers as drain arrives
+          if (k % 2 == 1) all_gets(GEN_SHORT, 1000);
         join
         wait_off($sformatf("power: drain sweep %0d", k));
+        all_gets(GEN_OFF, 0);
         if (k % 3 == 0) reg_write_value(POWER_CTRL, 32'h3);
         else power_up();
         settle_on($sformatf("power: drain sweep %0d", k));
@@ -1635,7 +1637,7 @@ module rgr_top_tb;
     // RESETS
     // Traffic on every port: gets, local reads and writes, register reads
     task automatic busy_traffic();
-        all_gets(GEN_RANDOM, 400);
+      all_gets(GEN_RANDOM, 400);
       local_kind = LOCAL_MIX;
       local_permille = 700;
       local_write_permille = 400;
@@ -1645,7 +1647,7 @@ module rgr_top_tb;
 
     // Sets up the given power phase, then returns with the sequencer in it
     task automatic enter_phase(input int phase, input int source);
-        case (phase)
+      case (phase)
         DRAIN: begin
           offer_get(1, tile_of(1, source), below(WORDS), 16);
           step(30);
@@ -1690,7 +1692,7 @@ module rgr_top_tb;
     endtask
 
     task automatic test_reset_clk();
-        logic [31:0] value;
+      logic [31:0] value;
       int state;
       int phases [7];
       int full;
@@ -1761,7 +1763,7 @@ module rgr_top_tb;
     endtask
 
     task automatic test_reset_reg();
-        logic [31:0] value;
+      logic [31:0] value;
       int state;
       int phases [7];
       phases = '{DRAIN, ISOLATE, OFF_WAIT, OFF, UP_WAIT, UP_RESET, UP_RELEASE};
@@ -1841,7 +1843,7 @@ module rgr_top_tb;
     endtask
 
     task automatic test_reset_both();
-        logic [31:0] value;
+      logic [31:0] value;
       int state;
 
       // DR-7 reset_both: both resets at their minimum length in mid-traffic
@@ -1905,7 +1907,7 @@ module rgr_top_tb;
 
     // REGISTERS
     task automatic test_regs();
-        logic [31:0] value;
+      logic [31:0] value;
       logic [7:0] addr;
       int state;
 
@@ -1984,7 +1986,7 @@ module rgr_top_tb;
 
     // OFFSETS
     task automatic offer_somewhere(input int addr, input int words);
-        forever begin
+      forever begin
         int p;
         int s;
         p = below(PARTS);
@@ -1999,7 +2001,7 @@ module rgr_top_tb;
 
     // DR-3 offsets: gets starting and ending at each of the 16 word offsets of a quad
     task automatic test_offsets();
-        gen_random_tile = 1;
+      gen_random_tile = 1;
       for (int first = 0; first < 16; first++) begin
         for (int last = 0; last < 16; last++) begin
           offer_somewhere(16 * below(2048) + first, ((last - first + 16) % 16) + 1 + 16 * below(3));
@@ -2021,7 +2023,7 @@ module rgr_top_tb;
     // time from grant to flit, and a late flit within two cycles of its rival shows the order of grants.
     task automatic bank_order_trial(input int group, input int holder, input int other, input bit with_s0,
                                     input int delay);
-        local_op_t op;
+      local_op_t op;
       int bank_a;
       int bank_b;
       bank_a = below(8);
@@ -2047,11 +2049,42 @@ module rgr_top_tb;
       older_first(holder, 2, other, 4);
     endtask
 
+    // The other two partitions queue reads of bank a ahead of r1, so that r1 waits a few cycles while s1
+    // (bank b, held by the local slot) becomes a head just behind r2. r2 must still go first.
+    task automatic bank_backlog_trial(input int group, input int holder, input int other, input int delay);
+      local_op_t op;
+      int bank_a;
+      int bank_b;
+      bank_b = below(8);
+      bank_a = (bank_b + 1 + below(7)) % 8;
+      op.valid = 4'b0001 << group;
+      op.write = '0;
+      op.wdata = '0;
+      op.addr = '0;
+      for (int n = 0; n < 36; n++) begin
+        op.addr[11*group +: 11] = {8'(below(256)), 3'(bank_b)};
+        local_script.push_back(op);
+      end
+      local_kind = LOCAL_SCRIPT;
+      for (int p = 0; p < PARTS; p++) begin
+        if (p != holder && p != other) for (int s = 5; s < 11; s++) offer_get(p, tile_of(p, s), bank_word(group, bank_a), 1);
+      end
+      step(2);
+      offer_get(holder, tile_of(holder, 1), bank_word(group, bank_a), 1);
+      offer_get(holder, tile_of(holder, 2), bank_word(group, bank_b), 1);
+      step(delay + 1);
+      offer_get(other, tile_of(other, 4), bank_word(group, bank_b), 1);
+      while (local_script.size() > 0) step();
+      local_kind = LOCAL_IDLE;
+      wait_quiet(400, "conflict: bank backlog trial");
+      older_first(holder, 2, other, 4);
+    endtask
+
     // Both FIFOs pop their heads (banks a and c, free) in one cycle, so their second entries (bank b,
     // held by the local slot) become heads together. Entered in one cycle they tie and the lower
     // partition goes first; a cycle later the other is younger.
     task automatic bank_pair_trial(input int group, input int holder, input int other, input int delay);
-        local_op_t op;
+      local_op_t op;
       int bank_a;
       int bank_b;
       int bank_c;
@@ -2097,10 +2130,14 @@ module rgr_top_tb;
     endfunction
 
     task automatic test_conflict();
-        local_op_t op;
+      local_op_t op;
 
-      // DR-10 conflict, every group and every ordered pair of partitions
+      // DR-10 conflict, every group and every ordered pair of partitions. A reset at a random time before
+      // each group restarts every FIFO's entry count together.
       for (int group = 0; group < 4; group++) begin
+        step(below(600));
+        hold_reset(1, 0, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
+        settle_on("conflict: reset before the bank order trials");
         for (int holder = 0; holder < PARTS; holder++) begin
           for (int other = 0; other < PARTS; other++) begin
             if (other == holder) continue;
@@ -2108,11 +2145,12 @@ module rgr_top_tb;
             for (int delay = 17; delay < 22; delay++) bank_order_trial(group, holder, other, 0, delay);
             bank_pair_trial(group, holder, other, 0);
             bank_pair_trial(group, holder, other, 1);
+            for (int delay = 1; delay < 4; delay++) bank_backlog_trial(group, holder, other, delay);
           end
         end
       end
       $display("conflict: heads met at a bank %0d times", heads_met);
-      if (heads_met < 200) fail("conflict: DR-10 case not reached");
+      if (heads_met < 300) fail("conflict: DR-10 case not reached");
 
       // DR-1 conflict: the local slot holds one bank of a lane while the lane reads two groups
       for (int k = 0; k < 24; k++) begin
@@ -2224,7 +2262,7 @@ module rgr_top_tb;
     endtask
 
     task automatic run_test(input string name);
-        case (name)
+      case (name)
         "workload": test_workload();
         "latency": test_latency();
         "local": test_local();
