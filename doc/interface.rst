@@ -315,7 +315,9 @@ The partition loses its counts when it is reset or switched off, so the network
 keeps to these rules:
 
 - While ``ret<p>_up`` is 0 the network sends no credits, and the partition
-  ignores any that come.
+  ignores any that come. ``ret<p>_up`` stays 0 for at least 20 cycles each time
+  it falls, since the partition is held in reset for 16 cycles and the clamps
+  open 4 cycles after its release.
 - After ``ret<p>_up`` rises, the network grants one credit for each slot of the
   source's return buffer that is free, counting flits still in flight as
   occupied. Each occupied slot returns its credit when it is freed.
@@ -459,7 +461,8 @@ open after power-up and falls one cycle later. A request that waits at a closed
 clamp therefore transfers only once, after the clamps are open.
 
 A partition answers ``drain`` with ``idle``. ``idle`` is a register that is 1 only
-when ``drain`` has been seen, ``ready`` is already 0, and the skid buffer, the
+when ``drain`` is 1 at its edge, ``ready`` is already 0 (so ``drain`` was also 1
+one edge before), and the skid buffer, the
 descriptor queues, the lanes, the reorder buffer and the send path are empty. A
 get that transfers in the cycle in which ``drain`` arrives is answered before
 ``idle`` rises. Drain waits as long as a source withholds credits for a queued
@@ -545,7 +548,8 @@ Where requests meet
    * - ``drain`` while a request is offered
      - Any request that transfers is answered before ``idle`` rises.
    * - a power-up write during ``DRAIN``
-     - The drain is cancelled and the links reopen.
+     - The drain is cancelled and the links reopen. In the cycle in which the
+       sequencer also sees every partition idle, the write wins.
    * - a power-up write while the rail is falling
      - Held until the down phase has ended (state ``OFF``).
    * - a register access while the ``clk`` side is in reset
@@ -578,7 +582,8 @@ synchronizer. No port takes a transfer while the logic behind it is in reset:
      - Resets the register port. An access in progress is abandoned, and
        whether a write that was already carried across takes effect is free.
        ``pwr_off_req``, the sequencer, the clamps and the partitions keep their
-       state.
+       state, and ``pwr_off_req`` neither rises nor falls while the register
+       port is in reset.
    * - both together
      - the longer of the two
      - Cold start. ``pwr_off_req`` is cleared, so the chip's power controller
