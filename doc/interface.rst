@@ -582,8 +582,9 @@ synchronizer. No port takes a transfer while the logic behind it is in reset:
      - Resets the register port. An access in progress is abandoned, and
        whether a write that was already carried across takes effect is free.
        ``pwr_off_req``, the sequencer, the clamps and the partitions keep their
-       state, and ``pwr_off_req`` neither rises nor falls while the register
-       port is in reset.
+       state. ``pwr_off_req`` goes on following the handshake, because its
+       flip-flop and synchronizers are cleared only when both resets are
+       asserted.
    * - both together
      - the longer of the two
      - Cold start. ``pwr_off_req`` is cleared, so the chip's power controller
