@@ -98,97 +98,141 @@ from = ["rst_n", "rrst_n"]
 modes = ["func", "off"]
 reason = "Asynchronous resets, each entering every clock through a two-stage reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rrst_n"]
-modes = ["shift"]
-reason = "Test mode bypasses the reset synchronizers, and the tester holds both resets still while the chains shift"
-
 # BUMPS
 # Feed points on the M9 strap under each bump's 16 um pad: bumps on a 48 um grid, power and ground
 # in a checkerboard, VDD_SW only over the partitions. The power grid stage writes the same map.
 [power]
 sources.VDD = [
-  ["M9", 23.360, 31.680], ["M9", 23.360, 37.680], ["M9", 23.360, 43.680],
-  ["M9", 23.360, 127.680], ["M9", 23.360, 133.680], ["M9", 23.360, 139.680],
-  ["M9", 71.360, 79.680], ["M9", 71.360, 85.680], ["M9", 71.360, 91.680],
-  ["M9", 71.360, 175.680], ["M9", 71.360, 181.680], ["M9", 71.360, 187.680],
-  ["M9", 119.360, 31.680], ["M9", 119.360, 37.680], ["M9", 119.360, 43.680],
-  ["M9", 119.360, 127.680], ["M9", 119.360, 133.680], ["M9", 119.360, 139.680],
-  ["M9", 167.360, 79.680], ["M9", 167.360, 85.680], ["M9", 167.360, 91.680],
-  ["M9", 167.360, 175.680], ["M9", 167.360, 181.680], ["M9", 167.360, 187.680],
-  ["M9", 167.360, 271.680], ["M9", 167.360, 277.680], ["M9", 167.360, 283.680],
-  ["M9", 215.360, 31.680], ["M9", 215.360, 37.680], ["M9", 215.360, 43.680],
-  ["M9", 215.360, 127.680], ["M9", 215.360, 133.680], ["M9", 215.360, 139.680],
-  ["M9", 263.360, 79.680], ["M9", 263.360, 85.680], ["M9", 263.360, 91.680],
-  ["M9", 263.360, 175.680], ["M9", 263.360, 181.680], ["M9", 263.360, 187.680],
-  ["M9", 311.360, 31.680], ["M9", 311.360, 37.680], ["M9", 311.360, 43.680],
-  ["M9", 311.360, 127.680], ["M9", 311.360, 133.680], ["M9", 311.360, 139.680],
-  ["M9", 311.360, 223.680], ["M9", 311.360, 229.680], ["M9", 311.360, 235.680],
-  ["M9", 359.360, 79.680], ["M9", 359.360, 85.680], ["M9", 359.360, 91.680],
-  ["M9", 359.360, 175.680], ["M9", 359.360, 181.680], ["M9", 359.360, 187.680],
-  ["M9", 407.360, 31.680], ["M9", 407.360, 37.680], ["M9", 407.360, 43.680],
-  ["M9", 407.360, 127.680], ["M9", 407.360, 133.680], ["M9", 407.360, 139.680],
-  ["M9", 455.360, 79.680], ["M9", 455.360, 85.680], ["M9", 455.360, 91.680],
-  ["M9", 455.360, 175.680], ["M9", 455.360, 181.680], ["M9", 455.360, 187.680],
-  ["M9", 503.360, 31.680], ["M9", 503.360, 37.680], ["M9", 503.360, 43.680],
-  ["M9", 503.360, 127.680], ["M9", 503.360, 133.680], ["M9", 503.360, 139.680],
-  ["M9", 551.360, 79.680], ["M9", 551.360, 85.680], ["M9", 551.360, 91.680],
-  ["M9", 551.360, 175.680], ["M9", 551.360, 181.680], ["M9", 551.360, 187.680],
-  ["M9", 599.360, 31.680], ["M9", 599.360, 37.680], ["M9", 599.360, 43.680],
-  ["M9", 599.360, 127.680], ["M9", 599.360, 133.680], ["M9", 599.360, 139.680],
+  ["M9", 24.980, 32.490], ["M9", 24.980, 35.490], ["M9", 24.980, 38.490],
+  ["M9", 24.980, 41.490], ["M9", 24.980, 44.490], ["M9", 24.980, 128.490],
+  ["M9", 24.980, 131.490], ["M9", 24.980, 134.490], ["M9", 24.980, 137.490],
+  ["M9", 24.980, 140.490], ["M9", 72.980, 80.490], ["M9", 72.980, 83.490],
+  ["M9", 72.980, 86.490], ["M9", 72.980, 89.490], ["M9", 72.980, 92.490],
+  ["M9", 72.980, 176.490], ["M9", 72.980, 179.490], ["M9", 72.980, 182.490],
+  ["M9", 72.980, 185.490], ["M9", 72.980, 188.490], ["M9", 120.980, 32.490],
+  ["M9", 120.980, 35.490], ["M9", 120.980, 38.490], ["M9", 120.980, 41.490],
+  ["M9", 120.980, 44.490], ["M9", 120.980, 128.490], ["M9", 120.980, 131.490],
+  ["M9", 120.980, 134.490], ["M9", 120.980, 137.490], ["M9", 120.980, 140.490],
+  ["M9", 168.980, 80.490], ["M9", 168.980, 83.490], ["M9", 168.980, 86.490],
+  ["M9", 168.980, 89.490], ["M9", 168.980, 92.490], ["M9", 168.980, 176.490],
+  ["M9", 168.980, 179.490], ["M9", 168.980, 182.490], ["M9", 168.980, 185.490],
+  ["M9", 168.980, 188.490], ["M9", 216.980, 32.490], ["M9", 216.980, 35.490],
+  ["M9", 216.980, 38.490], ["M9", 216.980, 41.490], ["M9", 216.980, 44.490],
+  ["M9", 216.980, 128.490], ["M9", 216.980, 131.490], ["M9", 216.980, 134.490],
+  ["M9", 216.980, 137.490], ["M9", 216.980, 140.490], ["M9", 264.980, 80.490],
+  ["M9", 264.980, 83.490], ["M9", 264.980, 86.490], ["M9", 264.980, 89.490],
+  ["M9", 264.980, 92.490], ["M9", 264.980, 176.490], ["M9", 264.980, 179.490],
+  ["M9", 264.980, 182.490], ["M9", 264.980, 185.490], ["M9", 264.980, 188.490],
+  ["M9", 312.980, 32.490], ["M9", 312.980, 35.490], ["M9", 312.980, 38.490],
+  ["M9", 312.980, 41.490], ["M9", 312.980, 44.490], ["M9", 312.980, 128.490],
+  ["M9", 312.980, 131.490], ["M9", 312.980, 134.490], ["M9", 312.980, 137.490],
+  ["M9", 312.980, 140.490], ["M9", 312.980, 224.490], ["M9", 312.980, 227.490],
+  ["M9", 312.980, 230.490], ["M9", 312.980, 233.490], ["M9", 312.980, 236.490],
+  ["M9", 360.980, 80.490], ["M9", 360.980, 83.490], ["M9", 360.980, 86.490],
+  ["M9", 360.980, 89.490], ["M9", 360.980, 92.490], ["M9", 360.980, 176.490],
+  ["M9", 360.980, 179.490], ["M9", 360.980, 182.490], ["M9", 360.980, 185.490],
+  ["M9", 360.980, 188.490], ["M9", 408.980, 32.490], ["M9", 408.980, 35.490],
+  ["M9", 408.980, 38.490], ["M9", 408.980, 41.490], ["M9", 408.980, 44.490],
+  ["M9", 408.980, 128.490], ["M9", 408.980, 131.490], ["M9", 408.980, 134.490],
+  ["M9", 408.980, 137.490], ["M9", 408.980, 140.490], ["M9", 456.980, 80.490],
+  ["M9", 456.980, 83.490], ["M9", 456.980, 86.490], ["M9", 456.980, 89.490],
+  ["M9", 456.980, 92.490], ["M9", 456.980, 176.490], ["M9", 456.980, 179.490],
+  ["M9", 456.980, 182.490], ["M9", 456.980, 185.490], ["M9", 456.980, 188.490],
+  ["M9", 504.980, 32.490], ["M9", 504.980, 35.490], ["M9", 504.980, 38.490],
+  ["M9", 504.980, 41.490], ["M9", 504.980, 44.490], ["M9", 504.980, 128.490],
+  ["M9", 504.980, 131.490], ["M9", 504.980, 134.490], ["M9", 504.980, 137.490],
+  ["M9", 504.980, 140.490], ["M9", 552.980, 80.490], ["M9", 552.980, 83.490],
+  ["M9", 552.980, 86.490], ["M9", 552.980, 89.490], ["M9", 552.980, 92.490],
+  ["M9", 552.980, 176.490], ["M9", 552.980, 179.490], ["M9", 552.980, 182.490],
+  ["M9", 552.980, 185.490], ["M9", 552.980, 188.490], ["M9", 600.980, 32.490],
+  ["M9", 600.980, 35.490], ["M9", 600.980, 38.490], ["M9", 600.980, 41.490],
+  ["M9", 600.980, 44.490], ["M9", 600.980, 128.490], ["M9", 600.980, 131.490],
+  ["M9", 600.980, 134.490], ["M9", 600.980, 137.490], ["M9", 600.980, 140.490],
 ]
 sources.VDD_SW = [
-  ["M9", 23.360, 223.680], ["M9", 23.360, 229.680], ["M9", 23.360, 235.680],
-  ["M9", 71.360, 271.680], ["M9", 71.360, 277.680], ["M9", 71.360, 283.680],
-  ["M9", 119.360, 223.680], ["M9", 119.360, 229.680], ["M9", 119.360, 235.680],
-  ["M9", 215.360, 223.680], ["M9", 215.360, 229.680], ["M9", 215.360, 235.680],
-  ["M9", 263.360, 271.680], ["M9", 263.360, 277.680], ["M9", 263.360, 283.680],
-  ["M9", 359.360, 271.680], ["M9", 359.360, 277.680], ["M9", 359.360, 283.680],
-  ["M9", 407.360, 223.680], ["M9", 407.360, 229.680], ["M9", 407.360, 235.680],
-  ["M9", 455.360, 271.680], ["M9", 455.360, 277.680], ["M9", 455.360, 283.680],
-  ["M9", 503.360, 223.680], ["M9", 503.360, 229.680], ["M9", 503.360, 235.680],
-  ["M9", 551.360, 271.680], ["M9", 551.360, 277.680], ["M9", 551.360, 283.680],
-  ["M9", 599.360, 223.680], ["M9", 599.360, 229.680], ["M9", 599.360, 235.680],
+  ["M9", 24.980, 224.490], ["M9", 24.980, 227.490], ["M9", 24.980, 230.490],
+  ["M9", 24.980, 233.490], ["M9", 24.980, 236.490], ["M9", 72.980, 272.490],
+  ["M9", 72.980, 275.490], ["M9", 72.980, 278.490], ["M9", 72.980, 281.490],
+  ["M9", 72.980, 284.490], ["M9", 120.980, 224.490], ["M9", 120.980, 227.490],
+  ["M9", 120.980, 230.490], ["M9", 120.980, 233.490], ["M9", 120.980, 236.490],
+  ["M9", 216.980, 224.490], ["M9", 216.980, 227.490], ["M9", 216.980, 230.490],
+  ["M9", 216.980, 233.490], ["M9", 216.980, 236.490], ["M9", 264.980, 272.490],
+  ["M9", 264.980, 275.490], ["M9", 264.980, 278.490], ["M9", 264.980, 281.490],
+  ["M9", 264.980, 284.490], ["M9", 360.980, 272.490], ["M9", 360.980, 275.490],
+  ["M9", 360.980, 278.490], ["M9", 360.980, 281.490], ["M9", 360.980, 284.490],
+  ["M9", 408.980, 224.490], ["M9", 408.980, 227.490], ["M9", 408.980, 230.490],
+  ["M9", 408.980, 233.490], ["M9", 408.980, 236.490], ["M9", 456.980, 272.490],
+  ["M9", 456.980, 275.490], ["M9", 456.980, 278.490], ["M9", 456.980, 281.490],
+  ["M9", 456.980, 284.490], ["M9", 504.980, 224.490], ["M9", 504.980, 227.490],
+  ["M9", 504.980, 230.490], ["M9", 504.980, 233.490], ["M9", 504.980, 236.490],
+  ["M9", 552.980, 272.490], ["M9", 552.980, 275.490], ["M9", 552.980, 278.490],
+  ["M9", 552.980, 281.490], ["M9", 552.980, 284.490], ["M9", 600.980, 224.490],
+  ["M9", 600.980, 227.490], ["M9", 600.980, 230.490], ["M9", 600.980, 233.490],
+  ["M9", 600.980, 236.490],
 ]
 sources.VSS = [
-  ["M9", 31.360, 79.680], ["M9", 31.360, 85.680], ["M9", 31.360, 91.680],
-  ["M9", 31.360, 175.680], ["M9", 31.360, 181.680], ["M9", 31.360, 187.680],
-  ["M9", 31.360, 271.680], ["M9", 31.360, 277.680], ["M9", 31.360, 283.680],
-  ["M9", 79.360, 31.680], ["M9", 79.360, 37.680], ["M9", 79.360, 43.680],
-  ["M9", 79.360, 127.680], ["M9", 79.360, 133.680], ["M9", 79.360, 139.680],
-  ["M9", 79.360, 223.680], ["M9", 79.360, 229.680], ["M9", 79.360, 235.680],
-  ["M9", 127.360, 79.680], ["M9", 127.360, 85.680], ["M9", 127.360, 91.680],
-  ["M9", 127.360, 175.680], ["M9", 127.360, 181.680], ["M9", 127.360, 187.680],
-  ["M9", 127.360, 271.680], ["M9", 127.360, 277.680], ["M9", 127.360, 283.680],
-  ["M9", 175.360, 31.680], ["M9", 175.360, 37.680], ["M9", 175.360, 43.680],
-  ["M9", 175.360, 127.680], ["M9", 175.360, 133.680], ["M9", 175.360, 139.680],
-  ["M9", 175.360, 223.680], ["M9", 175.360, 229.680], ["M9", 175.360, 235.680],
-  ["M9", 223.360, 79.680], ["M9", 223.360, 85.680], ["M9", 223.360, 91.680],
-  ["M9", 223.360, 175.680], ["M9", 223.360, 181.680], ["M9", 223.360, 187.680],
-  ["M9", 223.360, 271.680], ["M9", 223.360, 277.680], ["M9", 223.360, 283.680],
-  ["M9", 271.360, 31.680], ["M9", 271.360, 37.680], ["M9", 271.360, 43.680],
-  ["M9", 271.360, 127.680], ["M9", 271.360, 133.680], ["M9", 271.360, 139.680],
-  ["M9", 271.360, 223.680], ["M9", 271.360, 229.680], ["M9", 271.360, 235.680],
-  ["M9", 319.360, 79.680], ["M9", 319.360, 85.680], ["M9", 319.360, 91.680],
-  ["M9", 319.360, 175.680], ["M9", 319.360, 181.680], ["M9", 319.360, 187.680],
-  ["M9", 319.360, 271.680], ["M9", 319.360, 277.680], ["M9", 319.360, 283.680],
-  ["M9", 367.360, 31.680], ["M9", 367.360, 37.680], ["M9", 367.360, 43.680],
-  ["M9", 367.360, 127.680], ["M9", 367.360, 133.680], ["M9", 367.360, 139.680],
-  ["M9", 367.360, 223.680], ["M9", 367.360, 229.680], ["M9", 367.360, 235.680],
-  ["M9", 415.360, 79.680], ["M9", 415.360, 85.680], ["M9", 415.360, 91.680],
-  ["M9", 415.360, 175.680], ["M9", 415.360, 181.680], ["M9", 415.360, 187.680],
-  ["M9", 415.360, 271.680], ["M9", 415.360, 277.680], ["M9", 415.360, 283.680],
-  ["M9", 463.360, 31.680], ["M9", 463.360, 37.680], ["M9", 463.360, 43.680],
-  ["M9", 463.360, 127.680], ["M9", 463.360, 133.680], ["M9", 463.360, 139.680],
-  ["M9", 463.360, 223.680], ["M9", 463.360, 229.680], ["M9", 463.360, 235.680],
-  ["M9", 511.360, 79.680], ["M9", 511.360, 85.680], ["M9", 511.360, 91.680],
-  ["M9", 511.360, 175.680], ["M9", 511.360, 181.680], ["M9", 511.360, 187.680],
-  ["M9", 511.360, 271.680], ["M9", 511.360, 277.680], ["M9", 511.360, 283.680],
-  ["M9", 559.360, 31.680], ["M9", 559.360, 37.680], ["M9", 559.360, 43.680],
-  ["M9", 559.360, 127.680], ["M9", 559.360, 133.680], ["M9", 559.360, 139.680],
-  ["M9", 559.360, 223.680], ["M9", 559.360, 229.680], ["M9", 559.360, 235.680],
-  ["M9", 607.360, 79.680], ["M9", 607.360, 85.680], ["M9", 607.360, 91.680],
-  ["M9", 607.360, 175.680], ["M9", 607.360, 181.680], ["M9", 607.360, 187.680],
-  ["M9", 607.360, 271.680], ["M9", 607.360, 277.680], ["M9", 607.360, 283.680],
+  ["M9", 32.980, 80.490], ["M9", 32.980, 83.490], ["M9", 32.980, 86.490],
+  ["M9", 32.980, 89.490], ["M9", 32.980, 92.490], ["M9", 32.980, 176.490],
+  ["M9", 32.980, 179.490], ["M9", 32.980, 182.490], ["M9", 32.980, 185.490],
+  ["M9", 32.980, 188.490], ["M9", 32.980, 272.490], ["M9", 32.980, 275.490],
+  ["M9", 32.980, 278.490], ["M9", 32.980, 281.490], ["M9", 32.980, 284.490],
+  ["M9", 80.980, 32.490], ["M9", 80.980, 35.490], ["M9", 80.980, 38.490],
+  ["M9", 80.980, 41.490], ["M9", 80.980, 44.490], ["M9", 80.980, 128.490],
+  ["M9", 80.980, 131.490], ["M9", 80.980, 134.490], ["M9", 80.980, 137.490],
+  ["M9", 80.980, 140.490], ["M9", 80.980, 224.490], ["M9", 80.980, 227.490],
+  ["M9", 80.980, 230.490], ["M9", 80.980, 233.490], ["M9", 80.980, 236.490],
+  ["M9", 128.980, 80.490], ["M9", 128.980, 83.490], ["M9", 128.980, 86.490],
+  ["M9", 128.980, 89.490], ["M9", 128.980, 92.490], ["M9", 128.980, 176.490],
+  ["M9", 128.980, 179.490], ["M9", 128.980, 182.490], ["M9", 128.980, 185.490],
+  ["M9", 128.980, 188.490], ["M9", 128.980, 272.490], ["M9", 128.980, 275.490],
+  ["M9", 128.980, 278.490], ["M9", 128.980, 281.490], ["M9", 128.980, 284.490],
+  ["M9", 176.980, 32.490], ["M9", 176.980, 35.490], ["M9", 176.980, 38.490],
+  ["M9", 176.980, 41.490], ["M9", 176.980, 44.490], ["M9", 176.980, 128.490],
+  ["M9", 176.980, 131.490], ["M9", 176.980, 134.490], ["M9", 176.980, 137.490],
+  ["M9", 176.980, 140.490], ["M9", 176.980, 224.490], ["M9", 176.980, 227.490],
+  ["M9", 176.980, 230.490], ["M9", 176.980, 233.490], ["M9", 176.980, 236.490],
+  ["M9", 224.980, 80.490], ["M9", 224.980, 83.490], ["M9", 224.980, 86.490],
+  ["M9", 224.980, 89.490], ["M9", 224.980, 92.490], ["M9", 224.980, 176.490],
+  ["M9", 224.980, 179.490], ["M9", 224.980, 182.490], ["M9", 224.980, 185.490],
+  ["M9", 224.980, 188.490], ["M9", 224.980, 272.490], ["M9", 224.980, 275.490],
+  ["M9", 224.980, 278.490], ["M9", 224.980, 281.490], ["M9", 224.980, 284.490],
+  ["M9", 272.980, 32.490], ["M9", 272.980, 35.490], ["M9", 272.980, 38.490],
+  ["M9", 272.980, 41.490], ["M9", 272.980, 44.490], ["M9", 272.980, 128.490],
+  ["M9", 272.980, 131.490], ["M9", 272.980, 134.490], ["M9", 272.980, 137.490],
+  ["M9", 272.980, 140.490], ["M9", 272.980, 224.490], ["M9", 272.980, 227.490],
+  ["M9", 272.980, 230.490], ["M9", 272.980, 233.490], ["M9", 272.980, 236.490],
+  ["M9", 320.980, 80.490], ["M9", 320.980, 83.490], ["M9", 320.980, 86.490],
+  ["M9", 320.980, 89.490], ["M9", 320.980, 92.490], ["M9", 320.980, 176.490],
+  ["M9", 320.980, 179.490], ["M9", 320.980, 182.490], ["M9", 320.980, 185.490],
+  ["M9", 320.980, 188.490], ["M9", 320.980, 272.490], ["M9", 320.980, 275.490],
+  ["M9", 320.980, 278.490], ["M9", 320.980, 281.490], ["M9", 320.980, 284.490],
+  ["M9", 368.980, 32.490], ["M9", 368.980, 35.490], ["M9", 368.980, 38.490],
+  ["M9", 368.980, 41.490], ["M9", 368.980, 44.490], ["M9", 368.980, 128.490],
+  ["M9", 368.980, 131.490], ["M9", 368.980, 134.490], ["M9", 368.980, 137.490],
+  ["M9", 368.980, 140.490], ["M9", 368.980, 224.490], ["M9", 368.980, 227.490],
+  ["M9", 368.980, 230.490], ["M9", 368.980, 233.490], ["M9", 368.980, 236.490],
+  ["M9", 416.980, 80.490], ["M9", 416.980, 83.490], ["M9", 416.980, 86.490],
+  ["M9", 416.980, 89.490], ["M9", 416.980, 92.490], ["M9", 416.980, 176.490],
+  ["M9", 416.980, 179.490], ["M9", 416.980, 182.490], ["M9", 416.980, 185.490],
+  ["M9", 416.980, 188.490], ["M9", 416.980, 272.490], ["M9", 416.980, 275.490],
+  ["M9", 416.980, 278.490], ["M9", 416.980, 281.490], ["M9", 416.980, 284.490],
+  ["M9", 464.980, 32.490], ["M9", 464.980, 35.490], ["M9", 464.980, 38.490],
+  ["M9", 464.980, 41.490], ["M9", 464.980, 44.490], ["M9", 464.980, 128.490],
+  ["M9", 464.980, 131.490], ["M9", 464.980, 134.490], ["M9", 464.980, 137.490],
+  ["M9", 464.980, 140.490], ["M9", 512.980, 80.490], ["M9", 512.980, 83.490],
+  ["M9", 512.980, 86.490], ["M9", 512.980, 89.490], ["M9", 512.980, 92.490],
+  ["M9", 512.980, 176.490], ["M9", 512.980, 179.490], ["M9", 512.980, 182.490],
+  ["M9", 512.980, 185.490], ["M9", 512.980, 188.490], ["M9", 512.980, 272.490],
+  ["M9", 512.980, 275.490], ["M9", 512.980, 278.490], ["M9", 512.980, 281.490],
+  ["M9", 512.980, 284.490], ["M9", 560.980, 32.490], ["M9", 560.980, 35.490],
+  ["M9", 560.980, 38.490], ["M9", 560.980, 41.490], ["M9", 560.980, 44.490],
+  ["M9", 560.980, 128.490], ["M9", 560.980, 131.490], ["M9", 560.980, 134.490],
+  ["M9", 560.980, 137.490], ["M9", 560.980, 140.490], ["M9", 560.980, 224.490],
+  ["M9", 560.980, 227.490], ["M9", 560.980, 230.490], ["M9", 560.980, 233.490],
+  ["M9", 560.980, 236.490], ["M9", 608.980, 80.490], ["M9", 608.980, 83.490],
+  ["M9", 608.980, 86.490], ["M9", 608.980, 89.490], ["M9", 608.980, 92.490],
+  ["M9", 608.980, 176.490], ["M9", 608.980, 179.490], ["M9", 608.980, 182.490],
+  ["M9", 608.980, 185.490], ["M9", 608.980, 188.490], ["M9", 608.980, 272.490],
+  ["M9", 608.980, 275.490], ["M9", 608.980, 278.490], ["M9", 608.980, 281.490],
+  ["M9", 608.980, 284.490],
 ]

@@ -7,78 +7,92 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 route_on_layers [crossing_nets] $crossing_layers
 set reports $build_dir/final/reports
-file mkdir $reports
+file mkdir $reports $build_dir/final
 
 # PARASITICS
 # The sign-off's extraction of the routed database where ECO_SPEF_DIR names it, else our own.
+# Extraction refuses a layout whose wires still touch, and repairs on guessed wires would only
+# add to the router's faults, so the routed database then passes unchanged.
+set extracted 1
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
   }
+} elseif {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "eco: no extraction of the routed database ($message), so no edits"
+  set extracted 0
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/final/routed.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final/routed.spef
   }
 }
-write_top_reports $reports/routed
-
-# EDITS
-# Fill comes out first so that new cells find room. Each cell's master and place are kept, so
-# that the wires of every net on a new, resized or moved cell are taken up before the
-# incremental route.
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-global_route -start_incremental
-free_columns
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-free_columns
-set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-set_dont_use $fast_buffers
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0
-unset_dont_use $fast_buffers
-set_dont_use $delay_cells
-follow_columns
-detailed_placement
 
 set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+if {$extracted} {
+  write_top_reports $reports/routed
+
+  # EDITS
+  # Fill comes out first so that new cells find room. Each cell's master and place are kept, so
+  # that the wires of every net on a new, resized or moved cell are taken up before the
+  # incremental route.
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  free_columns
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  free_columns
+  set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  set_dont_use $fast_buffers
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 0
+  unset_dont_use $fast_buffers
+  set_dont_use $delay_cells
+  follow_columns
+  detailed_placement
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+if {$extracted} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
+  set fillers {}
+  foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+  set violations [detailed_route_num_drvs]
+} else {
+  # The routed stage's count stands, with its report.
+  file copy -force $build_dir/route/reports/drc.rpt $reports/drc.rpt
+  set violations [lindex [read [open $build_dir/route/reports/route.txt]] end]
 }
-filler_placement $fillers
-global_connect
 check_placement
 
 save_stage final
@@ -88,8 +102,7 @@ set summary [open $reports/route.txt w]
 puts $summary "router violations $violations"
 puts $summary "nets routed again [dict size $touched]"
 close $summary
-if {$violations == 0} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   write_spef $build_dir/final/rgr_top.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final/rgr_top.spef
