@@ -14,3 +14,6 @@ top-place-2,2026-12-24,rgr_top,placement,-1150.6,-828190.2,,,,,,read mux and gra
 top-place-3,2026-12-24,rgr_top,placement,-850.7,-763036.3,,,,,,fence members released after global placement; the legalizer then kept every cell out of the empty regions
 top-place-4,2026-12-24,rgr_top,placement,-13.0,-51.6,,0,,,,free global placement with column regions drawn after it; bank read path +64.4 ps on M6 and M7; router forecast 364517 faults at repeater clusters
 top-place-5,2026-12-24,rgr_top,placement,-47.7,-2703.5,,0,,49765,100070.0,crossing nets on M4 to M7 and a second repair pass; new partition views; bank read path -27.5 ps; router forecast 29477 faults (will route)
+part-cts-1,2026-12-24,rgr_part,clock tree,17.9,0,5.3,,,35638,7727.0,lane data minimum from the bank's clock to output; 1398 hold buffers in place of 2933; port buffers on every port; core grown for 64% at the end
+part-route-1,2026-12-24,rgr_part,final,17.9,0,7.8,0,0,36465,7777.0,routed on M2 to M6 with no router violation; ECO stage added 14 hold buffers on 28 nets; utilization 63.6%; lane data 27.6 ps from pin to register
+part-signoff-1,2026-12-24,rgr_part,sign-off,15.9,0,7.2,0,0,33656,7695.4,whole sign-off of part-route-1: 25 checks pass; gatesim and mutants fail on the top testbench and stand in signoff/pending
