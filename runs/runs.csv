@@ -17,3 +17,9 @@ top-place-5,2026-12-24,rgr_top,placement,-47.7,-2703.5,,0,,49765,100070.0,crossi
 part-cts-1,2026-12-24,rgr_part,clock tree,17.9,0,5.3,,,35638,7727.0,lane data minimum from the bank's clock to output; 1398 hold buffers in place of 2933; port buffers on every port; core grown for 64% at the end
 part-route-1,2026-12-24,rgr_part,final,17.9,0,7.8,0,0,36465,7777.0,routed on M2 to M6 with no router violation; ECO stage added 14 hold buffers on 28 nets; utilization 63.6%; lane data 27.6 ps from pin to register
 part-signoff-1,2026-12-24,rgr_part,sign-off,15.9,0,7.2,0,0,33656,7695.4,whole sign-off of part-route-1: 25 checks pass; gatesim and mutants fail on the top testbench and stand in signoff/pending
+top-place-6,2026-12-24,rgr_top,placement,-214.6,-46663.8,,,,,104942.0,partition views from its routed database; cells leave the column regions during the second repair; ideal clocks count the partitions' internal latency at launch; bank read path -130.9 ps
+top-cts-1,2026-12-24,rgr_top,clock tree,-423.6,-1545029.6,-217.0,,,,105985.0,a buffer on each bank's clock pin; clock buffers pushed out of the column regions to the north channel; 800 ps slews and 825 ps of skew
+top-cts-2,2026-12-24,rgr_top,clock tree,-367.4,-1206855.1,-268.1,,,,106176.0,banks and partitions on the clock net; buffers still pushed out of the regions; 789 ps of skew
+top-cts-3,2026-12-24,rgr_top,clock tree,-211.9,-140587.6,6.4,,,73879,105010.0,cells leave the regions while the tree and repairs legalize; latency 302 to 463 ps and 161 ps of skew; hold met at slow and fast; SLVT 22.6%; bank read path -183.0 ps
+top-route-1,2026-12-24,rgr_top,route,-280.7,-149511.6,6.2,0,2294,84233,106085.0,repair on global routes; fast setup +46.0 ps; SLVT 36.4% after repair; bank read path -273.8 ps; router leaves 2294 faults; no extraction; 2.58 million fillers
+top-route-2,2026-12-24,rgr_top,route,-415.1,-315742.7,7.1,0,2711,85627,106533.0,same as top-route-1 with SLVT barred from repair on global routes; SLVT 2.4%; fast setup -15.2 ps; not kept
