@@ -41,6 +41,7 @@ module rgr_top_tb;
   localparam int RESET_CLK_CYCLES = 48;
   localparam int RESET_RCLK_CYCLES = 10;
   localparam int RRESET_RCLK_CYCLES = 8;
+  localparam int PROMOTION_FIRST = 12;            // first delay of the promotion sweep
 
   // CLOCKS
   real period_ns;
@@ -313,6 +314,7 @@ module rgr_top_tb;
 
     int latency_table [4][16][PARTS];
     int heads_met;
+    int promotions_met [4][PARTS][PARTS];
 
 
     function automatic void fail(string reason);
@@ -1093,6 +1095,7 @@ module rgr_top_tb;
       armed_clear_rcycle = -1;
       gets_done = 0;
       heads_met = 0;
+      foreach (promotions_met[g, a, b]) promotions_met[g][a][b] = 0;
       first_flit_worst = 0;
       check_back_to_back = 0;
       rail_rise_cycle = 0;
@@ -2114,6 +2117,44 @@ module rgr_top_tb;
       else older_first(other, 4, holder, 2);
     endtask
 
+    // r1 (bank c) waits for the local slot, and s0 (bank a) waits behind reads of bank a from the other two
+    // partitions, with s1 already behind it. Both leave in the cycle the slot moves on to bank b at one of
+    // the delays, so r2 and s1 (bank b) become heads together with r2 the older. Equal flit cycles of r1 and
+    // s0 show the simultaneous grant, and the sweep must reach it for every group and ordered pair.
+    task automatic bank_promotion_trial(input int group, input int holder, input int other, input int delay);
+      local_op_t op;
+      int bank_a;
+      int bank_b;
+      int bank_c;
+      bank_b = below(8);
+      bank_c = (bank_b + 1 + below(7)) % 8;
+      bank_a = (bank_b + 1 + below(7)) % 8;
+      while (bank_a == bank_c || bank_a == bank_b) bank_a = (bank_a + 1) % 8;
+      op.valid = 4'b0001 << group;
+      op.write = '0;
+      op.wdata = '0;
+      op.addr = '0;
+      for (int n = 0; n < 40; n++) begin
+        op.addr[11*group +: 11] = {8'(below(256)), 3'(n < 24 ? bank_c : bank_b)};
+        local_script.push_back(op);
+      end
+      local_kind = LOCAL_SCRIPT;
+      offer_get(holder, tile_of(holder, 1), bank_word(group, bank_c), 1);
+      offer_get(holder, tile_of(holder, 2), bank_word(group, bank_b), 1);
+      step(delay);
+      for (int p = 0; p < PARTS; p++) begin
+        if (p != holder && p != other) for (int s = 5; s < 8; s++) offer_get(p, tile_of(p, s), bank_word(group, bank_a), 1);
+      end
+      step(1);
+      offer_get(other, tile_of(other, 3), bank_word(group, bank_a), 1);
+      offer_get(other, tile_of(other, 4), bank_word(group, bank_b), 1);
+      while (local_script.size() > 0) step();
+      local_kind = LOCAL_IDLE;
+      wait_quiet(400, "conflict: bank promotion trial");
+      older_first(holder, 2, other, 4);
+      if (last_get_of[holder][1] == last_get_of[other][3]) promotions_met[group][holder][other]++;
+    endtask
+
     function automatic int bank_word(int group, int bank);
       return 4 * ((below(256) << 5) | (bank << 2) | group) + 1 + below(3);
     endfunction
@@ -2132,6 +2173,9 @@ module rgr_top_tb;
     task automatic test_conflict();
       local_op_t op;
 
+      // The bank order sweeps make this run about 55000 cycles long
+      watchdog_cycles = 120000;
+
       // DR-10 conflict, every group and every ordered pair of partitions. A reset at a random time before
       // each group restarts every FIFO's entry count together.
       for (int group = 0; group < 4; group++) begin
@@ -2146,11 +2190,22 @@ module rgr_top_tb;
             bank_pair_trial(group, holder, other, 0);
             bank_pair_trial(group, holder, other, 1);
             for (int delay = 1; delay < 4; delay++) bank_backlog_trial(group, holder, other, delay);
+            for (int delay = PROMOTION_FIRST; delay < PROMOTION_FIRST + 8; delay++)
+              bank_promotion_trial(group, holder, other, delay);
           end
         end
       end
       $display("conflict: heads met at a bank %0d times", heads_met);
       if (heads_met < 300) fail("conflict: DR-10 case not reached");
+      for (int group = 0; group < 4; group++) begin
+        for (int holder = 0; holder < PARTS; holder++) begin
+          for (int other = 0; other < PARTS; other++) begin
+            if (other != holder && promotions_met[group][holder][other] == 0)
+              fail($sformatf("conflict: DR-10 heads of p%0d and p%0d never promoted together in group %0d", holder,
+                             other, group));
+          end
+        end
+      end
 
       // DR-1 conflict: the local slot holds one bank of a lane while the lane reads two groups
       for (int k = 0; k < 24; k++) begin
