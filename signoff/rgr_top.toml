@@ -43,6 +43,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+# REGISTER PORT WIDTH
+# The widest register holds 16 bits and the only written one 2, so the upper read data is 0 and
+# the upper write data is never read.
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]",
+         "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]",
+         "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]",
+         "reg_rdata[31]"]
+reason = "Registers are at most 16 bits wide (PART_STATUS), and the upper read data bits are tied to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+         "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]",
+         "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+         "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "POWER_CTRL, the only written register, takes bits 0 and 1"
+
 # PORTS
 # The scan chains are idle in operation, so the tester takes only a tenth of the period there.
 [[timing.port]]
