@@ -1972,6 +1972,15 @@ module rgr_top_tb;
         scan_in = {random32(), random32()};
         -> inputs_changed;
         if (k > 0 && pwr_off_req !== 1'b0) fail("regs: pwr_off_req is 1 in scan mode");
+
+        // The open clamps show the partitions, which a whole rclk cycle without shifting has held in reset
+        if (k > 1 && k[0]) begin
+          for (int p = 0; p < PARTS; p++) begin
+            if (ret_up[p] !== 1'b0 || req_ready[p] !== 1'b0 || ret_valid[p] !== 1'b0)
+              fail($sformatf("regs: p%0d up %b ready %b valid %b in reset under scan mode", p, ret_up[p],
+                             req_ready[p], ret_valid[p]));
+          end
+        end
       end
       scan_en = 1'b0;
       scan_mode = 1'b0;
