@@ -84,12 +84,6 @@ if {$resets_bypassed} {
   set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
   set_input_delay {*}$rclk_outside -max [expr {$scan_share * $rclk_period}] [get_ports rrst_n]
   set_input_delay {*}$rclk_outside -min 0 [get_ports rrst_n]
-
-  # Bypassed, each reset also reaches flops of the other clock, which the crossing bound below
-  # would hold to 833 ps from the tester's edge. The tester keeps both resets still while the
-  # chains shift, so those paths carry no timing.
-  set_false_path -from [get_ports rst_n] -to [get_clocks rclk]
-  set_false_path -from [get_ports rrst_n] -to [get_clocks clk]
 } else {
   set_input_delay {*}$clk_outside 0 [get_ports rst_n]
   set_input_delay {*}$rclk_outside 0 [get_ports rrst_n]
