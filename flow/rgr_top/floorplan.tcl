@@ -42,8 +42,12 @@ if {$die_height < $column_height} {
   set die_height [snap $column_height [expr {2 * $row_height}]]
 }
 set die_width [expr {2 * $die_height}]
-set pitch [expr {$part_width + $channel}]
-set margin [expr {($die_width - 4 * $part_width - 3 * $channel) / 2}]
+
+# The partitions' pins lie on the M5 tracks, so their origins stand on the track pitch, rounded
+# so that no channel between them grows past 12 um.
+set track [um 0.048]
+set pitch [expr {(($part_width + $channel) / $track) * $track}]
+set margin [expr {(($die_width - 4 * $part_width - 3 * $channel) / 2 / $track) * $track}]
 set part_y [expr {$die_height - $channel - $part_height}]
 set group_y $south_band
 set group_top [expr {$group_y + $group_height}]
