@@ -24,3 +24,4 @@ top-cts-3,2026-12-24,rgr_top,clock tree,-211.9,-140587.6,6.4,,,73879,105010.0,ce
 top-route-1,2026-12-24,rgr_top,route,-280.7,-149511.6,6.2,0,2294,84233,106085.0,repair on global routes; fast setup +46.0 ps; SLVT 36.4% after repair; bank read path -273.8 ps; router leaves 2294 faults; no extraction; 2.58 million fillers
 top-route-2,2026-12-24,rgr_top,route,-415.1,-315742.7,7.1,0,2711,85627,106533.0,same as top-route-1 with SLVT barred from repair on global routes; SLVT 2.4%; fast setup -15.2 ps; not kept
 top-signoff-1,2026-12-24,rgr_top,sign-off,-248.8,,-54.1,0,2294,84233,106085.0,whole sign-off of top-route-1: setup -248.8 ps func and off at SS and -38.7 ps at TT with FF met; shift reset paths -4.92 ns and hold -54.1 ps; bench does not build; drc lvs routing fail at the router's faults
+top-place-6,2026-12-24,rgr_top,placement,-222.2,-10305.8,,0,,71996,,renewed partition views with 120 ps at their clock pins; crossing nets on M6 and M7 and repair priced for speed; bank read path +9.2 ps; SLVT 33.5% over the 25% target; not committed as the flow
