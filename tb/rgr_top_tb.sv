@@ -41,6 +41,7 @@ module rgr_top_tb;
   localparam int RESET_CLK_CYCLES = 48;
   localparam int RESET_RCLK_CYCLES = 10;
   localparam int RRESET_RCLK_CYCLES = 8;
+  localparam int STALE_IDLE_FIRST = 21;          // delay after rst_n of the start-up idle reads
   localparam int PROMOTION_FIRST = 12;            // first delay of the promotion sweep
 
   // CLOCKS
@@ -1517,6 +1518,8 @@ module rgr_top_tb;
 
     // POWER
     task automatic test_power();
+      int seen_idle;
+      int seen_busy;
       int state;
       int previous;
       logic [31:0] value;
@@ -1635,6 +1638,25 @@ module rgr_top_tb;
         settle_on($sformatf("power: drain sweep %0d", k));
         wait_quiet(3000, "power: gets held through the power cycle");
       end
+
+      // PART_STATUS read as the links come up after rst_n. Up to the first cycle of ON every partition is
+      // idle, and from the next cycle on none is, because drain has fallen, so the four idle bits never
+      // differ. A partition whose idle outlasts drain by a cycle shows alone. The read lands with rclk's
+      // phase, so the release of rst_n and the delay are drawn until both values have been seen often.
+      seen_idle = 0;
+      seen_busy = 0;
+      for (int k = 0; k < 100 && (seen_idle < 12 || seen_busy < 12); k++) begin
+        hold_reset(1, 0, RESET_CLK_CYCLES + below(6), RESET_RCLK_CYCLES);
+        step(STALE_IDLE_FIRST + below(6));
+        reg_read(PART_STATUS, value);
+        if (value[3:0] == 4'b1111) seen_idle++;
+        else if (value[3:0] == 4'b0000) seen_busy++;
+        else fail($sformatf("power: PART_STATUS idle bits %b as the links come up", value[3:0]));
+        settle_on($sformatf("power: start-up idle trial %0d", k));
+      end
+      if (seen_idle < 12 || seen_busy < 12)
+        fail($sformatf("power: start-up idle reads saw all idle %0d times and none idle %0d times", seen_idle,
+                       seen_busy));
     endtask
 
     // RESETS
