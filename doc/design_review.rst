@@ -109,8 +109,9 @@ First review
      - Lane ``k``'s pins in the ``k``-th quarter of the partition's south
        edge, each requester's last mux level at its group's side facing the
        partition, the crossing on M6 and M7 with LVT repeaters, and
-       ``lane_rsp_data`` registered within 60 ps of the pins. A register at
-       the column edge is the fallback.
+       ``lane_rsp_data`` registered within 60 ps of the pins. The top's
+       first routing (top-route-1) still missed by 274 ps, so the line is now
+       registered at the group's edge, one cycle more for every remote read.
      - Partition share only, run part-place-2 (``lane_rsp_data``
        registered 6 ps after the pins). Not yet covered as a whole, since the
        top has not been placed. ``make check-flat-timing`` times it across
@@ -217,5 +218,6 @@ found.
      - serious
      - Each lane keeps up to eight reads outstanding, and the top's lane
        FIFOs are eight deep.
-     - ``+test=workload`` at the built read latency. Not yet covered with
-       the fallback register, which is not built.
+     - ``+test=workload`` with the group read register: 33.058 cycles a get
+       at four lanes and 69.264 at two, efficiency 0.968 and 0.924
+       (``make bench``, ``make bench-lanes2``).

@@ -513,8 +513,10 @@ at most eight reads outstanding, and the top keeps an eight-entry request FIFO
 for each partition lane, so the FIFO never overflows and needs no ready. The top
 offers only the head of each FIFO to the group that its address names, and
 returns the lines of one lane in request order, at most one a cycle. A read
-issued at edge ``t`` returns its line at edge ``t + 3`` when it meets no
-contention.
+issued at edge ``t`` returns its line at edge ``t + 4`` when it meets no
+contention, since the top registers every line at its group before it
+crosses to the partition. A cycle without a line carries 0 on
+``lane_rsp_data``.
 
 Every partition output reaches the top through one clamp, which holds 0 while
 the partition is isolated. The top ignores ``lane_req_valid`` of a partition in

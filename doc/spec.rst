@@ -640,11 +640,12 @@ At two lanes a lane's data comes from two groups and is joined by an OR gate
 near the receiving partition. The gate costs about 15 ps of the slack
 (estimate).
 
-The first placement measures this path at the slow corner, and its run record
-holds the figure. If it fails, a register at the edge of the group's column
-is the fallback. Each half of the split path then has about 300 ps of slack or
-more (estimate), and every remote read takes one cycle more. The cycle tables
-and the lane window below allow for it.
+The top's first routed database missed this path by 274 ps at the slow
+corner (run top-route-1), mostly because the banks were clocked about 190 ps
+after the partitions' lane registers. The line is therefore registered at the
+edge of the group's column, which was the planned fallback. Each half of the
+split path has about 300 ps of slack or more (estimate), and every remote read
+takes one cycle more. The cycle tables and the lane window below include it.
 
 First flit
 ~~~~~~~~~~
@@ -685,30 +686,34 @@ at which the request transfers, at which each register loads.
    * - bank address (the grant)
      - 6
      - 6 and 7
-   * - partition lane data register, quad 0
+   * - group read register, quad 0
      - 7
      - 7 and 8
+   * - partition lane data register, quad 0
+     - 8
+     - 8 and 9
    * - quad 0 into the reorder macro and, by the write-through path, the
        aligner
-     - 8
      - 9
+     - 10
    * - quad 1 likewise
-     - 9
-     - 11
-   * - aligner flit register
      - 10
      - 12
-   * - CRC stage 1
+   * - aligner flit register
      - 11
      - 13
-   * - CRC stage 2 with the header, the return flit register
+   * - CRC stage 1
      - 12
      - 14
+   * - CRC stage 2 with the header, the return flit register
+     - 13
+     - 15
 
 At two lanes each lane reads two lines of a quad. Quad 0 completes one
-cycle later and quad 1 two cycles later than at four lanes. The fallback
-register on the read path adds one cycle to both columns, giving 13 and 15.
-Two lanes with the fallback therefore meet the limit with one cycle to spare.
+cycle later and quad 1 two cycles later than at four lanes. The group read
+register, built since the top's first routing missed the bank read path, adds
+one cycle to both columns. Two lanes therefore meet the limit with one cycle
+to spare.
 A get that starts on a quad needs only quad 0 for its first flit and is
 faster. The bench reports the worst count over all start offsets as
 ``FIGURE first_flit_cycles``.
@@ -742,14 +747,14 @@ Lane window and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane issues a read at edge ``t``. The read enters the top FIFO at ``t + 1``,
-is granted at ``t + 2`` and returns to the lane register at ``t + 3``, and the
-lane may reuse its slot at ``t + 4``. Each outstanding read therefore covers a
-loop of 4 cycles, and a lane that reads every cycle needs 4 reads outstanding.
-With the fallback register the loop is 5 cycles and needs 5. A window of 4
-would then cap the lane at 4/5 of a line a cycle, or 80%.
+is granted at ``t + 2``, loads the group read register at ``t + 3`` and
+returns to the lane register at ``t + 4``, and the lane may reuse its slot at
+``t + 5``. Each outstanding read therefore covers a loop of 5 cycles, and a
+lane that reads every cycle needs 5 reads outstanding. A window of 4 would cap
+the lane at 4/5 of a line a cycle, or 80%.
 
 We allow 8 reads outstanding per lane (``LANE_OUTSTANDING``). This covers the
-loop with or without the fallback, and the 3 or 4 reads beyond it keep the
+loop, and the 3 reads beyond it keep the
 FIFO filled while its head waits for a bank. A read leaves the FIFO at its
 grant, before its data returns, and the FIFO never holds more than the lane's
 outstanding reads. A depth of 8 (``LANE_FIFO_DEPTH``)

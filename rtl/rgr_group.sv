@@ -23,7 +23,7 @@ module rgr_group
 
   // LANE RESPONSES
   output logic [PARTS-1:0]                   rsp_valid,
-  output logic [PARTS-1:0][LINE_W-1:0]       rsp_data,     // from the banks' clock, unregistered
+  output logic [PARTS-1:0][LINE_W-1:0]       rsp_data,     // 0 in a cycle without a line
 
   // LOCAL SLOT
   input  logic [BANKS-1:0]                   local_bank,   // one-hot, 0 when idle
@@ -158,6 +158,7 @@ module rgr_group
   // A select is the grant registered at the bank's own edge, so the read muxes
   // switch with the bank data.
   logic [PARTS-1:0][BANKS-1:0] remote_select;
+  logic [PARTS-1:0]            remote_read;
   logic [BANKS-1:0]            local_select;
   logic                        local_read;
 
@@ -165,12 +166,12 @@ module rgr_group
     always_ff @(posedge clk) begin
       if (!rst_n || flush[p]) begin
         remote_select[p] <= '0;
-        rsp_valid[p] <= 1'b0;
+        remote_read[p] <= 1'b0;
       end else begin
         for (int b = 0; b < BANKS; b++) begin
           remote_select[p][b] <= grant[b][p];
         end
-        rsp_valid[p] <= head_pop[p];
+        remote_read[p] <= head_pop[p];
       end
     end
   end
@@ -186,13 +187,50 @@ module rgr_group
   end
 
   // READ MUXES
+  logic [PARTS-1:0][LINE_W-1:0] remote_mux;
+
   for (genvar p = 0; p < PARTS; p++) begin : g_rsp_mux
     always_comb begin
-      rsp_data[p] = '0;
+      remote_mux[p] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        rsp_data[p] = rsp_data[p] | (bank_rdata[b] & {LINE_W{remote_select[p][b]}});
+        remote_mux[p] = remote_mux[p] | (bank_rdata[b] & {LINE_W{remote_select[p][b]}});
       end
     end
+  end
+
+  // READ REGISTERS
+  // The line is registered at the group's edge before it crosses to the
+  // partition, which costs every remote read one cycle (DR-9). The register
+  // also loads the cycle after a line, so it returns to 0, which the two-lane
+  // OR of two groups relies on.
+  for (genvar p = 0; p < PARTS; p++) begin : g_rsp
+    logic rsp_clk;
+
+    rgr_icg u_icg_rsp (
+      .clk         (clk),
+      .enable      (remote_read[p] || rsp_valid[p] || flush[p] || !rst_n),
+      .test_enable (scan_mode),
+      .gclk        (rsp_clk)
+    );
+
+    always_ff @(posedge rsp_clk) begin
+      if (!rst_n || flush[p]) begin
+        rsp_data[p] <= '0;
+      end else begin
+        rsp_data[p] <= remote_mux[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush[p]) begin
+        rsp_valid[p] <= 1'b0;
+      end else begin
+        rsp_valid[p] <= remote_read[p];
+      end
+    end
+
+    rsp_zero: assert property (@(posedge clk) disable iff (!rst_n)
+      !rsp_valid[p] |-> (rsp_data[p] == '0));
   end
 
   logic [LINE_W-1:0] local_mux;

@@ -46,6 +46,7 @@ module rgr_power #(
   logic [3:0] count;
   logic [3:0] count_next;
   logic       want_off;
+  logic       all_idle;
   logic       off_req_q;
   logic       rail_good_q;
 
@@ -81,7 +82,7 @@ module rgr_power #(
       DRAIN: begin
         if (power_up) begin
           state_next = ON;
-        end else if (&idle) begin
+        end else if (all_idle) begin
           state_next = ISOLATE;
         end
       end
@@ -138,6 +139,17 @@ module rgr_power #(
     end else begin
       state_q <= state_next;
       count <= count_next;
+    end
+  end
+
+  // IDLE REGISTER
+  // The clamped idle flags cross the die, so they are registered before the
+  // sequencer reads them. Only a flag seen during DRAIN counts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_idle <= 1'b0;
+    end else begin
+      all_idle <= (state_q == DRAIN) && (&idle);
     end
   end
 

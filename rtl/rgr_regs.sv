@@ -125,6 +125,24 @@ module rgr_regs
     end
   end
 
+  // Partition flags
+  // Registered first, because they come from the clamps across the die.
+  logic [PARTS-1:0]            idle_q;
+  logic [PARTS-1:0]            up_q;
+  logic [PARTS-1:0][ERR_W-1:0] err_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle_q <= '0;
+      up_q <= '0;
+      err_q <= '0;
+    end else begin
+      idle_q <= part_idle;
+      up_q <= part_up;
+      err_q <= part_err;
+    end
+  end
+
   // Read data
   logic [DATA_W-1:0] status;
 
@@ -136,11 +154,11 @@ module rgr_regs
       status[5] = off_req_seen;
       status[6] = rail_good_seen;
     end else if (!hold_write && hold_addr == PART_STATUS) begin
-      status[3:0] = part_idle;
-      status[7:4] = part_up;
+      status[3:0] = idle_q;
+      status[7:4] = up_q;
       for (int p = 0; p < PARTS; p++) begin
-        status[8 + 2*p] = part_err[p][ERR_FIFTH_GET];
-        status[9 + 2*p] = part_err[p][ERR_CREDIT_OVERFLOW];
+        status[8 + 2*p] = err_q[p][ERR_FIFTH_GET];
+        status[9 + 2*p] = err_q[p][ERR_CREDIT_OVERFLOW];
       end
     end
   end
