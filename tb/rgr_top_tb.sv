@@ -62,6 +62,15 @@ module rgr_top_tb;
     forever #2.0 rclk = ~rclk;
   end
 
+  // DESIGN ASSERTIONS
+  // The design's own assertions wait for the cold reset to reach every register,
+  // because a random start state breaks their invariants before it.
+  initial begin
+    $assertoff;
+    repeat (12) @(posedge clk);
+    $asserton;
+  end
+
   // DUT
   logic         req_ready [PARTS];
   logic [511:0] ret_flit [PARTS];
@@ -2206,6 +2215,7 @@ module rgr_top_tb;
 
       // The bank order sweeps make this run about 55000 cycles long
       watchdog_cycles = 120000;
+
 
       // DR-10 conflict, every group and every ordered pair of partitions. A reset at a random time before
       // each group restarts every FIFO's entry count together.
