@@ -78,12 +78,10 @@ set_output_delay {*}$rclk_outside -min 0 $rclk_scan_output
 set async_bound 833.3
 
 if {$resets_bypassed} {
-  # Test mode bypasses the reset synchronizers, and the tester drives rst_n and rrst_n as it does
-  # the scan inputs, so in this mode they are timed as inputs of their clocks at the tester's share.
-  set_input_delay {*}$clk_outside -max [expr {$scan_share * $clk_period}] [get_ports rst_n]
-  set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-  set_input_delay {*}$rclk_outside -max [expr {$scan_share * $rclk_period}] [get_ports rrst_n]
-  set_input_delay {*}$rclk_outside -min 0 [get_ports rrst_n]
+  # Test mode bypasses the reset synchronizers, which would join the two clocks through rst_n. The
+  # tester holds both resets released while the chains shift, since every flop then takes its scan
+  # input and a reset would only be applied between shifts.
+  set_case_analysis 1 [get_ports {rst_n rrst_n}]
 } else {
   set_input_delay {*}$clk_outside 0 [get_ports rst_n]
   set_input_delay {*}$rclk_outside 0 [get_ports rrst_n]
