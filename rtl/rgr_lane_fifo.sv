@@ -55,15 +55,34 @@ module rgr_lane_fifo #(
     end
   end
 
-  // HEAD COPY
-  // The entry behind the head is read through a one-hot select, because its
-  // stamp is compared within the cycle.
+  // FOLLOW COPY
+  // The entry behind the head is kept in a register of its own, because its
+  // stamp is compared with the other FIFOs' in the cycle of a pop. It loads the
+  // entry that stands behind the head after the edge.
+  logic [DEPTH-1:0] after_select;      // one-hot, two entries behind the head
+  logic [WIDTH-1:0] after_data;
+  logic [WIDTH-1:0] follow_q;
+
+  assign after_select = {follow_select[DEPTH-2:0], follow_select[DEPTH-1]};
+
   always_comb begin
-    follow_data = '0;
+    after_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      follow_data = follow_data | (store[i] & {WIDTH{follow_select[i]}});
+      after_data = after_data | (store[i] & {WIDTH{after_select[i]}});
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      follow_q <= '0;
+    end else if (pop) begin
+      follow_q <= (push && count == COUNT_W'(2)) ? push_data : after_data;
+    end else if (push && count == COUNT_W'(1)) begin
+      follow_q <= push_data;
+    end
+  end
+
+  assign follow_data = follow_q;
 
   // The next head is prepared for a pop and for none, and the pop, which
   // comes late from the bank arbiters, only selects between the two.
@@ -95,5 +114,17 @@ module rgr_lane_fifo #(
 
   no_empty_pop: assert property (@(posedge clk) disable iff (!rst_n || flush)
     pop |-> head_valid);
+
+  logic [WIDTH-1:0] follow_stored;
+
+  always_comb begin
+    follow_stored = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      follow_stored = follow_stored | (store[i] & {WIDTH{follow_select[i]}});
+    end
+  end
+
+  follow_copy: assert property (@(posedge clk) disable iff (!rst_n || flush)
+    (count > COUNT_W'(1)) |-> (follow_q == follow_stored));
 
 endmodule
