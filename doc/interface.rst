@@ -460,6 +460,14 @@ power-up write in ``ISOLATE`` or ``OFF_WAIT`` is held as pending and taken in
 open after power-up and falls one cycle later. A request that waits at a closed
 clamp therefore transfers only once, after the clamps are open.
 
+The table gives the sequencer's own registers. Each partition takes ``drain``,
+its reset and its clamp enables from registers beside it, one cycle later, so
+their order is kept. The partitions' ``idle``, ``ret_up`` and error flags are
+registered once after their clamps, and ``PART_STATUS`` and the sequencer
+read those copies through one more register each. The sequencer takes ``idle``
+only after three cycles in ``DRAIN``, so an ``idle`` left over from a cancelled
+drain is never taken.
+
 A partition answers ``drain`` with ``idle``. ``idle`` is a register that is 1 only
 when ``drain`` is 1 at its edge, ``ready`` is already 0 (so ``drain`` was also 1
 one edge before), and the skid buffer, the

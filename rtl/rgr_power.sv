@@ -1,19 +1,17 @@
 // Power sequencer of the partitions' rail and its handshake with the power controller.
-module rgr_power #(
-  parameter int CLAMP_COPIES = 8
-) (
+module rgr_power (
   // CLK SIDE
   input  logic                    clk,
   input  logic                    rst_n,            // synchronous to clk
   input  logic                    power_down,       // register write, one cycle
   input  logic                    power_up,         // register write, one cycle
-  input  logic [3:0]              idle,             // after the clamps
+  input  logic [3:0]              idle,             // registered after the clamps
   output logic [3:0]              state,
   output logic                    up_pending,
   output logic                    off_req_seen,
   output logic                    rail_good_seen,
   output logic                    drain,
-  output logic [CLAMP_COPIES-1:0] iso_en,
+  output logic                    iso_en,
   output logic                    part_rst_n,
 
   // RCLK SIDE
@@ -143,13 +141,22 @@ module rgr_power #(
   end
 
   // IDLE REGISTER
-  // The clamped idle flags cross the die, so they are registered before the
-  // sequencer reads them. Only a flag seen during DRAIN counts.
+  // The partitions see drain two edges after the state changes, and their idle
+  // reaches this register two edges after it rises. A flag counts only after
+  // three cycles in DRAIN, so an idle left from a cancelled drain never does.
+  logic [1:0] drain_age;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drain_age <= '0;
       all_idle <= 1'b0;
     end else begin
-      all_idle <= (state_q == DRAIN) && (&idle);
+      if (state_q != DRAIN) begin
+        drain_age <= '0;
+      end else if (drain_age != 2'd3) begin
+        drain_age <= drain_age + 1'b1;
+      end
+      all_idle <= (state_q == DRAIN) && (drain_age == 2'd3) && (&idle);
     end
   end
 
@@ -166,18 +173,17 @@ module rgr_power #(
 
   // OUTPUT REGISTERS
   // Loaded from the next state, so every output changes on the edge that
-  // enters its state. The clamp enable has copies, one for each clamp row,
-  // because a row holds up to 590 clamps.
+  // enters its state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain <= 1'b1;
-      iso_en <= '1;
+      iso_en <= 1'b1;
       part_rst_n <= 1'b0;
       want_off <= 1'b0;
     end else begin
       drain <= state_next != ON;
-      iso_en <= {CLAMP_COPIES{!(state_next == ON || state_next == DRAIN ||
-                                (state_next == UP_RELEASE && count_next == CLAMP_OPEN))}};
+      iso_en <= !(state_next == ON || state_next == DRAIN ||
+                  (state_next == UP_RELEASE && count_next == CLAMP_OPEN));
       part_rst_n <= state_next == ON || state_next == DRAIN || state_next == UP_RELEASE;
       want_off <= state_next == ISOLATE || state_next == OFF_WAIT || state_next == OFF;
     end

@@ -133,7 +133,7 @@ module rgr_top
 
   // POWER SEQUENCER
   logic             drain;
-  logic [2*PARTS-1:0] iso_en;           // north and south clamp rows
+  logic             iso_en;
   logic             part_rst_n;
   logic             power_down;
   logic             power_up;
@@ -142,15 +142,14 @@ module rgr_top
   logic             off_req_seen;
   logic             rail_good_seen;
   logic [PARTS-1:0] idle;
+  logic [PARTS-1:0] idle_seen;
 
-  rgr_power #(
-    .CLAMP_COPIES (2 * PARTS)
-  ) u_power (
+  rgr_power u_power (
     .clk            (clk),
     .rst_n          (rst_clk_n),
     .power_down     (power_down),
     .power_up       (power_up),
-    .idle           (idle),
+    .idle           (idle_seen),
     .state          (power_state),
     .up_pending     (up_pending),
     .off_req_seen   (off_req_seen),
@@ -166,8 +165,40 @@ module rgr_top
     .pwr_off_req    (pwr_off_req)
   );
 
-  // REGISTER PORT
+  // PARTITION CONTROL
+  // The sequencer's outputs are registered again beside each partition, and
+  // the partitions' flags once after their clamps, because both cross the die.
+  // Each clamp row has an enable register of its own, since a row holds up to
+  // 590 clamps.
   logic [PARTS-1:0][ERR_W-1:0] err;
+  logic [PARTS-1:0]            part_drain;
+  logic [PARTS-1:0]            part_reset_n;
+  logic [PARTS-1:0]            north_iso;
+  logic [PARTS-1:0]            south_iso;
+  logic [PARTS-1:0]            up_seen;
+  logic [PARTS-1:0][ERR_W-1:0] err_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_clk_n) begin
+      part_drain <= '1;
+      part_reset_n <= '0;
+      north_iso <= '1;
+      south_iso <= '1;
+      idle_seen <= '0;
+      up_seen <= '0;
+      err_seen <= '0;
+    end else begin
+      part_drain <= {PARTS{drain}};
+      part_reset_n <= {PARTS{part_rst_n}};
+      north_iso <= {PARTS{iso_en}};
+      south_iso <= {PARTS{iso_en}};
+      idle_seen <= idle;
+      up_seen <= ret_up;
+      err_seen <= err;
+    end
+  end
+
+  // REGISTER PORT
 
   rgr_regs u_regs (
     .rclk           (rclk),
@@ -184,9 +215,9 @@ module rgr_top
     .up_pending     (up_pending),
     .off_req_seen   (off_req_seen),
     .rail_good_seen (rail_good_seen),
-    .part_idle      (idle),
-    .part_up        (ret_up),
-    .part_err       (err),
+    .part_idle      (idle_seen),
+    .part_up        (up_seen),
+    .part_err       (err_seen),
     .power_down     (power_down),
     .power_up       (power_up)
   );
@@ -207,7 +238,7 @@ module rgr_top
 
   rgr_part u_part0 (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (part_reset_n[0]),
     .req_flit         (req_flit[0]),
     .req_valid        (req_valid[0]),
     .req_ready        (part_req_ready[0]),
@@ -221,7 +252,7 @@ module rgr_top
     .lane_req_addr    (part_lane_addr[0]),
     .lane_rsp_valid   (lane_rsp_valid[0]),
     .lane_rsp_data    (lane_rsp_data[0]),
-    .drain            (drain),
+    .drain            (part_drain[0]),
     .idle             (part_idle[0]),
     .err              (part_err[0]),
     .scan_en          (scan_en),
@@ -232,7 +263,7 @@ module rgr_top
 
   rgr_part u_part1 (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (part_reset_n[1]),
     .req_flit         (req_flit[1]),
     .req_valid        (req_valid[1]),
     .req_ready        (part_req_ready[1]),
@@ -246,7 +277,7 @@ module rgr_top
     .lane_req_addr    (part_lane_addr[1]),
     .lane_rsp_valid   (lane_rsp_valid[1]),
     .lane_rsp_data    (lane_rsp_data[1]),
-    .drain            (drain),
+    .drain            (part_drain[1]),
     .idle             (part_idle[1]),
     .err              (part_err[1]),
     .scan_en          (scan_en),
@@ -257,7 +288,7 @@ module rgr_top
 
   rgr_part u_part2 (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (part_reset_n[2]),
     .req_flit         (req_flit[2]),
     .req_valid        (req_valid[2]),
     .req_ready        (part_req_ready[2]),
@@ -271,7 +302,7 @@ module rgr_top
     .lane_req_addr    (part_lane_addr[2]),
     .lane_rsp_valid   (lane_rsp_valid[2]),
     .lane_rsp_data    (lane_rsp_data[2]),
-    .drain            (drain),
+    .drain            (part_drain[2]),
     .idle             (part_idle[2]),
     .err              (part_err[2]),
     .scan_en          (scan_en),
@@ -282,7 +313,7 @@ module rgr_top
 
   rgr_part u_part3 (
     .clk              (clk),
-    .rst_n            (part_rst_n),
+    .rst_n            (part_reset_n[3]),
     .req_flit         (req_flit[3]),
     .req_valid        (req_valid[3]),
     .req_ready        (part_req_ready[3]),
@@ -296,7 +327,7 @@ module rgr_top
     .lane_req_addr    (part_lane_addr[3]),
     .lane_rsp_valid   (lane_rsp_valid[3]),
     .lane_rsp_data    (lane_rsp_data[3]),
-    .drain            (drain),
+    .drain            (part_drain[3]),
     .idle             (part_idle[3]),
     .err              (part_err[3]),
     .scan_en          (scan_en),
@@ -315,8 +346,8 @@ module rgr_top
   logic [PARTS-1:0][PART_CHAINS-1:0] chain_out;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_clamp
-    assign north_open[p] = !iso_en[2*p] || scan_mode;
-    assign south_open[p] = !iso_en[2*p+1] || scan_mode;
+    assign north_open[p] = !north_iso[p] || scan_mode;
+    assign south_open[p] = !south_iso[p] || scan_mode;
 
     rgr_clamp #(.WIDTH(1)) u_clamp_req_ready (
       .in   (part_req_ready[p]),
@@ -433,7 +464,7 @@ module rgr_top
   logic [GROUPS-1:0][PARTS-1:0][LINE_W-1:0]          rsp_data;
   logic [PARTS-1:0]                                  flush;       // partition in reset
 
-  assign flush = {PARTS{!part_rst_n}};
+  assign flush = ~part_reset_n;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     rgr_group #(

@@ -41,7 +41,7 @@ module rgr_top_tb;
   localparam int RESET_CLK_CYCLES = 48;
   localparam int RESET_RCLK_CYCLES = 10;
   localparam int RRESET_RCLK_CYCLES = 8;
-  localparam int STALE_IDLE_FIRST = 21;          // delay after rst_n of the start-up idle reads
+  localparam int STALE_IDLE_FIRST = 23;          // delay after rst_n of the start-up idle reads
   localparam int PROMOTION_FIRST = 12;            // first delay of the promotion sweep
 
   // CLOCKS
