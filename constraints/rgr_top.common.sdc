@@ -73,6 +73,13 @@ set_input_delay {*}$rclk_outside -min 0 $rclk_scan_input
 set_output_delay {*}$rclk_outside -max [expr {$scan_share * $rclk_period}] $rclk_scan_output
 set_output_delay {*}$rclk_outside -min 0 $rclk_scan_output
 
+# In operation scan_en and scan_mode are 0, so nothing reads scan_in, and the tester samples no
+# scan_out. Their setup is timed in shift mode alone, and hold in every mode.
+if {!$shifting} {
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
+}
+
 # RESETS
 # Crossings and, in operation, the resets are bounded to one functional clk period.
 set async_bound 833.3

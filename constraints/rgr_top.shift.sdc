@@ -3,6 +3,7 @@ set clk_period 10000.0
 set rclk_period 10000.0
 set scan_share 0.5
 set resets_bypassed 1
+set shifting 1
 
 # TEST INPUTS
 # Test mode opens the clamps, bypasses the reset synchronizers and holds the clock gates open.

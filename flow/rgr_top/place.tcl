@@ -32,7 +32,10 @@ source flow/rgr_top/scan_stitch.tcl
 buffer_ports -inputs -outputs
 
 # REPAIR
+# A fanout bound makes the first repair build trees for the clamp enables, each of which drives a
+# row of up to 590 clamps. Later repairs otherwise strung their buffers in a chain.
 estimate_parasitics -placement
+set_max_fanout 24 [current_design]
 repair_design
 repair_timing -setup -repair_tns 100
 follow_columns
