@@ -201,6 +201,11 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$middle - 10}] [
   -pin_names [port_names {clk rst_n}]
 set_io_pin_constraint -region bottom:* -pin_names [port_names {drain idle err* scan_*}]
 
-place_pins -hor_layers M4 -ver_layers M5
+# Every pin is on M5, at least four tracks from the next, and 0.288 um deep
+# (six M4 tracks). At the two-track default the top's router could not reach
+# neighbouring pins without shorts and end-of-line faults, and a pin of the
+# least area leaves it one or two places to land a via.
+set_pin_length -ver_length 0.288
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 save_stage floorplan
