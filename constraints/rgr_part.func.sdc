@@ -46,19 +46,18 @@ set lane_req [get_ports {lane_req_valid[*] lane_req_addr[*]}]
 set_output_delay {*}$outside -max [expr {0.60 * $period}] $lane_req
 set_output_delay {*}$outside -min 0 $lane_req
 
-# Lane data comes from a bank in the same cycle: clock to output 218 ps, 240 ps
-# with the 10% derate of a typical-only view, an eight-way mux (117 ps) and up
-# to 650 um of buffered wire (325 ps), 705 ps with the derates on mux and wire.
-# That leaves 128 ps for setup, uncertainty and 60 ps from pin to register.
+# Lane lines come from a register in the top's group, at the edge of the
+# group's column. The maximum leaves the top its crossing wire and leaves us
+# 128 ps for setup, uncertainty and 60 ps from pin to register.
 set lane_rsp [get_ports {lane_rsp_valid[*] lane_rsp_data[*]}]
 set_input_delay {*}$outside -max 705 $lane_rsp
 
-# The earliest lane data is the bank's clock to output less the 10% derate
-# (196 ps), plus two mux levels at the fast corner (at least 7 ps each) and no
-# wire. A minimum of 0 would have hold repair put about 100 ps of buffers on
-# the bank read path, which has no setup to spare. The valid bit comes from a
-# register in the group: SDFHx1 clock to output at the fast corner, 27 ps less
-# the 5% derate.
+# The top pads the crossing so that lane data arrives no earlier than 210 ps,
+# and its hold check against our timing view holds it to that. A minimum of 0
+# would have hold repair here put buffers between the pins and the lane
+# registers, inside our 60 ps. The valid bit's minimum is the group
+# register's clock to output alone: SDFHx1 at the fast corner, 27 ps less the
+# 5% derate.
 set_input_delay {*}$outside -min 210 [get_ports {lane_rsp_data[*]}]
 set_input_delay {*}$outside -min 25 [get_ports {lane_rsp_valid[*]}]
 
