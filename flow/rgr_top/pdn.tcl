@@ -145,11 +145,32 @@ proc inside_part {wire} {
 }
 
 foreach name {VDD VSS} {
+  set removed {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
       if {[$wire yMin] < $band_y0 || [$wire yMax] > $band_y1 || [inside_part $wire]} continue
+      lappend removed [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       odb::dbSBox_destroy $wire
+    }
+  }
+
+  # The M7 and M9 vias of a removed VDD piece would stay behind and land on the VDD_SW strap drawn
+  # over the same line. Those of VSS land on its own joined strap and stay.
+  if {$name ne "VDD"} continue
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getBlockVia]
+      if {$via eq "NULL"} { set via [$wire getTechVia] }
+      if {"M8" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+      foreach box $removed {
+        lassign $box x0 y0 x1 y1
+        if {[$wire xMax] > $x0 && [$wire xMin] < $x1 && [$wire yMax] > $y0 && [$wire yMin] < $y1} {
+          odb::dbSBox_destroy $wire
+          break
+        }
+      }
     }
   }
 }
@@ -170,6 +191,22 @@ foreach name {VDD_SW VSS} {
   dict for {y0 line} $lines {
     lassign $line layer y1
     odb::dbSBox_create $join $layer $band_x0 $y0 $band_x1 $y1 STRIPE
+  }
+}
+
+# DIE EDGE
+# The untrimmed straps run on past the die by half a rail width, 9 nm, which the router reports as
+# outside the die. Every strap is cut back to the die edge.
+lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
+foreach name {VDD VDD_SW VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getWireShapeType] ne "STRIPE"} continue
+      if {[$wire xMin] >= $x0 && [$wire yMin] >= $y0 && [$wire xMax] <= $x1 && [$wire yMax] <= $y1} continue
+      odb::dbSBox_create $swire [$wire getTechLayer] [expr {max([$wire xMin], $x0)}] [expr {max([$wire yMin], $y0)}] \
+        [expr {min([$wire xMax], $x1)}] [expr {min([$wire yMax], $y1)}] STRIPE
+      odb::dbSBox_destroy $wire
+    }
   }
 }
 
