@@ -194,6 +194,29 @@ foreach name {VDD_SW VSS} {
   }
 }
 
+# PIN EDGES OF THE PARTITIONS
+# The partitions' M5 pins stand on their north and south edges, where the core grid's M5 straps
+# ended 96 nm short, so a pin on a strap's track could only be reached through that gap. Over a
+# partition's width the straps stop 1 um short, which leaves the router room for a via and a jog.
+set clearance [um 1]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      set y0 [$wire yMin]
+      set y1 [$wire yMax]
+      foreach box $parts {
+        if {[$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax]} continue
+        if {$y1 <= [$box yMin] && $y1 > [$box yMin] - $clearance} { set y1 [expr {[$box yMin] - $clearance}] }
+        if {$y0 >= [$box yMax] && $y0 < [$box yMax] + $clearance} { set y0 [expr {[$box yMax] + $clearance}] }
+      }
+      if {$y0 == [$wire yMin] && $y1 == [$wire yMax]} continue
+      odb::dbSBox_create $swire [$wire getTechLayer] [$wire xMin] $y0 [$wire xMax] $y1 STRIPE
+      odb::dbSBox_destroy $wire
+    }
+  }
+}
+
 # DIE EDGE
 # The untrimmed straps run on past the die by half a rail width, 9 nm, which the router reports as
 # outside the die. Every strap is cut back to the die edge.
