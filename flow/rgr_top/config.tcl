@@ -34,7 +34,9 @@ set fast_libs [lmap lib $slow_libs {
 set part_fast_lib [setting PART_FAST_LIB build/rgr_part/views/rgr_part_fast.lib]
 
 set site asap7sc7p5t
-set tap_cell TAPCELL_ASAP7_75t_R
+# The partition is tapped with the LVT tap, and the merged layout's well check counts only the
+# top's own tap master, so both levels use the same one.
+set tap_cell TAPCELL_ASAP7_75t_L
 set_thread_count [setting THREADS 6]
 
 # LOADING

@@ -108,6 +108,18 @@ dict for {group banks} $groups {
   }
 }
 
+# CHANNEL CROSSINGS
+# Where a pin channel crosses the gap between the two bank rows, the banks' corners leave the
+# router few tracks, and cells there left it hundreds of faults. These squares carry wires only.
+dict for {group banks} $groups {
+  foreach slot {0 2} {
+    set west [[dict get $banks $slot] getBBox]
+    set east [[dict get $banks [expr {$slot + 1}]] getBBox]
+    odb::dbBlockage_create $block [$west xMax] [expr {$group_y + $bank_height}] \
+      [$east xMin] [expr {$group_y + $bank_height + $channel}]
+  }
+}
+
 # ROWS AND TAPS
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
