@@ -25,3 +25,6 @@ top-route-1,2026-12-24,rgr_top,route,-280.7,-149511.6,6.2,0,2294,84233,106085.0,
 top-route-2,2026-12-24,rgr_top,route,-415.1,-315742.7,7.1,0,2711,85627,106533.0,same as top-route-1 with SLVT barred from repair on global routes; SLVT 2.4%; fast setup -15.2 ps; not kept
 top-signoff-1,2026-12-24,rgr_top,sign-off,-248.8,,-54.1,0,2294,84233,106085.0,whole sign-off of top-route-1: setup -248.8 ps func and off at SS and -38.7 ps at TT with FF met; shift reset paths -4.92 ns and hold -54.1 ps; bench does not build; drc lvs routing fail at the router's faults
 top-place-6,2026-12-24,rgr_top,placement,-222.2,-10305.8,,0,,71996,,renewed partition views with 120 ps at their clock pins; crossing nets on M6 and M7 and repair priced for speed; bank read path +9.2 ps; SLVT 33.5% over the 25% target; not committed as the flow
+top-place-7,2026-12-24,rgr_top,placement,42.7,0,,0,,,106116.0,RTL with the group read register and registered partition control; fanout bounded to 24 in placement; router forecast 24354 first-pass faults (will route)
+top-cts-4,2026-12-24,rgr_top,clock tree,10.2,0,17.8,,,,106322.0,partition clock pins at 202 to 297 ps and registers up to 555 ps; fast hold +6.4 ps; SLVT 10.1%
+top-route-3,2026-12-24,rgr_top,route,-7.5,-7.5,6.6,0,2582,,107571.0,repair on global routes; one end (err_seen[6]) fails; SLVT 19.2%; router faults where pin channels cross the bank-row gap in groups 1 and 2 and at the partitions' north edges; not extracted
