@@ -108,18 +108,6 @@ dict for {group banks} $groups {
   }
 }
 
-# CHANNEL CROSSINGS
-# Where a pin channel crosses the gap between the two bank rows, the banks' corners leave the
-# router few tracks, and cells there left it hundreds of faults. These squares carry wires only.
-dict for {group banks} $groups {
-  foreach slot {0 2} {
-    set west [[dict get $banks $slot] getBBox]
-    set east [[dict get $banks [expr {$slot + 1}]] getBBox]
-    odb::dbBlockage_create $block [$west xMax] [expr {$group_y + $bank_height}] \
-      [$east xMin] [expr {$group_y + $bank_height + $channel}]
-  }
-}
-
 # ROWS AND TAPS
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus LOCKED }
@@ -131,6 +119,46 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $part_y && [$box yMax] <= $part_y + $part_height} {
     odb::dbRow_destroy $row
+  }
+}
+
+# CHANNEL CROSSINGS
+# Where a pin channel crosses the gap between the two bank rows, the banks' corners leave the
+# router few tracks, and cells there left it hundreds of faults. The rows there are cut, so these
+# squares carry wires only.
+set crossings {}
+dict for {group banks} $groups {
+  foreach slot {0 2} {
+    set west [[dict get $banks $slot] getBBox]
+    set east [[dict get $banks [expr {$slot + 1}]] getBBox]
+    lappend crossings [list [$west xMax] [expr {$group_y + $bank_height}] \
+      [$east xMin] [expr {$group_y + $bank_height + $channel}]]
+  }
+}
+
+foreach crossing $crossings {
+  lassign $crossing left bottom right top
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $halo - $row_left) / $site_width}]
+    set east_start [expr {$row_right - (($row_right - $right - $halo) / $site_width) * $site_width}]
+    set east_sites [expr {($row_right - $east_start) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site_master $row_left $y $orient HORIZONTAL \
+        $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site_master $east_start $y $orient HORIZONTAL \
+        $east_sites $site_width
+    }
   }
 }
 
