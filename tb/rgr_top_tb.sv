@@ -301,6 +301,7 @@ module rgr_top_tb;
     int     first_flit_worst;
     bit     check_back_to_back;
     longint last_flit_cycle [PARTS];
+    bit     sent_since_up [PARTS];            // a flit has left since ret_up rose
     int     credit_inject [PARTS][$];           // extra credits that ignore the network rule
     get_record last_get [PARTS];
     longint last_get_of [PARTS][SOURCES];       // first flit of each source's last get
@@ -519,14 +520,14 @@ module rgr_top_tb;
     endfunction
 
     // X CHECK
-    // DR-12 every run: no control output is X or Z once the first reset has acted
+    // DR-12 every run: no control output or return flit is X or Z once the first reset has acted
     function automatic void check_known();
       for (int p = 0; p < PARTS; p++) begin
         if ($isunknown(req_ready[p]) || $isunknown(ret_valid[p]) || $isunknown(ret_up[p]))
           fail($sformatf("p%0d control output unknown: ready %b valid %b up %b", p, req_ready[p], ret_valid[p],
                          ret_up[p]));
-        if (ret_valid[p] === 1'b1 && ($isunknown(ret_flit[p]) || $isunknown(ret_hdr[p])))
-          fail($sformatf("p%0d return flit has unknown bits", p));
+        if ($isunknown(ret_flit[p]) || $isunknown(ret_hdr[p]))
+          fail($sformatf("p%0d return flit has unknown bits (valid %b)", p, ret_valid[p]));
       end
       if ($isunknown(lp_ready) || $isunknown(lp_rvalid))
         fail($sformatf("local port control unknown: ready %b rvalid %b", lp_ready, lp_rvalid));
@@ -610,6 +611,13 @@ module rgr_top_tb;
             parts[p].reset();
           end
           s_up_prev[p] = s_ret_up[p];
+
+          // DR-12 return link: the partition's reset clears the return flit register, so a link that comes up
+          // shows zero until its first flit, never a flit left from before the reset
+          if (s_ret_up[p] && !s_ret_valid[p] && !sent_since_up[p] && (ret_flit[p] !== '0 || ret_hdr[p] !== '0))
+            fail($sformatf("p%0d return link carries hdr %h before the first flit since ret_up rose", p, ret_hdr[p]));
+          if (!s_ret_up[p]) sent_since_up[p] = 0;
+          else if (s_ret_valid[p]) sent_since_up[p] = 1;
 
           // Return flits
           if (s_ret_valid[p]) begin
@@ -1058,6 +1066,7 @@ module rgr_top_tb;
         up_rise_cycle[p] = 0;
         up_fall_cycle[p] = 0;
         last_flit_cycle[p] = 0;
+        sent_since_up[p] = 0;
         ready_low[p] = 0;
       end
       gen_random_tile = 0;
