@@ -1542,6 +1542,8 @@ module rgr_top_tb;
       int previous;
       logic [31:0] value;
       longint start;
+      int drain_delay;
+      int drain_hits;
 
       // DR-4 power: every state of a power-down with traffic running and a slow rail
       rail_down_delay = 30;
@@ -1656,6 +1658,47 @@ module rgr_top_tb;
         settle_on($sformatf("power: drain sweep %0d", k));
         wait_quiet(3000, "power: gets held through the power cycle");
       end
+
+      // Drain with a get in the skid buffer alone: every partition is empty but for one get that transfers at
+      // the edge at which req_ready falls, so drain arrived in its cycle. The get must be answered before the
+      // clamps close. The delay from reg_req to the fall of req_ready is measured first, and the offers are
+      // swept around it, since the crossing moves it by a cycle with the phase of rclk.
+      fork
+        power_down();
+        begin
+          while (!reg_req) step();
+          start = cycle;
+          while (s_req_ready[0]) step();
+          drain_delay = int'(cycle - start);
+        end
+      join
+      wait_off("power: drain delay");
+      power_up();
+      settle_on("power: drain delay");
+      drain_hits = 0;
+      for (int k = 0; k < 24; k++) begin
+        fork
+          power_down();
+          begin
+            int offset;
+            offset = drain_delay - 4 + k % 6;
+            while (!reg_req) step();
+            if (offset > 0) step(offset);
+            for (int p = 0; p < PARTS; p++) offer_get(p, tile_of(p, random_source(p)), below(WORDS), 1 + below(16));
+            while (offers[0].size() > 0 && s_req_ready[0]) step();
+            if (offers[0].size() == 0) begin
+              step();
+              if (!s_req_ready[0]) drain_hits++;
+            end
+          end
+        join
+        wait_off($sformatf("power: skid drain %0d", k));
+        power_up();
+        settle_on($sformatf("power: skid drain %0d", k));
+        wait_quiet(3000, "power: gets held through the skid drain");
+      end
+      note($sformatf("power: %0d gets transferred as drain arrived (delay %0d)", drain_hits, drain_delay));
+      if (drain_hits < 3) fail("power: no get transferred in the cycle drain arrived");
 
       // PART_STATUS read as the links come up after rst_n. Up to the first cycle of ON every partition is
       // idle, and from the next cycle on none is, because drain has fallen, so the four idle bits never
