@@ -1544,6 +1544,7 @@ module rgr_top_tb;
       longint start;
       int drain_delay;
       int drain_hits;
+      int offset;
 
       // DR-4 power: every state of a power-down with traffic running and a slow rail
       rail_down_delay = 30;
@@ -1661,8 +1662,8 @@ module rgr_top_tb;
 
       // Drain with a get in the skid buffer alone: every partition is empty but for one get that transfers at
       // the edge at which req_ready falls, so drain arrived in its cycle. The get must be answered before the
-      // clamps close. The delay from reg_req to the fall of req_ready is measured first, and the offers are
-      // swept around it, since the crossing moves it by a cycle with the phase of rclk.
+      // clamps close. The delay from reg_req to the fall of req_ready is measured first, and the offer follows
+      // it from trial to trial, since the crossing moves it by a cycle with the phase of rclk.
       fork
         power_down();
         begin
@@ -1676,19 +1677,20 @@ module rgr_top_tb;
       power_up();
       settle_on("power: drain delay");
       drain_hits = 0;
+      offset = drain_delay - 1;
       for (int k = 0; k < 24; k++) begin
         fork
           power_down();
           begin
-            int offset;
-            offset = drain_delay - 4 + k % 6;
             while (!reg_req) step();
             if (offset > 0) step(offset);
             for (int p = 0; p < PARTS; p++) offer_get(p, tile_of(p, random_source(p)), below(WORDS), 1 + below(16));
             while (offers[0].size() > 0 && s_req_ready[0]) step();
-            if (offers[0].size() == 0) begin
+            if (offers[0].size() > 0) offset--;
+            else begin
               step();
-              if (!s_req_ready[0]) drain_hits++;
+              if (s_req_ready[0]) offset++;
+              else drain_hits++;
             end
           end
         join
@@ -1698,7 +1700,7 @@ module rgr_top_tb;
         wait_quiet(3000, "power: gets held through the skid drain");
       end
       note($sformatf("power: %0d gets transferred as drain arrived (delay %0d)", drain_hits, drain_delay));
-      if (drain_hits < 3) fail("power: no get transferred in the cycle drain arrived");
+      if (drain_hits < 6) fail($sformatf("power: only %0d gets transferred in the cycle drain arrived", drain_hits));
 
       // PART_STATUS read as the links come up after rst_n. Up to the first cycle of ON every partition is
       // idle, and from the next cycle on none is, because drain has fallen, so the four idle bits never
