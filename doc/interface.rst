@@ -289,6 +289,9 @@ for it.
 Return link and credits
 -----------------------
 
+``ret<p>_flit`` and ``ret<p>_hdr`` are 0 from the partition's reset until its
+first flit, and afterward hold the last flit sent while ``ret<p>_valid`` is 0.
+
 One credit allows one return flit to one source. The partition counts credits
 per source, from 0 to 63. A credit arrives at an edge where
 ``ret<p>_credit_valid`` is 1. A credit that would take a count past 63 is lost,

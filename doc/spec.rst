@@ -536,15 +536,18 @@ Pins and crossing wires
      - 325 um
    * - partition north
      - 714
-     - 150 um
+     - 141.9 um
    * - partition south
      - 596
-     - 150 um
+     - 141.9 um
 
-The tightest edge is a column of the top's north side, with 714 pins in
-150 um after the first synthesis (162 um in the plan). That is 0.21 um per pin
-against the 0.048 um track pitch of M5, which carries the pins and stays clear
-of the M7 reservation.
+The tightest edge is the partition's north side, with 714 pins on its
+141.9 um, or 0.199 um per pin, against the 0.048 um track pitch of M5, which
+carries the pins and stays clear of the M7 reservation. The top's router left
+hundreds of faults at pins two tracks apart (top-route-1), so the partition's
+pins stand four tracks (0.192 um) apart and 0.288 um deep (part-route-2), which
+just fits. A column of the top's north side is 154 um wide and holds the same
+714 ports over them.
 
 The read data of the lanes crosses columns on M6 and M7. The worst cut is
 between columns 1 and 2, which eight 128-bit buses and eight lane request
@@ -914,3 +917,15 @@ check these.
 The bench prints ``FIGURE first_flit_cycles``, ``FIGURE local_read_cycles``,
 ``FIGURE get_cycles`` and ``FIGURE get_lanes``, and sign-off holds them to the
 locked goals.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4fb9bad. The last changes before it came from the
+top's first routed runs: the group read register on the bank read path (DR-9,
+274 ps short in top-route-1), the register behind each lane FIFO's head (the
+head order path, 46 ps short at placement), and the registers that carry the
+sequencer's outputs to each partition and the partitions' flags back (up to
+118 ps short at placement). From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and CI runs the bench with
+its coverage and mutants on both levels.

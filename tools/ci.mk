@@ -8,12 +8,14 @@ CI_THREADS ?= 6
 
 .PHONY: ci ci-full ci-bench ci-flow ci-early ci-layout ci-checks ci-equiv
 
-# The landing check runs the bench on both levels. The full-size flow, early sign-off,
-# routed layouts, floorplan checks and equivalence are in ci-full, which has not yet been
-# seen to pass end to end from a clean checkout.
+# The landing check runs the bench with its coverage and mutants on both levels, from RTL freeze
+# on. The full-size flow, early sign-off, routed layouts, floorplan checks and equivalence are
+# in ci-full, which has not yet been seen to pass end to end from a clean checkout.
 ci:
-	signoff run signoff/rgr_top.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/top-bench
-	signoff run signoff/rgr_part.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_OUT)/part-bench
+	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/top-bench
+	signoff run signoff/rgr_part.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	  --out $(CI_OUT)/part-bench
 	@echo "ci: 2 passed, 0 failed"
 
 # Each step in its own make call, so that a later one never starts on a half-built layout.
