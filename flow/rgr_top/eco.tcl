@@ -42,9 +42,12 @@ if {$extracted} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
+  # Long wires were buffered on the global routes. Buffering them again here put 126 buffers
+  # into the crowded pin channels and left the router 47 faults, so only slew and load are
+  # repaired.
   global_route -start_incremental
   free_columns
-  repair_design
+  repair_design -max_wire_length 5000
   repair_timing -setup -setup_margin 0 -repair_tns 100
   free_columns
   set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
@@ -81,6 +84,9 @@ if {$extracted} {
 # DETAILED ROUTE AND FILL
 if {$extracted} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
+  if {[detailed_route_num_drvs] > 0} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
+  }
   set fillers {}
   foreach vt {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
