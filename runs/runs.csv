@@ -30,3 +30,5 @@ top-cts-4,2026-12-24,rgr_top,clock tree,10.2,0,17.8,,,,106322.0,partition clock 
 top-route-3,2026-12-24,rgr_top,route,-7.5,-7.5,6.6,0,2582,,107571.0,repair on global routes; one end (err_seen[6]) fails; SLVT 19.2%; router faults where pin channels cross the bank-row gap in groups 1 and 2 and at the partitions' north edges; not extracted
 part-route-2,2026-12-24,rgr_part,final,11.6,0,8.2,0,0,37387,7830.0,pins four M5 tracks apart (0.192 um) and 0.288 um deep on both edges with the same regions; all 714 north pins fit; no overflow at placement; ECO stage added 32 hold buffers; lane data 22.1 ps from pin to register; utilization 64.0%
 part-signoff-2,2026-12-24,rgr_part,sign-off,9.8,0,7.8,0,0,34578,7748.2,whole sign-off of part-route-2: SIGNOFF PASS with 27 checks passed; gatesim passes on both netlists and mutants catch 27 of 30; the partition's pending rows taken out
+top-route-4,2026-12-24,rgr_top,route,-33.9,-641.2,5.8,0,46,,107786.0,rows cut where pin channels cross the bank-row gap; partition tap cell at the top; grid fixes; 46 end-of-line faults at the west edge's M4 ports beside the M5 strap vias; not extracted
+top-route-5,2026-12-24,rgr_top,route,-12.9,-12.9,2.8,0,0,,107580.0,M5 straps from 2.7 um; router closes with no fault; extracted slow setup -12.9 ps at one head order register; SLVT 18.2%
