@@ -47,7 +47,7 @@ if {$extracted} {
   # repaired.
   global_route -start_incremental
   free_columns
-  repair_design -max_wire_length 5000
+  repair_design -max_wire_length 0
   repair_timing -setup -setup_margin 0 -repair_tns 100
   free_columns
   set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
