@@ -42,12 +42,11 @@ if {$extracted} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
-  # Long wires were buffered on the global routes. Buffering them again here put 126 buffers
-  # into the crowded pin channels and left the router 47 faults, so only slew and load are
-  # repaired.
+  # No design repair here: on extracted wires it buffers about 120 nets again, puts the buffers
+  # into the crowded pin channels and leaves the router 46 faults. Slew and load were repaired on
+  # the global routes.
   global_route -start_incremental
   free_columns
-  repair_design -max_wire_length 0
   repair_timing -setup -setup_margin 0 -repair_tns 100
   free_columns
   set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
