@@ -1,9 +1,8 @@
 Dakar-RGR design review
 =======================
 
-The plan and the requirements were given to reviewers who had no part in the
-plan. They worked concrete cases through it step by step, recomputed its
-budgets and reported only faults that they could show with a failing case.
+Every finding of the design review of the plan is shown by a failing case
+worked through the plan or by a recomputed budget.
 
 Each row gives the failing case, the fix now in the specification or the reason
 for none, and the run that covers it. A run named ``+test=NAME`` is a run of the
