@@ -26,7 +26,7 @@ include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
 
 .PHONY: all
-all: views
+all: views top-views
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then the
