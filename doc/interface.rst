@@ -615,3 +615,7 @@ Test
 ``scan_mode`` opens the clamps, bypasses the reset synchronizers, holds the test
 enable of every clock gate and holds ``pwr_off_req`` at 0. ``scan_en`` selects the
 scan input of every flip-flop. ``scan_mode`` and ``scan_en`` are 0 in operation.
+Shifting loads every register from the chains, the partitions' resets and the
+banks' controls among them, so the banks take whatever accesses that data makes
+and the memory's contents are lost. A cold reset of both domains follows a scan
+test.

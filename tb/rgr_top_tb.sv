@@ -744,7 +744,10 @@ module rgr_top_tb;
         armed_clear_rcycle = -1;
       end
 
-      if ($isunknown(pwr_off_req) || $isunknown(reg_ack)) fail("pwr_off_req or reg_ack unknown");
+      // While the chains shift, a netlist's registers take scan data, so reg_ack follows the
+      // chain, and only pwr_off_req, which scan mode holds at 0, is judged.
+      if ($isunknown(pwr_off_req) || (!scan_active && $isunknown(reg_ack)))
+        fail("pwr_off_req or reg_ack unknown");
 
       // Power-off request
       if (pwr_off_req && !r_off_prev && !power_down_armed) fail("pwr_off_req rose with no power-down taken");
@@ -779,18 +782,23 @@ module rgr_top_tb;
       if (verbose && (reg_req !== r_req_prev || reg_ack !== r_ack_prev))
         note($sformatf("rclk edge %0d: reg_req %b reg_ack %b write %b addr %h rdata %h", rcycle, reg_req, reg_ack,
                        reg_write, reg_addr, reg_rdata));
-      if (r_rrst_low_count >= 4 && reg_ack) fail("reg_ack is 1 while rrst_n is held");
-      if (reg_ack && !r_ack_prev) begin
-        if (!reg_req && r_rrst_low_count == 0 && !reg_abort)
-          fail($sformatf("reg_ack rose with no request (rclk edge %0d)", rcycle));
-        if (r_rst_low_count >= 5) fail("reg_ack rose while the clk side is held in reset");
+      // No handshake while the chains shift
+      if (!scan_active) begin
+        if (r_rrst_low_count >= 4 && reg_ack) fail("reg_ack is 1 while rrst_n is held");
+        if (reg_ack && !r_ack_prev) begin
+          if (!reg_req && r_rrst_low_count == 0 && !reg_abort)
+            fail($sformatf("reg_ack rose with no request (rclk edge %0d)", rcycle));
+          if (r_rst_low_count >= 5) fail("reg_ack rose while the clk side is held in reset");
+        end
+        if (!reg_ack && r_ack_prev && reg_req && r_req_prev && r_rrst_low_count == 0)
+          fail("reg_ack fell while reg_req is held");
+        if (reg_ack && r_ack_prev && reg_req && r_req_prev && !reg_write && reg_rdata !== r_rdata_prev)
+          fail("reg_rdata changed while reg_ack is held");
+        r_ack_hold = (reg_ack && !reg_req) ? r_ack_hold + 1 : 0;
+        if (r_ack_hold > 2) fail("reg_ack held more than one cycle after reg_req fell");
+      end else begin
+        r_ack_hold = 0;
       end
-      if (!reg_ack && r_ack_prev && reg_req && r_req_prev && r_rrst_low_count == 0)
-        fail("reg_ack fell while reg_req is held");
-      if (reg_ack && r_ack_prev && reg_req && r_req_prev && !reg_write && reg_rdata !== r_rdata_prev)
-        fail("reg_rdata changed while reg_ack is held");
-      r_ack_hold = (reg_ack && !reg_req) ? r_ack_hold + 1 : 0;
-      if (r_ack_hold > 2) fail("reg_ack held more than one cycle after reg_req fell");
       r_ack_prev = reg_ack;
       r_req_prev = reg_req;
       r_rdata_prev = reg_rdata;
@@ -2058,8 +2066,10 @@ module rgr_top_tb;
         -> inputs_changed;
         if (k > 0 && pwr_off_req !== 1'b0) fail("regs: pwr_off_req is 1 in scan mode");
 
-        // The open clamps show the partitions, which a whole rclk cycle without shifting has held in reset
-        if (k > 1 && k[0]) begin
+        // The open clamps show the partitions, held in reset since the power-down. Once the chains
+        // shift, a netlist's registers hold chain data, the partitions' resets among them, so only
+        // the cycle before the first shift is judged.
+        if (k == 0) begin
           for (int p = 0; p < PARTS; p++) begin
             if (ret_up[p] !== 1'b0 || req_ready[p] !== 1'b0 || ret_valid[p] !== 1'b0)
               fail($sformatf("regs: p%0d up %b ready %b valid %b in reset under scan mode", p, ret_up[p],
@@ -2077,6 +2087,13 @@ module rgr_top_tb;
       rail_frozen = 0;
       local_reads.delete();
       settle_on("regs: cold start after scan");
+
+      // Shifting drives the banks from the chains' data, so their contents are written again
+      local_pointer = 0;
+      local_fill_done = 0;
+      local_kind = LOCAL_FILL;
+      while (!local_fill_done) step();
+      local_kind = LOCAL_IDLE;
       short_traffic("regs: traffic after scan");
       local_write_read("regs: local access after scan");
     endtask
