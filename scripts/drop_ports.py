@@ -22,7 +22,7 @@ for port in args.port:
     text = re.sub(r"(\.\w+\()\s*" + name + r"(\[\d+\])?\s*\)", r"\1)", text)
     if not listed or not declared:
         sys.exit(f"drop_ports: {port} is not an output port of {args.netlist}")
-    if re.search(r"\b" + name + r"\b", text):
+    if re.search(r"(?<!\.)\b" + name + r"\b", text):
         sys.exit(f"drop_ports: {port} is still used in {args.netlist} after its port was dropped")
 
 with open(args.output, "w") as out:

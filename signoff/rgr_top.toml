@@ -119,6 +119,12 @@ from = ["rst_n", "rrst_n"]
 modes = ["func", "off"]
 reason = "Asynchronous resets, each entering every clock through a two-stage reset synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "off"]
+reason = "In operation scan_en and scan_mode are 0, so the chains hold still and no register takes scan_in; the constraints time scan_in in shift mode only"
+
 # BUMPS
 # Feed points on the M9 strap under each bump's 16 um pad: bumps on a 48 um grid, power and ground
 # in a checkerboard, VDD_SW only over the partitions. The power grid stage writes the same map.

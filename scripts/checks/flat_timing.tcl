@@ -14,7 +14,12 @@ if {$::env(VIEW) eq "flat"} {
 read_verilog $::env(TOP_NETLIST)
 link_design {*}[expr {[info exists ::env(LINK_FLAGS)] ? $::env(LINK_FLAGS) : ""}] rgr_top
 
-# The mode's constraints are written in ps and fF.
+# The mode's constraints are written in ps and fF. With the tree built, the port budgets count
+# from the registers' mean clock arrival, as in sign-off; without it they counted from the ideal
+# edge and every port path was off by the insertion delay.
+if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
