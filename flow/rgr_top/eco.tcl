@@ -47,13 +47,26 @@ if {$extracted} {
   # the global routes.
   global_route -start_incremental
   free_columns
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+
+  # PORT BUFFERS
+  # Repair on the global routes took out six input ports' buffers (top-signoff-2), so each data
+  # input that meets logic directly gets one back, and the repairs below keep every buffer.
+  set clock_ports [get_ports {clk rclk}]
+  foreach port [get_ports -filter "direction == input"] {
+    if {[lsearch -exact $clock_ports $port] >= 0} continue
+    set net [get_nets -of_objects $port]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name port_buffer -net_name port_net
+  }
+
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
   free_columns
   set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
   set_dont_use $fast_buffers
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin 0 -skip_buffer_removal
   unset_dont_use $fast_buffers
   set_dont_use $delay_cells
   follow_columns
