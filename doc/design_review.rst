@@ -111,10 +111,11 @@ First review
        ``lane_rsp_data`` registered within 60 ps of the pins. The top's
        first routing (top-route-1) still missed by 274 ps, so the line is now
        registered at the group's edge, one cycle more for every remote read.
-     - Partition share only, run part-place-2 (``lane_rsp_data``
-       registered 6 ps after the pins). Not yet covered as a whole, since the
-       top has not been placed. ``make check-flat-timing`` times it across
-       both levels.
+     - The top's sign-off slack check on top-route-5 (every mode and
+       corner met, top-signoff-2), and ``make check-flat-timing`` across both
+       levels on the final databases (slow setup +3.0 ps, fast hold +5.1 ps
+       worst over the whole design). The partition registers the line 22.1 ps
+       after its pins (part-route-2).
    * - DR-10
      - Partition 0's FIFO holds r1 (bank 2) and then r2 (bank 5). Partition
        1's head s1 (bank 5) entered after r2. Local traffic holds r1 back, s1
