@@ -130,7 +130,7 @@ check-scan-top: $(TOP_CHECK_NETLIST) $(CHECKS)/part/chains.json $(CHECKS)/cells.
 # POWER-OFF SIMULATION
 # POWER_SIM_VIEW is rtl or netlist. The RTL's own assertions are left out, since some fire on
 # the unknown state before the first reset, which this bench does not judge.
-POWER_SIM_VIEW ?= rtl
+POWER_SIM_VIEW ?= netlist
 POWER_BENCH := tb/checks/rgr_bank_probe.sv tb/checks/rgr_power_tb.sv
 POWER_FILES_rtl = $(RTL_FILES) tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS)
 POWER_FILES_netlist = $(CHECKS)/cells.v $(MACRO_MODELS) rtl/rgr_pkg.sv $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
