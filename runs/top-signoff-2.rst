@@ -66,5 +66,17 @@ The four failures:
   that meets logic directly and keeps every buffer in its repairs.
 - ir: open, with the figures in signoff/pending.
 
-The fixes of the first three were judged again by a partial run on the new
-final database (top-fix-3), recorded below when it ended.
+The fixes of the first three were judged again by partial runs on the new
+final database (ECO stage of commit 91edfa3, the same slack on the stage's own
+extraction, no router fault):
+
+.. code-block:: text
+
+   top-fix-3:  PASS  crossings    10 of 10 items passed
+               PASS  electrical   19 of 19 items passed
+   top-fix-5:  PASS  gatesim      24 of 24 items passed
+
+The first gatesim re-run (top-fix-3, before the bench's last change) still
+failed on the partition's own assertions, which fire while the chains shift;
+the bench now turns the design's assertions off from the start of shifting to
+the end of the cold reset after it. No whole top sign-off has run since.

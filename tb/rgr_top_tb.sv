@@ -71,6 +71,12 @@ module rgr_top_tb;
     $asserton;
   end
 
+  // The design's assertions state operation, which scan shifting leaves
+  event shift_started;
+  event shift_ended;
+  always @(shift_started) $assertoff;
+  always @(shift_ended) $asserton;
+
   // DUT
   logic         req_ready [PARTS];
   logic [511:0] ret_flit [PARTS];
@@ -2056,6 +2062,7 @@ module rgr_top_tb;
       wait_off("regs: off before scan");
       rail_frozen = 1;
       scan_active = 1;
+      -> shift_started;
       step(2);
       scan_mode = 1'b1;
       -> inputs_changed;
@@ -2083,6 +2090,7 @@ module rgr_top_tb;
       pwr_rail_good = 1'b1;
       -> inputs_changed;
       hold_reset(1, 1, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
+      -> shift_ended;
       scan_active = 0;
       rail_frozen = 0;
       local_reads.delete();
