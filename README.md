@@ -12,9 +12,9 @@ top (`rgr_top`, on `VDD`) also serves to the core's local pipeline. ASAP7, 1.2 G
 **Status.** The partition is signed off (SIGNOFF PASS, part-signoff-2). The top
 is routed with no fault and meets timing in every mode and corner, but is not
 signed off: its last whole sign-off (top-signoff-2) failed four checks. Three of
-them (gatesim, crossings, electrical) were mended afterwards and judged again
-by partial runs; the static IR drop is open (see below). The RTL is frozen at
-commit 4fb9bad.
+them (gatesim, crossings, electrical) were mended afterwards and passed in
+partial runs on the new final database (top-fix-3, top-fix-5); the static IR
+drop is open (see below). The RTL is frozen at commit 4fb9bad.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,8 +31,9 @@ commit 4fb9bad.
 | top static IR drop | 1.8% | **6.15% VDD, 32.5% VDD_SW, 29.6% VSS (open)** | top-signoff-2 |
 | top sign-off | SIGNOFF PASS | FAIL (gatesim, crossings, electrical, ir) | top-signoff-2 |
 
-Figures come from the runs named, at commit 953932b for the top's layout and
-a89676b for the partition's; runs/runs.csv holds every run and runs/*.rst the
+Figures come from the runs named, at commit 953932b for the top's layout in
+top-signoff-2 (91edfa3 for the final database of the partial runs) and a89676b
+for the partition's; runs/runs.csv holds every run and runs/*.rst the
 records. Timing figures that touch the banks rest on their typical-only views
 and are estimates.
 
