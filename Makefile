@@ -22,6 +22,17 @@ $(BUILD)/stamps/rtl.sha: FORCE
 $(BUILD)/stamps/part_rtl.sha: FORCE
 	$(STAMP) $@ $(PART_RTL_FILES)
 
+# MACRO VIEWS FOR SIGN-OFF
+# The kit's memory views carry internal power of their own, to which the sign-off adds the
+# specification's figure for each macro. The copies given to the sign-off leave the power groups
+# out, so that a bank counts 4.0 mW and a register file 1.5 mW, as the specification states.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SIGNOFF_MACRO_LIBS := $(BUILD)/kit/fakeram_256x128.lib $(BUILD)/kit/fakeregfile_128x64.lib
+
+$(BUILD)/kit/%.lib: $(KIT_LIB_DIR)/%.lib scripts/liberty_power_free.py
+	mkdir -p $(@D)
+	python3 scripts/liberty_power_free.py $< $@
+
 include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
 
@@ -38,8 +49,8 @@ SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
 signoff: signoff-part signoff-top
 	$(MAKE) checks
 
-signoff-part: part-final part-gds part-views
+signoff-part: part-final part-gds part-views $(SIGNOFF_MACRO_LIBS)
 	$(SIGNOFF_LOCK) signoff run signoff/rgr_part.toml -j $(SIGNOFF_THREADS)
 
-signoff-top: signoff-part top-final top-gds
+signoff-top: signoff-part top-final top-gds $(SIGNOFF_MACRO_LIBS)
 	$(SIGNOFF_LOCK) signoff run signoff/rgr_top.toml -j $(SIGNOFF_THREADS)

@@ -6,13 +6,17 @@ synth = "build/rgr_part/synth/rgr_part.v"
 def = "build/rgr_part/final/rgr_part.def"
 gds = "build/rgr_part/final/rgr_part.gds"
 
+# The kit's memory views without their power groups, so that each macro counts the
+# specification's figure alone (Makefile, MACRO VIEWS FOR SIGN-OFF)
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # The banks of the top, for its testbench, which runs the partition in place
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/kit/fakeram_256x128.lib", typical = "build/kit/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128.lib" }
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[allow]]
