@@ -814,24 +814,61 @@ are locked as limits.
 Each macro is counted as accessed every cycle. The 32 banks at 4.0 mW draw
 128 mW from ``VDD``. The 36 register files at 1.5 mW draw 54 mW from
 ``VDD_SW``, 13.5 mW per partition. The cells' power comes from the workload's
-activity.
+activity. The kit's memory views carry internal power tables of their own
+(6.6 mW for a register file and 3.4 mW for a bank at this clock), and the
+sign-off adds the figure above to whatever the view gives. The views that the
+sign-off reads are therefore copies without their power groups, made at build
+time, so that each macro counts exactly the figure above. With the kit's
+tables a partition counted 95.1 mW, 59 mW of it in the register files' tables
+(part-signoff-2); without them it counts 35.8 mW (part-signoff-3).
+
+A partition's drop at the top is judged with its whole current drawn at one
+node, which the analysis joins to the middle of each of its M6 supply pins.
+The top's grid is laid out for that: both nets have an M7 strap within 0.4 um
+of each partition's middle, and M8, the only layer that carries current across
+a partition, is as wide as its spacing rule allows.
+
+The drop we expect follows from the straps. A partition draws 51 mA from two
+or three bumps, about 20 mA a bump, into a mesh whose M8 and M9 straps of one
+net cover a third and a fifth of the area, 1.2 and 2.1 ohm a square at the
+kit's 0.4 ohm a square. Spreading from a 16 um pad to the edge of a bump's
+48 x 48 um cell then costs about (I R / 2 pi) ln(r / a) = 5 to 6 mV, and the
+M6 and M7 path into a partition's middle 2 to 3 mV, against 12.6 mV allowed.
+The grid of top-signoff-2 had one 1.6 um strap of each net every 48 um on M8
+and M9 (12 ohm a square), which put about 100 mV on the spreading alone at
+the 136 mA a partition then counted.
 
 Power grid
 ----------
 
-Bumps sit on a 48 um grid centred on the die, about 13 x 6 sites (estimate),
-with supply and ground bumps in a checkerboard. Over the partitions the supply
-bumps carry ``VDD_SW``, and elsewhere ``VDD``. The switched rail therefore has
-bumps only over the partitions, four to six sites per partition (estimate).
+Bumps sit on a 48 um grid centred on the die, 13 x 6 sites, with supply and
+ground bumps in a checkerboard. A supply bump whose pad centre lies over a
+partition carries ``VDD_SW``, every other supply bump ``VDD``. The switched
+rail has two or three bumps over each partition.
 
 The top's grid has rails on M1 and M2, straps on M5 and M6, straps on M7 and a
-mesh on M8 and M9. Each bump line has an M8 or M9 strap of each net beside it,
-so every bump lands on a strap of its own net. The M7 straps reach down to the
-partitions' supply pins and to the lower grid, whose M5 straps cross the banks'
-M4 supply pins. One third of the M7 tracks over the whole outline is reserved
-for the tile network's wires passing over. It is a 16 um band halfway between
-bump columns, a third of every 48 um, which carries neither straps nor signal
-wires.
+mesh on M8 and M9. M9 has nine pairs of 1 um straps every 48 um, supply 4 um
+west of each bump column and ground 4 um east, so that three straps of a
+bump's net lie under its 16 um pad and take its current. M8 has 2 um straps of
+the two nets alternating every 3 um. Under the banks M7 has two straps of each
+net every 48 um. Over a partition it has a pair of straps, one of each net,
+every 1.6 um, counted from the partition's middle. The M7 straps reach down to
+the partitions' supply pins and to the lower grid, whose M5 straps cross the
+banks' M4 supply pins.
+
+One third of the M7 tracks over the whole outline is reserved for the tile
+network's wires passing over. It is an 8 um band every 24 um, over each bump
+column and halfway between, which carries neither straps nor signal wires. A
+16 um band every 48 um would cover the middle of partitions 1 and 2 or the
+whole channel between partitions 1 and 2, whatever its phase; the 24 um
+period leaves both free.
+
+The clamps in the north channel draw ``VDD``, and the channel has no bump.
+Over each partition two of the nine M9 supply straps of every 48 um carry
+``VDD`` instead of ``VDD_SW``, from the bank side to the channel, where they
+meet the channel's M8 ``VDD`` straps. The four partition grids are joined on
+M8 across the channels between them, and their ground joins the core grid's on
+M9 across their edges.
 
 A partition routes up to M6. Its grid ends in ``VDD_SW`` and ``VSS`` pins on
 M6, which the top's M7 straps meet where they cross. The top routes up to M7.

@@ -21,24 +21,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
 # BUMPS AND RESERVED TRACKS
 # Bumps stand on a 48 um grid centred on the die, power and ground in a checkerboard. Each bump
-# column has one M9 strap of each net 4 um either side of it, and each bump row one M8 strap of
-# each net, so every bump lands on a strap of its own net. A 16 um band of M7 halfway between
-# bump columns, one third of every 48 um, is kept for the tile network, and the M7 straps stand
-# in the other two thirds.
+# column has straps of both nets on M9 and each bump row on M8, and every bump lands on a strap of
+# its own net. An 8 um band of M7 every 24 um, over each bump column and halfway between, is kept
+# for the tile network: one third of the tracks. At this phase no band covers a channel between
+# partitions or a partition's middle.
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set bump_pitch 48.0
 set bump_x0 [expr {($die_width - $bump_pitch * floor($die_width / $bump_pitch)) / 2 + $bump_pitch / 2}]
 set bump_y0 [expr {($die_height - $bump_pitch * floor($die_height / $bump_pitch)) / 2 + $bump_pitch / 2}]
-set reserved_width [expr {$bump_pitch / 3}]
+set band_pitch [expr {$bump_pitch / 2}]
+set band_width [expr {$band_pitch / 3}]
 
 set m7 [[ord::get_db_tech] findLayer M7]
-for {set x [expr {$bump_x0 + $bump_pitch / 2 - $reserved_width / 2 - $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+set bands {}
+for {set x [expr {$bump_x0 - $band_width / 2 - $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $band_pitch}]} {
   set x0 [expr {max(0.0, $x)}]
-  set x1 [expr {min($die_width, $x + $reserved_width)}]
+  set x1 [expr {min($die_width, $x + $band_width)}]
   if {$x1 <= $x0} continue
   odb::dbObstruction_create $block $m7 [um $x0] 0 [um $x1] [$die yMax]
+  lappend bands [list $x0 $x1]
 }
 
 # Offsets count from the lower left of the grid's area to the first strap's centre line.
@@ -47,22 +50,28 @@ proc strap_offset {centre pitch origin} {
   expr {$offset < 0 ? $offset + $pitch : $offset}
 }
 
-proc upper_straps {grid origin_x origin_y power} {
-  global bump_pitch bump_x0 bump_y0
-
-  # M7: two straps of each net in the free part around each bump column
-  foreach net [list $power VSS $power VSS] centre {-12 -4 4 12} {
-    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch $bump_pitch -nets $net \
-      -offset [strap_offset [expr {$bump_x0 + $centre}] $bump_pitch $origin_x]
+# BUMP MESH
+# M9 has nine pairs of 1 um straps every 48 um, power 4 um west of each bump column and ground
+# 4 um east, so that three straps of a bump's net lie under its pad. M8 has 2 um straps at 3 um,
+# the widest at the spacing rule's 1 um, since it alone carries current across a partition to the
+# middle where the partition's current is drawn. Over a partition the power straps of the feed
+# pairs are left for VDD (see ALWAYS-ON RAIL OVER THE PARTITIONS).
+set mesh_width 1.0
+set mesh_pairs 9
+set feed_pairs {4 7}
+proc mesh_straps {grid origin_x origin_y power} {
+  global bump_pitch bump_x0 bump_y0 mesh_width mesh_pairs
+  set gap [expr {$bump_pitch / $mesh_pairs / 2 - $mesh_width}]
+  for {set k 0} {$k < $mesh_pairs} {incr k} {
+    set shift [expr {$k * $bump_pitch / $mesh_pairs - 4}]
+    set nets [list $power VSS]
+    if {$power ne "VDD" && $k in $::feed_pairs} { set nets VSS; set shift [expr {$shift + $mesh_width + $gap}] }
+    add_pdn_stripe -grid $grid -layer M9 -width $mesh_width -spacing $gap -pitch $bump_pitch -nets $nets \
+      -offset [strap_offset [expr {$bump_x0 + $shift}] $bump_pitch $origin_x]
   }
 
-  # M8 and M9: the bump mesh, power 4 um below or west of each bump line and ground 4 um above or east
-  foreach net [list $power VSS] centre {-4 4} {
-    add_pdn_stripe -grid $grid -layer M8 -width 1.6 -pitch $bump_pitch -nets $net \
-      -offset [strap_offset [expr {$bump_y0 + $centre}] $bump_pitch $origin_y]
-    add_pdn_stripe -grid $grid -layer M9 -width 1.6 -pitch $bump_pitch -nets $net \
-      -offset [strap_offset [expr {$bump_x0 + $centre}] $bump_pitch $origin_x]
-  }
+  add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -nets [list $power VSS] \
+    -offset [strap_offset [expr {$bump_y0 - 4}] 6.0 $origin_y]
 
   # The cut pitch keeps the vias of the wide straps apart, as the V8 spacing rule asks.
   add_pdn_connect -grid $grid -layers {M7 M8}
@@ -82,17 +91,46 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
-upper_straps core 0.0 0.0 VDD
+
+# M7: two straps of each net every 48 um, 1 um clear of the bands, so that the middle channel
+# between partitions gets one of each
+foreach net {VSS VDD VSS VDD} centre {5 19 29 43} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $bump_pitch -nets $net \
+    -offset [strap_offset [expr {$bump_x0 + $centre}] $bump_pitch 0.0]
+}
+mesh_straps core 0.0 0.0 VDD
 
 # PARTITIONS
-# Each partition gets its own upper grid on VDD_SW and VSS, which lands on its M6 supply pins.
+# Each partition gets its own upper grid on VDD_SW and VSS, which lands on its M6 supply pins. Over
+# a partition M7 carries a pair of straps, one of each net, every 1.6 um outside the reserved bands.
+# The pairs are counted from the partition's middle, where the static drop analysis draws a
+# hardened block's current, so that both nets have a strap within 0.4 um of it.
+set m7_pitch 1.6
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rgr_part"} continue
   set box [$inst getBBox]
   set name [$inst getName]
+  set part_x0 [ord::dbu_to_microns [$box xMin]]
+  set part_x1 [ord::dbu_to_microns [$box xMax]]
   define_pdn_grid -macro -name $name -instances "^$name\$" -voltage_domains CORE -grid_over_boundary
   add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch 0.08
-  upper_straps $name [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] VDD_SW
+
+  set middle [expr {($part_x0 + $part_x1) / 2}]
+  set first [expr {$middle - $m7_pitch * floor(($middle - $part_x0) / $m7_pitch)}]
+  for {set centre $first} {$centre < $part_x1} {set centre [expr {$centre + $m7_pitch}]} {
+    foreach net {VDD_SW VSS} x [list [expr {$centre - 0.4}] [expr {$centre + 0.4}]] {
+      if {$x - 0.272 < $part_x0 + 0.1 || $x + 0.272 > $part_x1 - 0.1} continue
+      set free 1
+      foreach band $bands {
+        lassign $band x0 x1
+        if {$x + 0.272 > $x0 - 0.1 && $x - 0.272 < $x1 + 0.1} { set free 0 }
+      }
+      if {!$free} continue
+      add_pdn_stripe -grid $name -layer M7 -width 0.544 -pitch [expr {$part_x1 - $part_x0}] -nets $net \
+        -offset [expr {$x - $part_x0}] -number_of_straps 1
+    }
+  }
+  mesh_straps $name $part_x0 [ord::dbu_to_microns [$box yMin]] VDD_SW
 }
 
 # BANKS
@@ -105,7 +143,7 @@ pdngen -skip_trim
 
 # GROUND ACROSS THE PARTITION EDGES
 # The core grid stops 1 um short of each partition grid, which keeps VDD off VDD_SW but also parts
-# the two grounds. Each vertical VSS strap of a partition grid is drawn on 2 um past its edges, so
+# the two grounds. Each VSS strap on M9 of a partition grid is drawn on 2 um past its edges, so
 # that it overlaps the core grid's strap on the same line.
 set vss [$block findNet VSS]
 set bridge [odb::dbSWire_create $vss ROUTED]
@@ -116,11 +154,32 @@ foreach inst [$block getInsts] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [$wire getDir] != 1} continue
       set layer [$wire getTechLayer]
-      if {[$layer getName] ni {M7 M9}} continue
+      if {[$layer getName] ne "M9"} continue
       if {[$wire xMin] < [$box xMin] || [$wire xMax] > [$box xMax]} continue
       if {[$wire yMin] < [$box yMin] || [$wire yMax] > [$box yMax]} continue
       odb::dbSBox_create $bridge $layer [$wire xMin] [expr {[$box yMin] - [um 2]}] \
         [$wire xMax] [expr {[$box yMax] + [um 2]}] STRIPE
+    }
+  }
+}
+
+# ALWAYS-ON RAIL OVER THE PARTITIONS
+# The clamps in the north channel draw VDD, which has no bump there. Over each partition the M9
+# power straps of two pairs in nine carry VDD from the bank side to the channel, drawn 2 um past
+# the partition's edges onto the core grid's straps on the same lines.
+set vdd [$block findNet VDD]
+set feed [odb::dbSWire_create $vdd ROUTED]
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rgr_part"} continue
+  set box [$inst getBBox]
+  for {set x [expr {$bump_x0 - 4 - $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    foreach k $feed_pairs {
+      set centre [um [expr {$x + $k * $bump_pitch / $mesh_pairs}]]
+      set x0 [expr {$centre - [um [expr {$mesh_width / 2}]]}]
+      set x1 [expr {$centre + [um [expr {$mesh_width / 2}]]}]
+      if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
+      odb::dbSBox_create $feed $m9 $x0 [expr {[$box yMin] - [um 2]}] $x1 [expr {[$box yMax] + [um 2]}] STRIPE
     }
   }
 }
@@ -236,8 +295,8 @@ foreach name {VDD VDD_SW VSS} {
 }
 
 # BUMPS
-# Each bump becomes a pin of its net on the M9 strap under its 16 um pad, and bumps.txt lists
-# feed points along that strap for the IR analysis.
+# Each bump becomes a pin of its net on every strap of that net under its 16 um pad, and bumps.txt
+# lists feed points along those straps for the IR analysis.
 foreach name {VDD VDD_SW VSS} {
   set net [$block findNet $name]
   set bterm [$block findBTerm $name]
@@ -252,52 +311,64 @@ foreach name {VDD VDD_SW VSS} {
 }
 
 set m9 [[ord::get_db_tech] findLayer M9]
+set pad_half 8.0
 
-# A bump in a channel between partitions has no strap of its own net under it.
-proc on_strap {name x y} {
-  set block [ord::get_db_block]
+proc pad_straps {name x y} {
+  global block pad_half
+  set straps {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-      if {[$wire xMin] <= [um [expr {$x - 0.8}]] && [$wire xMax] >= [um [expr {$x + 0.8}]] &&
-          [$wire yMin] <= [um [expr {$y - 8}]] && [$wire yMax] >= [um [expr {$y + 8}]]} {
-        return 1
+      if {[$wire xMin] >= [um [expr {$x - $pad_half}]] && [$wire xMax] <= [um [expr {$x + $pad_half}]] &&
+          [$wire yMin] <= [um [expr {$y - $pad_half}]] && [$wire yMax] >= [um [expr {$y + $pad_half}]]} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
       }
+    }
+  }
+  lsort -unique $straps
+}
+
+proc over_partition {x y} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rgr_part"} continue
+    set box [$inst getBBox]
+    if {[um $x] > [$box xMin] && [um $x] < [$box xMax] && [um $y] > [$box yMin] && [um $y] < [$box yMax]} {
+      return 1
     }
   }
   return 0
 }
+
 file mkdir $build_dir/pdn
 set map [open $build_dir/pdn/bumps.txt w]
 set columns [expr {int(floor(($die_width - $bump_x0) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_height - $bump_y0) / $bump_pitch)) + 1}]
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $rows} {incr j} {
+    set x [expr {$bump_x0 + $i * $bump_pitch}]
     set y [expr {$bump_y0 + $j * $bump_pitch}]
     if {($i + $j) % 2} {
       set net VSS
-      set x [expr {$bump_x0 + $i * $bump_pitch + 4}]
+    } elseif {[over_partition $x $y]} {
+      set net VDD_SW
     } else {
       set net VDD
-      set x [expr {$bump_x0 + $i * $bump_pitch - 4}]
-      foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "rgr_part"} continue
-        set box [$inst getBBox]
-        if {[um $x] > [$box xMin] && [um $x] < [$box xMax] && [um $y] > [$box yMin] && [um $y] < [$box yMax]} {
-          set net VDD_SW
-        }
-      }
     }
-    if {![on_strap $net $x $y]} {
+    set straps [pad_straps $net $x $y]
+    if {$straps eq ""} {
       puts "No $net strap under the bump at $x $y, which is left out"
       continue
     }
     set pin [odb::dbBPin_create [dict get $bump_pins $net]]
-    odb::dbBox_create $pin $m9 [um [expr {$x - 0.8}]] [um [expr {$y - 8}]] [um [expr {$x + 0.8}]] [um [expr {$y + 8}]]
-    $pin setPlacementStatus FIRM
-    foreach dy {-6 -3 0 3 6} {
-      puts $map [format "%s M9 %.3f %.3f" $net $x [expr {$y + $dy}]]
+    foreach strap $straps {
+      lassign $strap x0 x1
+      odb::dbBox_create $pin $m9 $x0 [um [expr {$y - $pad_half}]] $x1 [um [expr {$y + $pad_half}]]
+      foreach dy {-7 -5 -3 -1 1 3 5 7} {
+        puts $map [format "%s M9 %.3f %.3f" $net [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [expr {$y + $dy}]]
+      }
     }
+    $pin setPlacementStatus FIRM
   }
 }
 close $map
