@@ -38,13 +38,41 @@ shown = { status=0; $(1) > $(2) 2>&1 || status=$$?; \
         test $$status -eq 0; }
 
 .PHONY: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-scan-part \
-        check-scan-top check-power-sim check-flat-timing check-selftest checks checks-ci
+        check-scan-top check-power-sim check-flat-timing check-selftest check-bumps check-lanes checks checks-ci
 
 checks: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-power-sim \
-        check-flat-timing
+        check-flat-timing check-bumps check-lanes
 
 # The share that CI runs on the placed databases it builds
-checks-ci: check-selftest check-floorplan-part check-floorplan-top
+checks-ci: check-selftest check-floorplan-part check-floorplan-top check-bumps check-lanes
+
+# LANE COUNT
+# The partition elaborates at two and four lanes, and stops at three on its unsupported-count module.
+LANES_ICG_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+check-lanes:
+	mkdir -p $(CHECKS)/lanes
+	@for lanes in 2 3 4; do \
+	  log=$(CHECKS)/lanes/lanes$$lanes.log; \
+	  status=0; \
+	  yosys -p "read_liberty -lib $(LANES_ICG_LIB); read_slang -D RGR_LANES=$$lanes --top rgr_part \
+	    $(PART_RTL_FILES) tb/models/fakeregfile_128x64.sv" > $$log 2>&1 || status=$$?; \
+	  if [ $$lanes = 3 ]; then \
+	    if [ $$status -ne 0 ] && grep -q "unknown module 'rgr_part_lanes_must_be_2_or_4'" $$log; then \
+	      echo "ok   LANES=3 stops at elaboration"; \
+	    else echo "MISS LANES=3 elaborated or failed otherwise, see $$log"; exit 1; fi; \
+	  elif [ $$status -eq 0 ]; then echo "ok   LANES=$$lanes elaborates"; \
+	  else echo "MISS LANES=$$lanes does not elaborate, see $$log"; exit 1; fi; \
+	done
+	@echo "PASS lanes"
+
+# BUMPS
+# The sign-off configuration must list the feed points that the power grid stage wrote.
+check-bumps: $(BUILD)/rgr_top/pdn/rgr_top.odb
+	python3 scripts/bump_sources.py $(BUILD)/rgr_top/pdn/bumps.txt signoff/rgr_top.toml --check
+
+.PHONY: bump-sources
+bump-sources: $(BUILD)/rgr_top/pdn/rgr_top.odb
+	python3 scripts/bump_sources.py $(BUILD)/rgr_top/pdn/bumps.txt signoff/rgr_top.toml
 
 # DATABASE NETLISTS
 $(CHECKS)/part/db.v: $(PART_CHECK_DEF)

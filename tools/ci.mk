@@ -11,7 +11,7 @@ CI_THREADS ?= 6
 # The landing check runs the bench with its coverage and mutants on both levels, from RTL freeze
 # on. The full-size flow, early sign-off, routed layouts, floorplan checks and equivalence are
 # in ci-full, which has not yet been seen to pass end to end from a clean checkout.
-ci:
+ci: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/top-bench
 	signoff run signoff/rgr_part.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
@@ -28,7 +28,7 @@ ci-full:
 	$(MAKE) ci-equiv
 	@echo "ci-full: every step passed"
 
-ci-bench:
+ci-bench: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/top-function
 	signoff run signoff/rgr_part.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
@@ -36,7 +36,7 @@ ci-bench:
 
 ci-flow: part-final part-views top-final
 
-ci-early:
+ci-early: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_part.toml --early $(BUILD)/rgr_part/place/rgr_part.def -j $(CI_THREADS) \
 	  --out $(CI_OUT)/part-early
 	signoff run signoff/rgr_top.toml --early $(BUILD)/rgr_top/place/rgr_top.def -j $(CI_THREADS) \
@@ -46,7 +46,7 @@ ci-early:
 # supplies, unrouted nets, router violations and negative slack fail unless pending lists them.
 CI_LAYOUT_CHECKS := sdc,constrained,exceptions,placement,macros,grid,routing,corners,parasitics,slack
 
-ci-layout:
+ci-layout: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_part.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/part-layout
 	signoff run signoff/rgr_top.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/top-layout
 

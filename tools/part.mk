@@ -104,7 +104,7 @@ $(PART)/%/rgr_part.png: $(PART)/%/rgr_part.odb flow/common/picture.tcl
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps on the placed partition.
 .PHONY: part-early
-part-early: $(PART)/place/rgr_part.odb
+part-early: $(PART)/place/rgr_part.odb $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_part.toml --early $(PART)/place/rgr_part.def --out $(BUILD)/signoff/part-early \
 	  -j $(LAYOUT_THREADS)
 

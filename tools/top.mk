@@ -123,7 +123,7 @@ $(TOP)/%/rgr_top.png: $(TOP)/%/rgr_top.odb flow/common/picture.tcl
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps on the placed top.
 .PHONY: top-early
-top-early: $(TOP)/place/rgr_top.odb
+top-early: $(TOP)/place/rgr_top.odb $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_top.toml --early $(TOP)/place/rgr_top.def --out $(BUILD)/signoff/top-early
 
 # SIGN-OFF
@@ -131,7 +131,7 @@ top-early: $(TOP)/place/rgr_top.odb
 TOP_SIGNOFF_JOBS ?= 6
 
 .PHONY: top-signoff
-top-signoff: $(TOP)/final/rgr_top.gds
+top-signoff: $(TOP)/final/rgr_top.gds $(SIGNOFF_MACRO_LIBS)
 	flock /var/cache/dakar-rgr/signoff.lock signoff run signoff/rgr_top.toml -j $(TOP_SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/rgr_top
 
