@@ -10,7 +10,7 @@ rgr_part,excepted_endpoints,0
 rgr_part,exceptions,4
 rgr_part,hold_slack_ns,0.007779
 rgr_part,period_ns,0.8333
-rgr_part,power_mw,95.0708
+rgr_part,power_mw,35.8367
 rgr_part,setup_slack_ns,0.009787
 rgr_part,synth_cells,28015
 rgr_part,timed_endpoints,31096
