@@ -38,8 +38,9 @@ First review
        get. ``get_cycles`` is at least 64 and the efficiency 0.67.
      - serious
      - ``LANES`` is 2 or 4 only.
-     - Not yet covered by a run. ``rgr_part`` fails to elaborate for any
-       other value.
+     - ``make check-lanes``: ``rgr_part`` elaborates at two and four lanes
+       and stops at three on its unsupported-count module (also in
+       ``make ci-full``).
    * - DR-3
      - A get that starts at word 9 never reads lines 0 and 1 of its first
        quad. The entry never gets four valid bits, the in-order reader stops
