@@ -205,20 +205,38 @@ proc inside_part {wire} {
   return 0
 }
 
+# The lines of the partitions' own M8 straps, taken from the first partition
+set first_part [lindex $parts 0]
+foreach name {VDD_SW VSS} {
+  dict set lines $name {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+      if {[$wire yMin] < [$first_part yMin] || [$wire yMax] > [$first_part yMax]} continue
+      if {[$wire xMin] < [$first_part xMin] || [$wire xMax] > [$first_part xMax]} continue
+      dict set lines $name [$wire yMin] [list [$wire getTechLayer] [$wire yMax]]
+    }
+  }
+}
+
 foreach name {VDD VSS} {
   set removed {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
       if {[$wire yMin] < $band_y0 || [$wire yMax] > $band_y1 || [inside_part $wire]} continue
+      # A VSS piece on a partition line is replaced by the joined strap, and its vias stay.
+      if {$name eq "VSS" && [dict exists $lines VSS [$wire yMin]]} {
+        odb::dbSBox_destroy $wire
+        continue
+      }
       lappend removed [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       odb::dbSBox_destroy $wire
     }
   }
 
-  # The M7 and M9 vias of a removed VDD piece would stay behind and land on the VDD_SW strap drawn
-  # over the same line. Those of VSS land on its own joined strap and stay.
-  if {$name ne "VDD"} continue
+  # The M7 and M9 vias of the other removed pieces would stay behind, on a VDD_SW strap drawn over
+  # the same line or on nothing.
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia]} continue
@@ -236,20 +254,9 @@ foreach name {VDD VSS} {
   }
 }
 
-set first_part [lindex $parts 0]
 foreach name {VDD_SW VSS} {
-  set net [$block findNet $name]
-  set lines {}
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
-      if {[$wire yMin] < [$first_part yMin] || [$wire yMax] > [$first_part yMax]} continue
-      if {[$wire xMin] < [$first_part xMin] || [$wire xMax] > [$first_part xMax]} continue
-      dict set lines [$wire yMin] [list [$wire getTechLayer] [$wire yMax]]
-    }
-  }
-  set join [odb::dbSWire_create $net ROUTED]
-  dict for {y0 line} $lines {
+  set join [odb::dbSWire_create [$block findNet $name] ROUTED]
+  dict for {y0 line} [dict get $lines $name] {
     lassign $line layer y1
     odb::dbSBox_create $join $layer $band_x0 $y0 $band_x1 $y1 STRIPE
   }
