@@ -16,7 +16,7 @@ ci: $(SIGNOFF_MACRO_LIBS)
 	  --out $(CI_OUT)/top-bench
 	signoff run signoff/rgr_part.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/part-bench
-	@echo "ci: 2 passed, 0 failed"
+	@python3 scripts/run_summary.py $(CI_OUT)/top-bench/report.json $(CI_OUT)/part-bench/report.json
 
 # Each step in its own make call, so that a later one never starts on a half-built layout.
 ci-full:
@@ -26,7 +26,6 @@ ci-full:
 	$(MAKE) ci-layout
 	$(MAKE) ci-checks
 	$(MAKE) ci-equiv
-	@echo "ci-full: every step passed"
 
 ci-bench: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
