@@ -60,7 +60,9 @@ if {$extracted} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name port_buffer -net_name port_net
   }
 
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+  # Sign-off's own extraction read the top's setup 1.4 ps worse than this stage's (top-signoff-2),
+  # so setup is repaired to 10 ps.
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
   free_columns
   set fast_buffers [get_lib_cells {*/BUF*_ASAP7_75t_L */BUF*_ASAP7_75t_SL}]
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
