@@ -34,3 +34,6 @@ top-route-4,2026-12-24,rgr_top,route,-33.9,-641.2,5.8,0,46,,107786.0,rows cut wh
 top-route-5,2026-12-24,rgr_top,route,-12.9,-12.9,2.8,0,0,,107580.0,M5 straps from 2.7 um; router closes with no fault; extracted slow setup -12.9 ps at one head order register; SLVT 18.2%
 top-signoff-2,2026-12-24,rgr_top,sign-off,1.6,0,5.5,0,0,95636,200952.6,whole sign-off of top-route-5: 25 checks pass with every timing item met; gatesim (bench judged scan shifting as the RTL), crossings (scan_in in operation), electrical (six port buffers) and ir (6.1% VDD and 32.5% VDD_SW) fail
 part-signoff-3,2026-12-24,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,whole sign-off of part-route-2 with the register files counted at 1.5 mW (their Liberty power groups left out): SIGNOFF PASS with 28 checks; power 35.8 mW; IR 0.38%; outline goal met
+top-route-6,2026-12-24,rgr_top,route,-2.1,-2.1,6.5,0,1,,107494.0,new grid (bump mesh on M8 and M9, M7 pairs over the partitions, 8 um bands every 24 um); one M8 spacing fault on VSS from leftover channel vias; own extraction
+top-route-7,2026-12-25,rgr_top,route,11.5,0,6.5,0,0,,107497.0,leftover channel vias removed with their M8 piece; ECO setup margin 10 ps; no router fault; SLVT 18.1%; own extraction
+top-grid-1,2026-12-24,rgr_top,power grid,,,,,,,,own analysis of the grid stage: VDD_SW 228 mV reproduced; new grid with the macros at the specification's power gives VDD_SW 1.64%, VSS 1.59% (1.62% with placed cells), VDD 1.53%
