@@ -120,6 +120,11 @@ $(TOP)/%/rgr_top.png: $(TOP)/%/rgr_top.odb flow/common/picture.tcl
 	LEFS="$(TOP_LEFS)" DEF=$(TOP)/$*/rgr_top.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(TOP)/$*/picture.log 2>&1
 
+# The floorplan as the README shows it, from the power grid stage
+$(TOP)/pdn/overview.png: $(TOP)/pdn/rgr_top.odb flow/common/overview.tcl
+	LEFS="$(TOP_LEFS)" DEF=$(TOP)/pdn/rgr_top.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/overview.tcl > $(TOP)/pdn/overview.log 2>&1
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps on the placed top.
 .PHONY: top-early
@@ -144,5 +149,5 @@ top-cts: $(TOP)/cts/rgr_top.odb
 top-route: $(TOP)/route/rgr_top.odb
 top-final: $(TOP)/final/rgr_top.odb
 top-gds: $(TOP)/final/rgr_top.gds
-top-pictures: $(TOP)/floorplan/rgr_top.png $(TOP)/pdn/rgr_top.png $(TOP)/place/rgr_top.png \
+top-pictures: $(TOP)/pdn/overview.png $(TOP)/floorplan/rgr_top.png $(TOP)/pdn/rgr_top.png $(TOP)/place/rgr_top.png \
               $(TOP)/final/rgr_top.png
