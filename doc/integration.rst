@@ -63,10 +63,19 @@ Supplies
      - everything
      - common ground, joined in metal
 
-The top's grid feeds the bumps on M8 and M9 at a 48 um pitch and reaches the
-partitions' M6 supply pins through M7 straps. One third of the M7 tracks over
-the whole outline is left free for the tile network's wires, which may cross the
-block on M7 in those bands. The layout uses nothing above M7 for signals.
+Bumps stand on a 48 um grid centred on the die (13 columns from x = 28.98 um,
+6 rows from y = 38.49 um), supply and ground in a checkerboard. A supply bump
+whose pad centre lies over a partition is ``VDD_SW``, every other supply bump
+``VDD``. Each bump lands on the M9 straps of its net under its 16 um pad; the
+bump pins of the LEF and DEF are those strap pieces. The top's grid carries
+the bumps' current on M8 and M9 and reaches the partitions' M6 supply pins
+through M7 straps.
+
+One third of the M7 tracks over the whole outline is left free for the tile
+network's wires: an 8 um band every 24 um, centred on each bump column and
+halfway between (the first centred at x = 4.98 um). The tile network may cross
+the block on M7 in those bands. The layout uses nothing above M7 for signals,
+and M8 and M9 carry only the grid.
 
 What the chip must do
 ---------------------

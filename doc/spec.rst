@@ -950,6 +950,11 @@ check these.
      - a four-state simulation of the final netlist through power-off and back
        on shows nothing unknown at block outputs or bank inputs while off, and
        gets complete afterward
+   * - bump feed points
+     - the top's sign-off configuration lists exactly the feed points that the
+       power grid stage wrote
+   * - lane count
+     - the partition elaborates at two and four lanes and stops at three
 
 The bench prints ``FIGURE first_flit_cycles``, ``FIGURE local_read_cycles``,
 ``FIGURE get_cycles`` and ``FIGURE get_lanes``, and sign-off holds them to the
