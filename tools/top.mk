@@ -137,7 +137,7 @@ TOP_SIGNOFF_JOBS ?= 6
 
 .PHONY: top-signoff
 top-signoff: $(TOP)/final/rgr_top.gds $(SIGNOFF_MACRO_LIBS)
-	flock /var/cache/dakar-rgr/signoff.lock signoff run signoff/rgr_top.toml -j $(TOP_SIGNOFF_JOBS) \
+	$(SIGNOFF_LOCK) signoff run signoff/rgr_top.toml -j $(TOP_SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/rgr_top
 
 .PHONY: top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds top-pictures
