@@ -17,10 +17,12 @@ proc scan_net {iterm name} {
 
 proc stitch_chain {chain members} {
   set block [ord::get_db_block]
-  set last [lindex $members end]
-  if {[regexp {(meta|stage\\?\[0\\?\])} [$last getName]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 $last]
+  # The last member that is no synchronizer's first stage moves to the end. Swapping the last two
+  # was not enough: the rclk chain ended on u_rrst_sync.stage[0] in top-signoff-3.
+  for {set end [expr {[llength $members] - 1}]} {$end > 0} {incr end -1} {
+    if {![regexp {(meta|stage\\?\[0\\?\])} [[lindex $members $end] getName]]} break
   }
+  set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
