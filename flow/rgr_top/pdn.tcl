@@ -286,61 +286,13 @@ foreach name {VDD VSS} {
 }
 
 # OUTER ROWS
-# The grid builder ends the M5 straps at their last via, 0.47 um inside the die, which left the
-# rails of the top and bottom rows without a via to M5 and put 76 mV of drop on the cells of the
-# top row (top-ir-2). Each M5 strap that ends near an edge is drawn on to it, and the via stack on
-# its net's last rail is copied onto that net's outer rail, 0.54 um further out.
-set rail_pitch [um 0.54]
-set die_top [$die yMax]
-set edge_gap [um 1]
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    set straps {}
-    set stacks {}
-    foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
-        set via [$wire getBlockVia]
-        if {$via eq "NULL"} { set via [$wire getTechVia] }
-        if {[regexp {^VIA(23|34|45)} [$via getName]]} {
-          lappend stacks [list $via {*}[$wire getViaXY] [$wire getWireShapeType]]
-        }
-      } elseif {[[$wire getTechLayer] getName] eq "M5"} {
-        lappend straps $wire
-      }
-    }
-    foreach wire $straps {
-      set x0 [$wire xMin]
-      set x1 [$wire xMax]
-      set y0 [$wire yMin]
-      set y1 [$wire yMax]
-      set own {}
-      foreach stack $stacks {
-        lassign $stack via x y type
-        if {$x > $x0 && $x < $x1} { lappend own $stack }
-      }
-      if {$own eq ""} continue
-      if {$y1 > $die_top - $edge_gap && $y1 < $die_top} {
-        set last [lindex [lsort -integer -index 2 $own] end 2]
-        foreach stack $own {
-          lassign $stack via x y type
-          if {$y == $last} { odb::dbSBox_create $swire $via $x [expr {$y + $rail_pitch}] $type }
-        }
-        set y1 $die_top
-      }
-      if {$y0 < $edge_gap && $y0 > 0} {
-        set first [lindex [lsort -integer -index 2 $own] 0 2]
-        foreach stack $own {
-          lassign $stack via x y type
-          if {$y == $first && $y - $rail_pitch >= 0} { odb::dbSBox_create $swire $via $x [expr {$y - $rail_pitch}] $type }
-        }
-        set y0 0
-      }
-      if {$y0 == [$wire yMin] && $y1 == [$wire yMax]} continue
-      odb::dbSBox_create $swire [$wire getTechLayer] $x0 $y0 $x1 $y1 [$wire getWireShapeType]
-      odb::dbSBox_destroy $wire
-    }
-  }
-}
+# The grid builder ends the M5 straps at their last via, 0.47 um inside the die, so the rails of
+# the two rows at the top and bottom edges have no via to M5, and cells there read 76 mV of drop
+# (top-ir-2). Via stacks on those rails crowded the edge ports and left the router 1,120 faults
+# (top-route-8), so the two outer rows at each edge are kept free of cells instead.
+set outer [um 0.54]
+odb::dbBlockage_create $block 0 0 [$die xMax] $outer
+odb::dbBlockage_create $block 0 [expr {[$die yMax] - $outer}] [$die xMax] [$die yMax]
 
 # DIE EDGE
 # The untrimmed straps run on past the die by half a rail width, 9 nm, which the router reports as
