@@ -105,8 +105,6 @@ if {$extracted} {
   foreach vt {L R SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
-  # The outer rows' blockages (power grid stage) have kept cells out; fill covers them too.
-  foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
   filler_placement $fillers
   global_connect
   set violations [detailed_route_num_drvs]

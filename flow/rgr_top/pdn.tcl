@@ -138,6 +138,24 @@ foreach inst [$block getInsts] {
 define_pdn_grid -macro -name banks -cells {^fakeram_256x128$} -voltage_domains CORE -halo {2 2}
 add_pdn_connect -grid banks -layers {M4 M5}
 
+# OUTER ROWS
+# The grid builder ends the M5 straps at their last via, 0.47 um inside the die, so the rails of
+# the two rows at the north and south edges had no via to M5, and cells there read 76 mV of drop
+# (top-ir-2). Via stacks on those rails crowded the edge ports and left the router 1,120 faults
+# (top-route-8), so those rows and their taps and end cells are taken out before the grid is
+# built.
+set outer [um 0.54]
+set die_top [$die yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $outer || [$box yMax] > $die_top - $outer} { odb::dbRow_destroy $row }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] <= $outer || [$box yMin] >= $die_top - $outer} { odb::dbInst_destroy $inst }
+}
+
 # Untrimmed straps reach every bump under its pad.
 pdngen -skip_trim
 
@@ -284,15 +302,6 @@ foreach name {VDD VSS} {
     }
   }
 }
-
-# OUTER ROWS
-# The grid builder ends the M5 straps at their last via, 0.47 um inside the die, so the rails of
-# the two rows at the top and bottom edges have no via to M5, and cells there read 76 mV of drop
-# (top-ir-2). Via stacks on those rails crowded the edge ports and left the router 1,120 faults
-# (top-route-8), so the two outer rows at each edge are kept free of cells instead.
-set outer [um 0.54]
-odb::dbBlockage_create $block 0 0 [$die xMax] $outer
-odb::dbBlockage_create $block 0 [expr {[$die yMax] - $outer}] [$die xMax] [$die yMax]
 
 # DIE EDGE
 # The untrimmed straps run on past the die by half a rail width, 9 nm, which the router reports as
