@@ -151,7 +151,7 @@ foreach row [$block getRows] {
   if {[$box yMin] < $outer || [$box yMax] > $die_top - $outer} { odb::dbRow_destroy $row }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
   set box [$inst getBBox]
   if {[$box yMax] <= $outer || [$box yMin] >= $die_top - $outer} { odb::dbInst_destroy $inst }
 }
