@@ -37,3 +37,5 @@ part-signoff-3,2026-12-24,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,whole si
 top-route-6,2026-12-24,rgr_top,route,-2.1,-2.1,6.5,0,1,,107494.0,new grid (bump mesh on M8 and M9, M7 pairs over the partitions, 8 um bands every 24 um); one M8 spacing fault on VSS from leftover channel vias; own extraction
 top-route-7,2026-12-25,rgr_top,route,11.5,0,6.5,0,0,,107497.0,leftover channel vias removed with their M8 piece; ECO setup margin 10 ps; no router fault; SLVT 18.1%; own extraction
 top-grid-1,2026-12-24,rgr_top,power grid,,,,,,,,own analysis of the grid stage: VDD_SW 228 mV reproduced; new grid with the macros at the specification's power gives VDD_SW 1.64%, VSS 1.59% (1.62% with placed cells), VDD 1.53%
+top-route-8,2026-12-25,rgr_top,route,,,,0,1120,,,via stacks copied onto the outer rails of the north and south rows crowd the edge ports; 1120 router faults; not used
+top-route-9,2026-12-25,rgr_top,route,21.8,0,5.4,0,0,,107544.0,outer two rows at each edge taken out before the grid; rclk chain ends on a non-synchronizer member; no router fault; SLVT 19.9%; own extraction
