@@ -51,4 +51,4 @@ ci-layout: $(SIGNOFF_MACRO_LIBS)
 
 ci-checks: checks-ci
 
-ci-equiv: eqcheck-part
+ci-equiv: equiv-part

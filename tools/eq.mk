@@ -12,8 +12,8 @@ comma := ,
 
 # The scan chains are stitched in layout, so the check holds scan_en at 0 and
 # takes the scan outputs off both sides. The synthesis stages serve as hints.
-.PHONY: eqcheck-part
-eqcheck-part: $(PART_EQ_NETLIST) $(BUILD)/rgr_part/synth/rgr_part.v
+.PHONY: equiv-part
+equiv-part: $(PART_EQ_NETLIST) $(BUILD)/rgr_part/synth/rgr_part.v
 	rm -rf $(PART_EQ)
 	mkdir -p $(PART_EQ)/in
 	gatesyn ref --top rgr_part $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
@@ -46,8 +46,8 @@ TOP_EQ_RTL := $(filter-out $(filter-out rtl/rgr_pkg.sv rtl/rgr_sync.sv rtl/rgr_r
 TOP_EQ_LIBS := $(filter-out %fakeregfile_128x64.lib,$(EQ_LIBS)) \
                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: eqcheck-top
-eqcheck-top: $(TOP_EQ_NETLIST) $(BUILD)/rgr_top/synth/rgr_top.v
+.PHONY: equiv-top
+equiv-top: $(TOP_EQ_NETLIST) $(BUILD)/rgr_top/synth/rgr_top.v
 	rm -rf $(TOP_EQ)
 	mkdir -p $(TOP_EQ)/in
 	gatesyn ref --top rgr_top $(addprefix --lib ,$(TOP_EQ_LIBS)) --blackbox rgr_part --remove-port scan_out \
