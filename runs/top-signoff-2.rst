@@ -57,7 +57,7 @@ The four failures:
   suspends those checks while shifting and fills the memory again after
   scan (commit c27aca6); the final netlist then passes ``regs`` in the
   four-state simulator. The top's final netlist is equivalent to its RTL
-  (``make eqcheck-top``).
+  (``make equiv-top``).
 - crossings: the scan inputs' setup false path in operation makes them
   asynchronous inputs into the partitions' chains. They are now listed as a
   static crossing in ``func`` and ``off``.
