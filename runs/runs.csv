@@ -39,3 +39,4 @@ top-route-7,2026-12-25,rgr_top,route,11.5,0,6.5,0,0,,107497.0,leftover channel v
 top-grid-1,2026-12-24,rgr_top,power grid,,,,,,,,own analysis of the grid stage: VDD_SW 228 mV reproduced; new grid with the macros at the specification's power gives VDD_SW 1.64%, VSS 1.59% (1.62% with placed cells), VDD 1.53%
 top-route-8,2026-12-25,rgr_top,route,,,,0,1120,,,via stacks copied onto the outer rails of the north and south rows crowd the edge ports; 1120 router faults; not used
 top-route-9,2026-12-25,rgr_top,route,21.8,0,5.4,0,0,,107544.0,outer two rows at each edge taken out before the grid; rclk chain ends on a non-synchronizer member; no router fault; SLVT 19.9%; own extraction
+top-ir-3,2026-12-25,rgr_top,sign-off,,,,,,,,partial run (power, ir, crossings) of top-route-9: VDD 1.74%, VDD_SW 1.66%, VSS 1.59% against 1.8%; crossings pass; failed only on the stale pending rows

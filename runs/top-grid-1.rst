@@ -74,3 +74,53 @@ middle 2 to 3 mV, about the 11.5 mV seen.
 The bank count of 4.0 mW, the register file count of 1.5 mW and the views
 without power groups are in the specification's IR section. Figures that rest
 on the memories' typical-only views are estimates.
+
+The sign-off's own analysis judged the grid on top-route-9's final database
+in a partial run (top-ir-3, ``--only power,ir,crossings``). Every net passed.
+The run failed only on the three rows of the pending list, which nothing
+failed under any more and which were then taken out.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 942 s
+   FAIL  ir           3 of 6 items passed, 2003 s
+           fail pending/drop/VDD: nothing fails under the pending row rgr_top:ir:drop/VDD: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - top-signoff-2
+     - top-ir-3
+     - worst place in top-ir-3
+   * - ``VDD``
+     - 6.15%, 43.0 mV
+     - 1.74%, 12.2 mV
+     - a buffer in group 1 (228.7, 108.3 um)
+   * - ``VDD_SW``
+     - 32.5%, 228 mV
+     - 1.66%, 11.6 mV
+     - ``u_part1`` and ``u_part2``
+   * - ``VSS``
+     - 29.6%, 207 mV
+     - 1.59%, 11.1 mV
+     - ``u_part2``
+   * - total power at the workload
+     - 683.4 mW
+     - 339.7 mW
+     -
+
+The partition's own drop of part-signoff-3 (0.38% on ``VDD``, 0.25% on
+``VSS``, at the same 35.8 mW a partition) adds to the top's: 2.04% on the
+switched rail and 1.84% on ground, against the specification's 2.4% at the
+workload. All of these rest on the memories' typical-only views and are
+estimates.
+
+Drop maps of the top's cells (``scripts/drop_map.py``, worst node in each
+2 um square, blue at 0 and red at 45 mV; the partitions are single nodes and
+show white), top-signoff-2 above and top-ir-3 below:
+
+.. image:: ../doc/images/drop_vdd_top-signoff-2.png
+.. image:: ../doc/images/drop_vdd_top-ir-3.png
+.. image:: ../doc/images/drop_vss_top-signoff-2.png
+.. image:: ../doc/images/drop_vss_top-ir-3.png
