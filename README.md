@@ -5,53 +5,75 @@ partitions (`rgr_part`, on the switched rail `VDD_SW`) answer gets of up to 2 KB
 from remote tiles out of a 128 KB local memory of 32 single-port banks, which the
 top (`rgr_top`, on `VDD`) also serves to the core's local pipeline. ASAP7, 1.2 GHz.
 
-![routed top](doc/images/rgr_top.png)
+![floorplan of the top](doc/images/rgr_top_floorplan.png)
 
-![routed partition](doc/images/rgr_part.png)
+The floorplan of the top: the four partitions along the north edge under the
+12 um clamp channel, the 32 banks in four groups below them, and the M7 bands
+kept for the tile network (dark stripes, 8 um every 24 um). The routed top and
+partition are in doc/images.
 
-**Status.** The partition is signed off (SIGNOFF PASS, part-signoff-2). The top
-is routed with no fault and meets timing in every mode and corner, but is not
-signed off: its last whole sign-off (top-signoff-2) failed four checks. Three of
-them (gatesim, crossings, electrical) were mended afterwards and passed in
-partial runs on the new final database (top-fix-3, top-fix-5); the static IR
-drop is open (see below). The RTL is frozen at commit 4fb9bad.
+**Status.** The partition is signed off (SIGNOFF PASS, part-signoff-3). The
+top's static drop, open since top-signoff-2, has a new grid (runs/top-grid-1.rst)
+and its final database (top-route-9) passes the project's own checks and
+routes with no fault. The sign-off's static drop, crossings, power (top-ir-3)
+and equivalence pass on it; its whole sign-off (top-signoff-5) had not
+finished when this README was written, so the top is not yet signed off. The
+RTL is frozen at commit 4fb9bad.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | first flit after request | 16 cycles | 13 (15 at two lanes) | bench, latency run |
 | local read | 4 cycles | 3 | bench, local run |
-| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-2, goals |
-| partition setup / hold, SS..FF | 0 ps | +9.8 / +7.8 ps | part-signoff-2 |
-| partition utilization | 64% | 64.0% | part-signoff-2 |
-| partition static IR drop | 0.6% | 0.38% (estimate: typical-only SRAM views) | part-signoff-2 |
-| top setup / hold, every mode, SS..FF | 0 ps | +1.6 / +5.5 ps | top-signoff-2 |
-| top port skew, clock slew | 41.7 ps, 60 ps | 21.9 ps, 33.9 ps | top-signoff-2 |
-| router violations, DRC, LVS (both levels) | 0 | 0, pass, pass | part-signoff-2, top-signoff-2 |
-| SLVT share | 25% | 11.1% partition, 18.2% top | part-route-2, top-route-5 |
-| top static IR drop | 1.8% | **6.15% VDD, 32.5% VDD_SW, 29.6% VSS (open)** | top-signoff-2 |
-| top sign-off | SIGNOFF PASS | FAIL (gatesim, crossings, electrical, ir) | top-signoff-2 |
+| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | part-signoff-3, goals |
+| partition setup / hold, SS..FF | 0 ps | +9.8 / +7.8 ps | part-signoff-3 |
+| partition outline, utilization | 12,800 um2, 64% | 12,721 um2, 64.0% | part-signoff-3 |
+| partition static drop | 0.6% | 0.38% VDD, 0.25% VSS (estimate) | part-signoff-3 |
+| partition power at the workload | | 35.8 mW (estimate) | part-signoff-3 |
+| top setup / hold, own extraction | 0 ps | +21.8 / +5.4 ps | top-route-9 |
+| top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-ir-3 |
+| both levels' drop added | 2.4% | 2.04% VDD_SW, 1.84% VSS (estimate) | part-signoff-3, top-ir-3 |
+| top power at the workload | | 339.7 mW (estimate) | top-ir-3 |
+| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 2.00 | top-route-9 |
+| top router faults | 0 | 0 | top-route-9 |
+| top sign-off | SIGNOFF PASS | not finished | top-signoff-5 |
+| SLVT share | 25% | 11.1% partition, 19.9% top | part-route-2, top-route-9 |
+| flat timing, both levels, setup / hold | 0 ps | +7.1 / +5.4 ps | make checks on top-route-9 |
 
-Figures come from the runs named, at commit 953932b for the top's layout in
-top-signoff-2 (91edfa3 for the final database of the partial runs) and a89676b
-for the partition's; runs/runs.csv holds every run and runs/*.rst the
-records. Timing figures that touch the banks rest on their typical-only views
-and are estimates.
+Figures come from the runs named: the partition's layout at commit a89676b
+(part-route-2) and its sign-off at ce72de1; the top's layout and sign-off at
+9147bc0 (top-route-9, top-ir-3). runs/runs.csv holds every run and runs/*.rst the records. Timing
+and power figures that touch the banks and register files rest on their
+typical-only views and are estimates.
 
-Sizes: partition die 141.9 x 89.6 um (core 139.8 x 87.5 um, 12,226 um2, 64.0%
-utilized); top die and core 634.0 x 317.0 um (200,953 um2, 53.5% utilized with
-macros); 149,882 cells over all levels.
+Sizes: partition die 141.9 x 89.6 um (core 139.8 x 87.5 um, 64.0% utilized);
+top die and core 634.0 x 317.0 um (200,953 um2, width over height 2.0, 54%
+utilized with macros).
+
+## Power grid
+
+The top's first grid (one 1.6 um strap of each net every 48 um on M8 and M9)
+and the kit's memory views, whose power tables the sign-off counted on top of
+the specification's 4.0 and 1.5 mW a macro, put 32.5% of drop on ``VDD_SW``.
+The sign-off now reads the memory views without their power groups, and the
+top has a bump mesh of 1 um M9 and 2 um M8 straps with supply pairs on M7 from
+each partition's middle. doc/spec.rst (IR drop, Power grid) has the plan and
+the expected drop, runs/top-grid-1.rst the steps.
 
 ## Open
 
-- Top static IR drop, all three nets (signoff/pending). The cause is not yet
-  found; the VDD figure sits in the north clamp channel, the VDD_SW and VSS
-  figures at the partitions.
-- top-signoff-2's three other failures were mended after the run (bench, the
-  crossing list, the ECO stage's port buffers) and judged by partial runs
-  (runs/top-signoff-2.rst); no whole top sign-off has been run since.
-- `make ci-full` (the full-size flow from a clean checkout) has not been seen
-  to pass end to end; `make ci` has.
-- The protocol models need Debian's rumur, which no project file installs.
+- The top's whole sign-off on top-route-9 (top-signoff-5) was running when this
+  README was written. top-signoff-2 is the last whole top run that finished;
+  its timing, DRC and LVS passed on the earlier grid.
+- CI runs the bench with coverage and mutants on both levels (`make ci`,
+  10 minutes from a fresh clone). The full-size flow, early sign-off, routed
+  layout checks and equivalence of both levels are in `make ci-full`, which
+  has not been seen to pass from a clean checkout and is not yet what CI runs.
+- Mutants that survive: the partition's lane data clock-gate enables, the
+  reorder read enable, the credit-loss term of the pick and the pick's
+  `pick_src` load; at the top, the reorder write clock and the pick read
+  timing. Each was argued unobservable at the ports, without a test that
+  kills it or a proof of equivalence, and stays a miss.
+- The hand-off views (`make handoff`) and release 1.0 are not yet made.
 
 ## Use
 
@@ -65,9 +87,10 @@ macros); 149,882 cells over all levels.
   `make views top-views`: the partition's and the top's abstract and timing
   views; `make signoff`: both levels to GDS, the whole sign-off of each and the
   project's own checks (`make checks`: floorplan, chains, clamps, SLVT, scan
-  shift, power-off simulation, flat timing); `make eqcheck-part`,
-  `make eqcheck-top`: equivalence of the final netlists; `make model`: the
-  protocol models (outside CI).
+  shift, power-off simulation, flat timing, bump feed list, lane count);
+  `make equiv-part`, `make equiv-top`: equivalence of the final netlists;
+  `make model`: the protocol models, outside CI. They need Debian's rumur
+  (`apt-get install rumur`); without it the target stops and says so.
 
 The project needs the installed `signoff` command, whose report is the
 sign-off; tools/README.rst names the tools that run each step. Port skew at the
