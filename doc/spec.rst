@@ -870,6 +870,10 @@ meet the channel's M8 ``VDD`` straps. The four partition grids are joined on
 M8 across the channels between them, and their ground joins the core grid's on
 M9 across their edges.
 
+The two outermost rows at the north and south edges hold no cells: the grid
+builder ends its M5 straps at their last via, 0.47 um inside the die, so those
+rows' rails had no via to M5.
+
 A partition routes up to M6. Its grid ends in ``VDD_SW`` and ``VSS`` pins on
 M6, which the top's M7 straps meet where they cross. The top routes up to M7.
 
