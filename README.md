@@ -61,11 +61,14 @@ the expected drop, runs/top-grid-1.rst the steps.
 
 ## Open
 
-- The top's whole sign-off on top-route-9 (top-signoff-5) was running when this
-  README was written. top-signoff-2 is the last whole top run that finished;
-  its timing, DRC and LVS passed on the earlier grid.
+- The top's whole sign-off on top-route-9 (top-signoff-5, at commit 47dd96e)
+  was running when this README was written: lock, size, structure, design,
+  equiv, rtl, bench, coverage, mutants, gatesim, placement, crossings and power
+  had passed; timing, DRC, LVS, routing, grid, ir and the rest had not
+  reported. top-signoff-2 is the last whole top run that finished; its timing,
+  DRC and LVS passed on the earlier grid. So the top is not signed off.
 - CI runs the bench with coverage and mutants on both levels (`make ci`,
-  10 minutes from a fresh clone). The full-size flow, early sign-off, routed
+  9 minutes 10 seconds from a fresh clone at commit 62f5799). The full-size flow, early sign-off, routed
   layout checks and equivalence of both levels are in `make ci-full`, which
   has not been seen to pass from a clean checkout and is not yet what CI runs.
 - Mutants that survive: the partition's lane data clock-gate enables, the
