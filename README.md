@@ -67,10 +67,11 @@ the expected drop, runs/top-grid-1.rst the steps.
   had passed; timing, DRC, LVS, routing, grid, ir and the rest had not
   reported. top-signoff-2 is the last whole top run that finished; its timing,
   DRC and LVS passed on the earlier grid. So the top is not signed off.
-- CI runs the bench with coverage and mutants on both levels (`make ci`,
-  9 minutes 10 seconds from a fresh clone at commit 62f5799). The full-size flow, early sign-off, routed
-  layout checks and equivalence of both levels are in `make ci-full`, which
-  has not been seen to pass from a clean checkout and is not yet what CI runs.
+- CI runs the bench with coverage and mutants on both levels (`make ci`, 9
+  minutes 10 seconds from a fresh clone at commit 62f5799). The full-size
+  flow, early sign-off, routed layout checks and equivalence of both levels
+  are in `make ci-full`, which has not been seen to pass from a clean checkout
+  and is not yet what CI runs.
 - Mutants that survive: the partition's lane data clock-gate enables, the
   reorder read enable, the credit-loss term of the pick and the pick's
   `pick_src` load; at the top, the reorder write clock and the pick read
