@@ -43,8 +43,9 @@ shown = { status=0; $(1) > $(2) 2>&1 || status=$$?; \
 checks: check-floorplan-part check-floorplan-top check-clamps check-slvt check-scan check-power-sim \
         check-flat-timing check-bumps check-lanes
 
-# The share that CI runs on the placed databases it builds
-checks-ci: check-selftest check-floorplan-part check-floorplan-top check-bumps check-lanes
+# The share that CI runs on the layouts it builds: floorplans, bump list, lane count, and
+# the scan chains shifted through the final netlists
+checks-ci: check-selftest check-floorplan-part check-floorplan-top check-scan check-bumps check-lanes
 
 # LANE COUNT
 # The partition elaborates at two and four lanes, and stops at three on its unsupported-count module.

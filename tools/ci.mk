@@ -1,31 +1,35 @@
 # Continuous integration with signoff, the layout stages and eqcheck: the bench with its
 # coverage and mutants at both levels, the flow at full size through detailed routing,
 # early sign-off, the routed layouts against signoff/pending, the floorplan and scan
-# targets, and equivalence of the last partition netlist.
+# targets, and equivalence of both levels' final netlists.
 
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 6
 
-.PHONY: ci ci-full ci-bench ci-flow ci-early ci-layout ci-checks ci-equiv
+.PHONY: ci ci-quick ci-full ci-bench ci-flow ci-early ci-layout ci-checks ci-equiv
 
-# The landing check runs the bench with its coverage and mutants on both levels, from RTL freeze
-# on. The full-size flow, early sign-off, routed layouts, floorplan checks and equivalence are
-# in ci-full, which has not yet been seen to pass end to end from a clean checkout.
-ci: $(SIGNOFF_MACRO_LIBS)
-	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
-	  --out $(CI_OUT)/top-bench
-	signoff run signoff/rgr_part.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
-	  --out $(CI_OUT)/part-bench
-	@python3 scripts/run_summary.py $(CI_OUT)/top-bench/report.json $(CI_OUT)/part-bench/report.json
-
-# Each step in its own make call, so that a later one never starts on a half-built layout.
-ci-full:
+# The landing check: the bench with its coverage and mutants on both levels, the flow at full
+# size through detailed routing on both levels, early sign-off on each placed database, the
+# routed layouts against signoff/pending, the floorplan and scan targets, and equivalence of
+# each level's final netlist with its RTL. Each step in its own make call, so that a later
+# one never starts on a half-built layout. The last lines are the verdicts read from the
+# runs' reports.
+ci:
 	$(MAKE) ci-bench
 	$(MAKE) ci-flow
 	$(MAKE) ci-early
 	$(MAKE) ci-layout
 	$(MAKE) ci-checks
 	$(MAKE) ci-equiv
+	@python3 scripts/run_summary.py $(foreach r,top-function part-function part-early top-early \
+	  part-layout top-layout,$(CI_OUT)/$(r)/report.json) --eq $(BUILD)/eq/rgr_part/report.json \
+	  --eq $(BUILD)/eq/rgr_top/report.json
+
+ci-full: ci
+
+# The bench alone on both levels (about ten minutes)
+ci-quick: ci-bench
+	@python3 scripts/run_summary.py $(CI_OUT)/top-function/report.json $(CI_OUT)/part-function/report.json
 
 ci-bench: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
@@ -51,4 +55,4 @@ ci-layout: $(SIGNOFF_MACRO_LIBS)
 
 ci-checks: checks-ci
 
-ci-equiv: equiv-part
+ci-equiv: equiv-part equiv-top
