@@ -8,6 +8,11 @@ SHELL := bash
 BUILD := build
 THREADS ?= 8
 
+# The flow's kit files, and a Python that has KLayout's module
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+export FLOW_HOME
+
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 PART_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rgr_part.json'))['files']))")
 
