@@ -10,6 +10,12 @@ top-level testbench at the default four lanes, and ``make bench-lanes2`` runs
 every one of them at two lanes. A ``make check-*`` target is one of the checks
 outside sign-off.
 
+The last column was checked against the last results recorded: the bench runs
+at four lanes on the current testbench, the runs at two lanes, made on the
+frozen RTL before the testbench's last changes, the checks outside sign-off on
+part-route-2 and top-route-9, and the run records named in the rows. Every
+named test passed there, so no row is open.
+
 First review
 ------------
 
@@ -114,9 +120,9 @@ First review
        registered at the group's edge, one cycle more for every remote read.
      - The top's sign-off slack check on top-route-5 (every mode and
        corner met, top-signoff-2), and ``make check-flat-timing`` across both
-       levels on the final databases (slow setup +3.0 ps, fast hold +5.1 ps
-       worst over the whole design). The partition registers the line 22.1 ps
-       after its pins (part-route-2).
+       levels on top-route-9 and part-route-2 (slow setup +7.1 ps, fast hold
+       +5.4 ps worst over the whole design). The partition registers the line
+       22.1 ps after its pins (part-route-2).
    * - DR-10
      - Partition 0's FIFO holds r1 (bank 2) and then r2 (bank 5). Partition
        1's head s1 (bank 5) entered after r2. Local traffic holds r1 back, s1
@@ -136,21 +142,25 @@ First review
        still be X when the clamps open.
      - minor
      - ``rgr_icg`` is enabled while its domain is in reset.
-     - ``make bench-xcheck`` (four states from time 0, ``+test=power``),
-       ``make check-power-sim`` with ``POWER_SIM_VIEW`` set to ``netlist``
+     - ``+test=power``, which the simulator runs in four states from time 0
+       (the same run as ``make bench-xcheck``), and ``make check-power-sim``
+       with ``POWER_SIM_VIEW`` set to ``netlist`` on part-route-2 and
+       top-route-9
    * - DR-13
      - Each column has about 70 x 180 um beside its bank group, far wider than
        the 12 um channel rule.
      - minor
      - None needed. The strip is the group's placement region, and the rule
        holds for every gap between hard blocks that has none.
-     - ``make check-floorplan-top``, which has no top layout to judge
-       yet
+     - ``make check-floorplan-top`` on top-route-9 (widest plain channel
+       12.00 um, the strips judged as placement regions)
 
-The review of the budgets also found the outline, the macro areas, the pin counts, the
-grant path, the local read and the IR split sound. It estimated about 20,000
-hold buffers on the banks' address and write-data pins, which the top's cell
-and area estimates now include.
+The review of the budgets also found the outline, the macro areas, the pin
+counts, the grant path, the local read and the IR split sound. It estimated
+about 20,000 hold buffers on the banks' address and write-data pins, which the
+top's cell and area estimates took in. The layout of top-route-9 has 4,139 hold
+buffers, 458 of them on bank inputs. *Dakar-RGR specification*, Sizes and
+margins, gives the top's cells as placed.
 
 Second review
 -------------

@@ -276,7 +276,7 @@ Request link
 A flit transfers at an edge where ``req<p>_valid`` and ``req<p>_ready`` are 1.
 ``ready`` comes from a register and may fall while ``valid`` is 1. The source
 must hold its flit until it transfers. Every transferred get is answered exactly
-once, except a fifth get (below).
+once, except a fifth get (below) and a get lost to a reset (Resets).
 
 A source may keep at most four gets outstanding at its partition, counted from
 the edge at which the request transfers to the edge at which its last flit is
@@ -294,10 +294,11 @@ first flit, and afterward hold the last flit sent while ``ret<p>_valid`` is 0.
 
 One credit allows one return flit to one source. The partition counts credits
 per source, from 0 to 63. A credit arrives at an edge where
-``ret<p>_credit_valid`` is 1. A credit that would take a count past 63 is lost,
-and the partition sets its error flag ``credit_overflow``. The count is judged
-after the pick of the same cycle, so a credit that arrives at 63 while a pick
-takes credits from that source is kept.
+``ret<p>_credit_valid`` is 1 and is added at the next edge, together with any
+pick of that cycle. A credit that would take a count past 63 is lost, and the
+partition sets its error flag ``credit_overflow``. The count is judged after
+the pick of the same cycle, so a credit that meets a pick of its source at 63
+is kept.
 
 The partition picks the next get round-robin over the sources whose queue is not
 empty and whose credits cover every flit of their oldest get, and it takes all
@@ -536,11 +537,20 @@ reset and empties that partition's FIFOs.
 Where requests meet
 -------------------
 
+The table gives the outcome wherever two requests can meet on one bank, line,
+counter, register or state, and says where the order is free.
+
 .. list-table::
    :header-rows: 1
+   :widths: 38 62
 
    * - case
      - outcome
+   * - two lanes of one partition
+     - They never meet at a bank. Lane ``k`` reads only the groups ``g`` with
+       ``g mod LANES = k``.
+   * - two local slots
+     - They never meet at a bank. Slot ``g`` reaches only group ``g``.
    * - the local slot and remote reads on one bank in one cycle
      - The local slot is granted. Remote reads wait.
    * - remote reads of several partitions on one bank
@@ -551,6 +561,9 @@ Where requests meet
      - A bank takes one access a cycle, so they never meet in one cycle. The
        read returns the line as it stands at its grant, with every write granted
        before it and none granted after.
+   * - local writes while a get of the same lines is in progress
+     - Each line of the get is read at its own grant. A get is not atomic, and
+       it can return some lines from before such a write and some from after.
    * - local accesses of one line in two cycles
      - They take effect in port order. A read after a write returns the new data.
    * - a credit and a pick of the same source in one cycle
@@ -560,13 +573,40 @@ Where requests meet
      - Dropped and flagged, as above.
    * - ``drain`` while a request is offered
      - Any request that transfers is answered before ``idle`` rises.
+   * - a get offered during ``DRAIN``
+     - Not taken once ``ready`` has fallen, and one that transferred before is
+       answered (row above). It waits at the port and transfers after a
+       power-up write cancels the drain, or after the next power-up.
+   * - a get offered while the partition is off or powering up
+     - Not taken, since the closed clamp holds ``ready`` at 0. It transfers
+       once, after the clamps have opened and ``drain`` has fallen.
+   * - a power-down write outside ``ON``
+     - Ignored, and not held.
    * - a power-up write during ``DRAIN``
      - The drain is cancelled and the links reopen. In the cycle in which the
        sequencer also sees every partition idle, the write wins.
-   * - a power-up write while the rail is falling
+   * - a power-up write while the rail is falling (``ISOLATE``, ``OFF_WAIT``)
      - Held until the down phase has ended (state ``OFF``).
+   * - a power-up write in ``ON``, ``SETTLE``, ``UP_WAIT``, ``UP_RESET`` or
+       ``UP_RELEASE``
+     - Ignored, and not held.
+   * - a register read during a power sequence
+     - Performed at once. It returns the state as the ``clk`` side holds it at
+       one edge, and every field of the register comes from that edge.
+   * - a register read after a write
+     - The port carries one access at a time, so a read and a write never meet
+       in one cycle. A read that starts after a write's ``reg_ack`` sees the
+       write's effect on ``POWER_STATUS``.
+   * - a request raised while the previous access is still closing on the
+       ``clk`` side
+     - Held until the crossing has closed, then performed. Only its
+       ``reg_ack`` comes later.
    * - a register access while the ``clk`` side is in reset
      - Not acknowledged until that side is out of reset, then performed.
+   * - ``pwr_rail_good`` outside ``OFF_WAIT`` and ``UP_WAIT``
+     - Not watched. The power controller must keep ``VDD_SW`` up while
+       ``pwr_off_req`` is 0, and the sequencer waits in ``OFF_WAIT`` for as
+       long as ``pwr_rail_good`` stays 1.
    * - a local access while the local port is in reset
      - Refused by ``lp_ready`` = 0.
 
@@ -574,7 +614,9 @@ Resets
 ------
 
 Each reset is asynchronous in and synchronous out, through a two-stage reset
-synchronizer. No port takes a transfer while the logic behind it is in reset:
+synchronizer that samples it like data, so both its assertion and its release
+reach the logic at the second edge of the domain's clock after the pin
+changes. No port takes a transfer while the logic behind it is in reset:
 ``req<p>_ready`` and ``lp_ready`` are 0, and ``reg_ack`` is not given.
 
 .. list-table::
@@ -602,6 +644,20 @@ synchronizer. No port takes a transfer while the logic behind it is in reset:
      - the longer of the two
      - Cold start. ``pwr_off_req`` is cleared, so the chip's power controller
        must be reset with the block.
+
+A reset in mid-traffic loses what is in flight behind its port. The ready
+registers fall one edge after the reset reaches the logic, so an access or a
+get that transfers at that edge, the third ``clk`` edge after ``rst_n`` falls,
+is lost as well. Whether a local write that transfers at one of those three
+edges takes effect is free. Reads that have not returned by then return
+nothing. Every get that has not sent its last flit is lost, and no later flit
+of it is sent.
+
+After ``rst_n`` rises, ``lp_ready`` is 1 from the third ``clk`` edge, and an
+access offered in that first cycle is taken. The links stay closed until the
+power-up sequence has ended in ``ON``. After ``rrst_n`` rises, a request held
+at 1 is taken as a new access, including one that was in progress when the
+reset began.
 
 The minimum length of ``rst_n`` covers its synchronizer, the clearing of a
 power-off request that was on its way to the ``rclk`` side, and the flushing of

@@ -510,10 +510,205 @@ The die is therefore 315 um high and 630 um wide, and the spare width goes to
 the margins at the east and west edges. The lane strip is held at 20 um, which
 is the least that its clamps and FIFOs need (estimate).
 
-The top holds about 35,000 cells of logic and about 20,000 hold buffers on the
-banks' address and write-data pins, which need 50 ps of hold at every corner
-(both estimates). At 0.1 um² a cell that is under 6,000 um², and the top is
-limited by wiring, not by cell area.
+The plan gave the top about 35,000 cells of logic and about 20,000 hold buffers
+on the banks' address and write-data pins, which need 50 ps of hold at every
+corner (both estimates). At 0.1 um² a cell that came to under 6,000 um², and
+the top is limited by wiring, not by cell area. At top-route-5 its cells took
+11,102 um² of the 200,953 um² die (top-signoff-2).
+
+Cell counts
+~~~~~~~~~~~
+
+The requirements estimate 60,000 cells per partition and 35,000 in the top, or
+about 275,000 as placed (estimates). The table gives what the block measures
+at four lanes. A cell here is a standard cell. Macros, taps, end cells and fill
+are not counted. The synthesized counts are those of the frozen RTL as the
+sign-off recorded them (part-signoff-3, top-signoff-2). The placed counts are
+read from the final netlists of part-route-2 (as part-signoff-3 counts it) and
+top-route-9.
+
+.. list-table:: Cells at four lanes
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - estimate
+     - synthesis
+     - placed
+   * - partition
+     - 60,000
+     - 28,015
+     - 34,578
+   * - top
+     - 35,000
+     - 37,915
+     - 94,888
+   * - block, four partitions and the top
+     - 275,000
+     - 149,975
+     - 233,200
+
+The block as placed holds about 233,000 cells, 15% fewer than estimated. With
+the top of top-route-5, where top-signoff-2 counted 95,636 cells, it held
+233,948. The four partitions come out about 101,700 cells under the estimate,
+and the top about 59,900 over it. Each level synthesizes to under 40,000
+cells, well inside the about 110,000 that the sign-off takes in one level.
+
+The partition's registers came out as planned, 7,091 against the 7,000 to
+8,000 of the plan (part-synth-1). Its storage is in the nine register files,
+not in flip-flops, with the reorder buffer's 65,536 bits and the descriptor
+queue's 8,192 bits. The registers split by unit as synthesis's register list
+gives them.
+
+.. list-table:: Partition registers after synthesis
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - registers
+   * - ``rgr_reorder`` (valid bits, masks, pointers, write-through path)
+     - 1,594
+   * - ``rgr_lane``, four
+     - 1,508
+   * - ``rgr_tx`` with ``rgr_crc``
+     - 1,379
+   * - ``rgr_align``
+     - 1,046
+   * - ``rgr_desc_queue`` (per-source pointers and counts, flit counts)
+     - 961
+   * - ``rgr_credit``
+     - 200
+   * - ``rgr_pick``
+     - 162
+   * - ``rgr_split``
+     - 158
+   * - ``rgr_req_in`` (39 used bits of each flit, two entries)
+     - 81
+   * - ``idle`` and the reset register
+     - 2
+
+The estimate has no breakdown by unit, so the reports cannot show which unit
+it overrated. They show that the registers match it and the logic does not.
+Synthesis puts 20,886 gates and inverters into the partition, about three per
+register. As placed the partition holds 27,487 cells besides its registers,
+where the estimate, with its 7,000 to 8,000 registers, left room for about
+52,000.
+
+.. list-table:: Partition cells by class
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - class
+     - synthesis
+     - placed, part-route-2
+   * - registers
+     - 7,091
+     - 7,091
+   * - gates (7,098 AND-OR and OR-AND, 1,591 adders, 895 XOR and XNOR and
+       4,980 others after synthesis)
+     - 14,564
+     - 14,605
+   * - inverters
+     - 6,322
+     - 7,332
+   * - buffers
+     - 0
+     - 4,918
+   * - clock gates
+     - 28
+     - 28
+   * - tie cells
+     - 10
+     - 604
+   * - total
+     - 28,015
+     - 34,578
+
+Layout adds 6,563 cells, or 23%. The buffers are 2,813 hold buffers, 1,218
+port buffers, 614 repair buffers and 273 clock tree buffers, counted by their
+instance names in the final netlist. Repair adds a net 1,010 inverters, and
+placement gives every tied pin a tie cell of its own (594 more). The hold
+buffers sit on the register files' inputs (1,174, mostly write data), on scan
+inputs where one flop feeds the next one's scan input directly (1,067) and on
+register and gate inputs (572). The register files' hold times come from their
+typical-only view, so the 1,174 is an estimate.
+
+The top synthesizes to 8% more than estimated, with 7,710 registers:
+
+.. list-table:: Top registers after synthesis
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - registers
+   * - lane FIFOs, their head copies and head order, four groups
+     - 3,704
+   * - group read registers of the lanes, four groups
+     - 2,064
+   * - local port (request, write data and read data registers)
+     - 1,110
+   * - group local read registers, four groups
+     - 516
+   * - read selects and read flags, four groups
+     - 176
+   * - register port
+     - 68
+   * - partition control and flags, entry stamp
+     - 42
+   * - sequencer
+     - 24
+   * - reset synchronizers
+     - 6
+
+The group read registers are the fallback of DR-9 and came after top-route-1,
+together with the copy of the entry behind each FIFO head. Before them the top
+synthesized to 32,611 cells with 5,266 registers (top-synth-2).
+
+As placed, the top holds 2.5 times its synthesized cells. Registers and gates
+hardly change (22,757 gates and 7,501 inverters against 22,632 and 7,492 after
+synthesis). Layout adds 56,876 buffers, counted by instance name in the final
+netlist of top-route-9:
+
+.. list-table:: Top buffers as placed, top-route-9
+   :header-rows: 1
+   :widths: 60 40
+
+   * - kind
+     - buffers
+   * - timing repair (rebuffering)
+     - 31,204
+   * - repair of slew, load, wire length and fanout
+     - 16,721
+   * - port buffers
+     - 4,147
+   * - hold buffers
+     - 4,139
+   * - clock tree, ``clk`` and ``rclk``
+     - 665
+
+By the pins that they drive, 12,910 of these buffers lie on the lanes' read
+data into the partitions, 2,048 wires of up to 650 um, or about six a wire.
+Another 8,531 drive bank inputs, 7,683 of them the write data, which fans out
+from each slot to the eight banks of its group over 180 um. Of the rest, 4,936
+drive output ports, 1,151 other partition inputs and 1,738 scan inputs only,
+and 27,610 drive the top's own gates, registers and clock pins.
+
+The plan's 35,000 cells were logic, and the review's 20,000 hold buffers were
+the only buffering that it allowed for. Layout puts repeaters and repair
+buffers in their place. Hold buffers came to 4,139. Of these, 1,525 are on scan inputs, 992 on
+output ports (785 of them on ``ret2_flit``), 946 on register inputs, 458 on
+bank inputs, 39 on partition inputs and 179 on gates. The banks need far fewer
+than estimated, because their write data and addresses already reach the eight
+banks of their group through fanout trees of up to 14 and 7 buffers, and most
+bank pins meet their 50 ps of hold without a hold buffer. That hold time and
+the bank read path come from the banks' typical-only view, so the buffer
+counts at the banks are estimates.
+
+In short, the block is smaller than estimated because the partitions are.
+Their registers match the plan, their storage is in macros, and their other
+cells come to about half of what the estimate allowed for. The top is larger,
+almost entirely by the buffers that layout puts on the long wires between the
+banks, the partitions and the edges.
 
 Pins and crossing wires
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -838,6 +1033,38 @@ The grid of top-signoff-2 had one 1.6 um strap of each net every 48 um on M8
 and M9 (12 ohm a square), which put about 100 mV on the spreading alone at
 the 136 mA a partition then counted.
 
+The sign-off measured the partition on part-route-2 (part-signoff-3) and the
+top on top-route-9 (top-ir-3), both at the workload's power. All of these
+figures rest on the memories' typical-only views and are estimates.
+
+.. list-table:: Static drop at the workload's power (estimates)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - net
+     - partition, limit 0.6%
+     - top, limit 1.8%
+     - sum
+     - at 1.25 times
+   * - ``VDD_SW`` (the partition's own supply)
+     - 0.38%
+     - 1.66%
+     - 2.04%
+     - 2.55%
+   * - ``VSS``
+     - 0.25%
+     - 1.59%
+     - 1.84%
+     - 2.30%
+   * - ``VDD``
+     -
+     - 1.74%
+     - 1.74%
+     - 2.18%
+
+Every rail stays within the 2.4% at the workload, and so within 3% at 1.25
+times its power.
+
 Power grid
 ----------
 
@@ -902,11 +1129,12 @@ in each level. In the RTL every ``scan_out`` is tied to 0 and ``scan_in`` and
      - 1
      - 40
 
-A chain holds at most about 1,000 flops. The partition has 6,988 flops after
-synthesis (run part-synth-2), or about 875 per chain. We expect about 5,000 on
-the top's ``clk`` side (estimate), and eight chains keep within the limit
-there too. The ``rclk`` flops
-are on a chain of their own, and no chain crosses between the clocks.
+A chain holds at most about 1,000 flops. The partition has 7,091 flops after
+synthesis (part-signoff-3), and its longest chain holds 887 in the scan shift
+check on part-route-2. The top has 7,710, of which 39 are on ``rclk``
+(top-route-9's clock tree stage), and its longest chain holds 959 in the scan
+shift check on top-route-9. The ``rclk`` flops are on a chain of their own, and
+no chain crosses between the clocks.
 
 ``scan_mode`` opens the clamps, bypasses the reset synchronizers, holds the
 test enable of every clock gate and holds ``pwr_off_req`` at 0. In shift mode
