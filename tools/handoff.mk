@@ -8,6 +8,7 @@ HANDOFF_TIMER := laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS)
 KIT_CORNER_slow := SS
 KIT_CORNER_typical := TT
 KIT_CORNER_fast := FF
+UPF_rgr_top = $(HANDOFF)/rgr_top/rgr_top.upf
 PART_VIEW_DIR := $(BUILD)/rgr_part/views
 TOP_VIEW_DIR := $(BUILD)/rgr_top/views
 
@@ -51,7 +52,7 @@ $(HANDOFF)/rgr_top/rgr_top.%.sdc: constraints/rgr_top.%.sdc constraints/rgr_top.
 # READ BACK
 # The abstract by the router's reader and each timing model by the timer, pins compared; the
 # partition timed alone; the top timed with the partition's models beside flat timing of both
-# netlists with their parasitics; the GDS in KLayout; the power intent's names against the netlist.
+# netlists with their parasitics; the GDS in KLayout; the power intent on each netlist.
 lef_size = $(shell awk '/^ *SIZE/{print $$2, $$4; exit}' $(1))
 corner_of = $(word 1,$(subst _, ,$(1)))
 mode_of = $(word 2,$(subst _, ,$(1)))
@@ -61,7 +62,8 @@ handoff-readback:
 	mkdir -p $(READBACK)
 	$(MAKE) $(foreach level,rgr_part rgr_top,$(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/view_$(level)_$(corner).txt)) \
 	  $(foreach mode,func shift,$(foreach corner,slow fast,$(READBACK)/part_$(corner)_$(mode).txt)) \
-	  $(foreach view,top flat,$(foreach mode,func off shift,$(foreach corner,slow fast,$(READBACK)/$(view)_$(corner)_$(mode).txt)))
+	  $(foreach view,top flat,$(foreach mode,func off shift,$(foreach corner,slow fast,$(READBACK)/$(view)_$(corner)_$(mode).txt))) \
+	  $(READBACK)/upf_rgr_part.txt $(READBACK)/upf_rgr_top.txt
 	$(PYTHON_EXE) scripts/handoff/gds_readback.py $(HANDOFF)/rgr_part/rgr_part.gds --top rgr_part \
 	  --width $(word 1,$(call lef_size,$(HANDOFF)/rgr_part/rgr_part.lef)) \
 	  --height $(word 2,$(call lef_size,$(HANDOFF)/rgr_part/rgr_part.lef)) \
@@ -70,10 +72,6 @@ handoff-readback:
 	  --width $(word 1,$(call lef_size,$(HANDOFF)/rgr_top/rgr_top.lef)) \
 	  --height $(word 2,$(call lef_size,$(HANDOFF)/rgr_top/rgr_top.lef)) \
 	  --child rgr_part=4 --child fakeram_256x128=32 --filled rgr_part > $(READBACK)/gds_rgr_top.txt
-	python3 scripts/handoff/upf_names.py $(HANDOFF)/rgr_part/rgr_part.upf --netlist $(HANDOFF)/rgr_part/rgr_part.v \
-	  --lef $(HANDOFF)/rgr_part/rgr_part.lef $(addprefix --cell-lef ,$(CELL_LEFS)) > $(READBACK)/upf_rgr_part.txt
-	python3 scripts/handoff/upf_names.py $(HANDOFF)/rgr_top/rgr_top.upf --netlist $(HANDOFF)/rgr_top/rgr_top.v \
-	  --lef $(HANDOFF)/rgr_top/rgr_top.lef $(addprefix --cell-lef ,$(CELL_LEFS)) > $(READBACK)/upf_rgr_top.txt
 	(cd $(READBACK) && grep -H . *.txt) > $(HANDOFF)/readback.txt
 	@cat $(HANDOFF)/readback.txt
 
@@ -85,6 +83,18 @@ $(READBACK)/view_rgr_part_%.txt:
 $(READBACK)/view_rgr_top_%.txt:
 	LEFS="$(TECH_LEF) $(HANDOFF)/rgr_top/rgr_top.lef" LIB=$(HANDOFF)/rgr_top/rgr_top_$*.lib CELL=rgr_top \
 	  RESULT=$@ $(HANDOFF_TIMER) scripts/handoff/read_view.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
+
+# Power intent on each level's netlist
+$(READBACK)/upf_rgr_part.txt:
+	LEFS="$(TECH_LEF) $(PART_CELL_LEFS)" LIBS="$(FLAT_LIBS_slow)" NETLIST=$(HANDOFF)/rgr_part/rgr_part.v TOP=rgr_part \
+	  UPF=$(HANDOFF)/rgr_part/rgr_part.upf RESULT=$@ $(HANDOFF_TIMER) scripts/handoff/read_upf.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -3 $(@:.txt=.log); exit 1; }
+
+$(READBACK)/upf_rgr_top.txt:
+	LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(HANDOFF)/rgr_part/rgr_part.lef" \
+	  LIBS="$(FLAT_LIBS_slow) $(HANDOFF)/rgr_part/rgr_part_slow.lib" NETLIST=$(HANDOFF)/rgr_top/rgr_top.v TOP=rgr_top \
+	  UPF=$(UPF_rgr_top) RESULT=$@ $(HANDOFF_TIMER) scripts/handoff/read_upf.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -3 $(@:.txt=.log); exit 1; }
 
 # The partition alone
 $(READBACK)/part_%.txt:
@@ -122,8 +132,7 @@ handoff-selftest:
 	! $(PYTHON_EXE) scripts/handoff/gds_readback.py $(HANDOFF)/rgr_part/rgr_part.gds --top rgr_part --width 1 --height 1 \
 	  --child rgr_part=4 --filled rgr_part > $(READBACK)/selftest/gds.log
 	grep -q 'READBACK FAIL' $(READBACK)/selftest/gds.log
-	! python3 scripts/handoff/upf_names.py tests/cases/handoff/bad_top.upf --netlist $(HANDOFF)/rgr_top/rgr_top.v \
-	  --lef $(HANDOFF)/rgr_top/rgr_top.lef $(addprefix --cell-lef ,$(CELL_LEFS)) > $(READBACK)/selftest/upf.log
-	grep -q 'MISS element u_part9' $(READBACK)/selftest/upf.log
-	grep -q 'MISS supply port VDD_AON' $(READBACK)/selftest/upf.log
+	! $(MAKE) --no-print-directory $(READBACK)/selftest/upf_rgr_top.txt READBACK=$(READBACK)/selftest \
+	  UPF_rgr_top=tests/cases/handoff/bad_top.upf > $(READBACK)/selftest/upf.log 2>&1
+	grep -q 'UPF FAIL.*not in the design: element u_part9 of PD_PART' $(READBACK)/selftest/upf.log
 	@echo "handoff self-test: every reader failed on its bad input"
