@@ -5,7 +5,7 @@ set_design_top rgr_top
 
 # SUPPLY PORTS
 create_supply_port VDD
-create_supply_port VDD_AON
+create_supply_port VDD_SW
 create_supply_port VSS
 
 # DOMAINS
