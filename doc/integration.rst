@@ -8,41 +8,83 @@ plan with its budgets in *Dakar-RGR specification*.
 Hand-off views
 --------------
 
-``make views`` builds every view from the committed sources. Nothing below is
-committed, because netlists, layouts and parasitics are build products.
+``make handoff`` builds the final layouts of both levels if they are not
+current, collects the views below in ``build/handoff/rgr_part`` and
+``build/handoff/rgr_top`` with a SHA-256 manifest, and reads each one back in a
+fresh session. Nothing here is committed, because netlists, layouts and
+parasitics are build products. The readback of the current views is the run
+record handoff-1.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file under ``build/``
-   * - top GDS, with the partitions merged
-     - ``rgr_top/final/rgr_top.gds``
-   * - partition GDS
-     - ``rgr_part/final/rgr_part.gds``
-   * - abstracts
-     - ``rgr_top/views/rgr_top.lef``, ``rgr_part/views/rgr_part.lef``
-   * - timing models, one a corner
-     - ``rgr_top/views/rgr_top_{slow,typical,fast}.lib``,
-       ``rgr_part/views/rgr_part_{slow,typical,fast}.lib``
-   * - netlists
-     - ``rgr_top/final/rgr_top.v``, ``rgr_part/final/rgr_part.v``
+     - files
+     - how it is made
+     - leaves out
+   * - GDS
+     - ``rgr_part.gds``, ``rgr_top.gds``
+     - streamed from the final database with KLayout; the top's has the
+       partition's GDS merged in
+     - the memories' layouts (the kit's memories ship none, so their cells are
+       empty)
+   * - abstract
+     - ``rgr_part.lef``, ``rgr_top.lef``
+     - written from the final database with the occupied layers blocked
+     - everything inside the outline but pins and blockages
+   * - timing model
+     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - written from the final database and its extraction, one corner a
+       session, from the functional constraints without driving cells
+     - internal paths of the level, which are signed off with the level;
+       the area is the cell area, not the outline
+   * - netlist
+     - ``rgr_part.v``, ``rgr_top.v``
+     - the final database's, with scan chains, clock trees and fill
+     - supply connections
    * - parasitics
-     - ``rgr_top/final/rgr_top.spef``, ``rgr_part/final/rgr_part.spef``
-   * - constraints by mode
-     - ``constraints/rgr_top.{func,off,shift}.sdc`` (committed)
+     - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted from the final database with the kit's rules
+     - corner spread: the kit has one set of extraction rules, so the three
+       files are the same extraction
+   * - constraints
+     - ``rgr_part.{func,shift}.sdc``, ``rgr_top.{func,off,shift}.sdc``
+     - each mode's constraints as the timer resolves them on the final
+       netlist, with propagated clocks
+     - nothing; the port budgets are tied to the register clock pins that the
+       resolution picked at the slow corner (see below)
    * - power intent
-     - ``upf/rgr_top.upf``, ``upf/rgr_part.upf`` (committed)
+     - ``rgr_part.upf``, ``rgr_top.upf``
+     - copied from ``upf/``
+     - nothing
 
 The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``,
-which have only typical timing views and no GDS. Every timing figure that rests
-on them is an estimate with a 10% derate on the macros, and the GDS holds their
-abstracts only.
+which have only typical timing views and no layout. Every timing figure that
+rests on them is an estimate with a 10% derate on the macros.
 
-The UPF is written to IEEE 1801-2013 (UPF 2.1). The layout does not read it: the
-grid script builds the two supplies, and the clamps are instantiated in the RTL.
-No tool on the build machine reads the whole file, so it has been checked only
-by reading.
+The readback runs these sessions:
+
+- each abstract is read by the router's LEF reader and each timing model by
+  the timer, and their signal pins are compared (1,310 for the partition and
+  4,102 for the top, none missing on either side);
+- the partition is timed alone from its netlist, parasitics and constraints at
+  the slow and fast corners in ``func`` and ``shift``;
+- the top is timed in each mode at the slow and fast corners twice, once with
+  the partition's timing models and once flat with both netlists and their
+  parasitics;
+- each GDS is read by KLayout, its outline compared with the abstract, and the
+  placements of the partitions and memories counted;
+- each power intent file is read by the layout tool onto its level's netlist,
+  and every domain element is looked up in the design.
+
+The constraints as resolved tie each port budget to one register's clock pin,
+the one with the mean clock arrival at the slow corner in the top-level view.
+At the fast corner the project's own constraint files choose again, so the
+readback's fast-corner hold at ``scan_in`` is 0.4 ps against 5.4 ps from the
+project's files (handoff-1). The layout tool runs the UPF as a script and
+keeps the domains and isolation strategies; it does not judge supply sets or
+power states, and no tool on the build machine does, so those lines have been
+checked only by reading.
 
 Supplies
 --------

@@ -40,3 +40,4 @@ top-grid-1,2026-12-24,rgr_top,power grid,,,,,,,,own analysis of the grid stage: 
 top-route-8,2026-12-25,rgr_top,route,,,,0,1120,,,via stacks copied onto the outer rails of the north and south rows crowd the edge ports; 1120 router faults; not used
 top-route-9,2026-12-25,rgr_top,route,21.8,0,5.4,0,0,,107544.0,outer two rows at each edge taken out before the grid; rclk chain ends on a non-synchronizer member; no router fault; SLVT 19.9%; own extraction
 top-ir-3,2026-12-25,rgr_top,sign-off,,,,,,,,partial run (power, ir, crossings) of top-route-9: VDD 1.74%, VDD_SW 1.66%, VSS 1.59% against 1.8%; crossings pass; failed only on the stale pending rows
+handoff-1,2026-12-25,both,hand-off,10.0,0,0.4,,,,,views of part-route-2 and top-route-9 read back in fresh sessions; pins of abstract and model agree; top timed with the partition's models equals flat; UPF read by the layout tool; each reader failed on its bad input
