@@ -47,7 +47,9 @@ all: views top-views
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then the
 # project's own checks. One whole sign-off runs at a time on a machine.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
 
 .PHONY: signoff signoff-part signoff-top
@@ -55,7 +57,7 @@ signoff: signoff-part signoff-top
 	$(MAKE) checks
 
 signoff-part: part-final part-gds part-views $(SIGNOFF_MACRO_LIBS)
-	$(SIGNOFF_LOCK) signoff run signoff/rgr_part.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF_LOCK) signoff run signoff/rgr_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-part top-final top-gds $(SIGNOFF_MACRO_LIBS)
-	$(SIGNOFF_LOCK) signoff run signoff/rgr_top.toml -j $(SIGNOFF_THREADS)
+	$(SIGNOFF_LOCK) signoff run signoff/rgr_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
