@@ -160,15 +160,58 @@ check-scan-top: $(TOP_CHECK_NETLIST) $(CHECKS)/part/chains.json $(CHECKS)/cells.
 # POWER_SIM_VIEW is rtl or netlist. The RTL's own assertions are left out, since some fire on
 # the unknown state before the first reset, which this bench does not judge.
 POWER_SIM_VIEW ?= netlist
+POWER_DIR := $(CHECKS)/power
 POWER_BENCH := tb/checks/rgr_bank_probe.sv tb/checks/rgr_power_tb.sv
 POWER_FILES_rtl = $(RTL_FILES) tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS)
 POWER_FILES_netlist = $(CHECKS)/cells.v $(MACRO_MODELS) rtl/rgr_pkg.sv $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+POWER_RAIL := $(POWER_DIR)/$(POWER_SIM_VIEW)/rgr_rail.svh
 
-check-power-sim: $(if $(filter netlist,$(POWER_SIM_VIEW)),$(CHECKS)/cells.v $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
-	mkdir -p $(CHECKS)/power
-	@$(call shown,$(SIMULATOR) --no-assert --top rgr_power_tb $(POWER_FILES_$(POWER_SIM_VIEW)) $(POWER_BENCH),\
-	  $(CHECKS)/power/$(POWER_SIM_VIEW).log)
-	@grep -q '^POWER PASS' $(CHECKS)/power/$(POWER_SIM_VIEW).log
+# RAIL LISTS
+# What the bench makes unknown in a partition while its rail is off. Input pins are never
+# listed, because the simulator merges a port with the net outside it.
+# Netlist: every wire and output of the partition, every cell whose model has a timing-check
+# notifier (flops and clock gates), and every word and the read port of each register file.
+# An instance of a cell without a model stops the rule.
+$(POWER_DIR)/netlist/rgr_rail.svh: $(CHECKS)/cells.v $(PART_CHECK_NETLIST)
+	@$(call need,rgr_part netlist,$(PART_CHECK_NETLIST))
+	mkdir -p $(@D)
+	awk 'FNR == NR { if ($$1 == "module") { cell = $$2; sub(/[;(].*/, "", cell); known[cell] = 1 } else if (/notifier/) state[cell] = 1; next } \
+	  $$1 == "wire" || $$1 == "output" { sub(/;$$/, "", $$NF); print "`RAIL_NET(" $$NF ")"; nets++; next } \
+	  NF < 3 || $$3 !~ /^\(/ || $$1 == "module" { next } \
+	  $$1 in state { print "`RAIL_FLOP(" $$2 " )"; flops++; next } \
+	  $$1 == "fakeregfile_128x64" { for (row = 0; row < 128; row++) print "`RAIL_NET(" $$2 " .mem[" row "])"; \
+	    print "`RAIL_NET(" $$2 " .rdata_out)"; memories++; next } \
+	  !($$1 in known) { print "FAIL rail list: no model of " $$1 " " $$2 > "/dev/stderr"; failed = 1 } \
+	  END { printf "rail list: %d nets, %d flops and clock gates, %d register files\n", nets, flops, memories \
+	    > "/dev/stderr"; exit failed || !nets || !flops || !memories }' \
+	  $(CHECKS)/cells.v $(PART_CHECK_NETLIST) > $@.tmp
+	mv $@.tmp $@
+
+# RTL: every signal in a dump of u_part0 whose dump code is not shared with an input pin of
+# rgr_part, but for parameters and the bench's own module. Memories and other arrays are
+# listed word by word.
+$(POWER_DIR)/rtl/rgr_rail.svh: $(POWER_FILES_rtl) $(POWER_BENCH)
+	mkdir -p $(@D)
+	$(SIMULATOR) --no-assert --top rgr_power_tb +define+RGR_RAIL_DUMP $(POWER_FILES_rtl) $(POWER_BENCH) \
+	  +rail_dump=$(@D)/part.vcd +vcd_arrays > $(@D)/dump.log 2>&1
+	awk 'FNR == NR { sub(/\/\/.*/, ""); if ($$1 == "input") { sub(/,$$/, "", $$NF); input[$$NF] = 1 }; next } \
+	  $$1 == "$$scope" { scope[++depth] = $$3; if ($$3 == "u_part0" && !base) base = depth; next } \
+	  $$1 == "$$upscope" { depth--; next } \
+	  $$1 == "$$var" && base && $$2 != "parameter" { path = ""; for (i = base + 1; i <= depth; i++) path = path scope[i] "."; \
+	    if (path ~ /^u_rail_loss\./) next; code[++n] = $$4; name[n] = path $$5; \
+	    if (depth == base && ($$5 in input)) { pin[$$4] = 1; pins++ }; next } \
+	  $$1 == "$$enddefinitions" { exit } \
+	  END { for (i = 1; i <= n; i++) if (!(code[i] in pin)) { print "`RAIL_NET(" name[i] ")"; nets++ } \
+	    printf "rail list: %d signals, %d input pins left out\n", nets, pins > "/dev/stderr"; exit !nets || !pins }' \
+	  rtl/rgr_part.sv $(@D)/part.vcd > $@.tmp
+	mv $@.tmp $@
+
+check-power-sim: $(if $(filter netlist,$(POWER_SIM_VIEW)),$(CHECKS)/cells.v $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)) \
+                 $(POWER_RAIL)
+	mkdir -p $(POWER_DIR)
+	@$(call shown,$(SIMULATOR) --no-assert --top rgr_power_tb +define+RGR_RAIL +incdir+$(dir $(POWER_RAIL)) \
+	  $(POWER_FILES_$(POWER_SIM_VIEW)) $(POWER_BENCH),$(POWER_DIR)/$(POWER_SIM_VIEW).log)
+	@grep -q '^POWER PASS' $(POWER_DIR)/$(POWER_SIM_VIEW).log
 
 # FLAT TIMING
 # Extracted parasitics where routing has written them, else estimates from the placed databases.
