@@ -1188,6 +1188,30 @@ check these.
    * - lane count
      - the partition elaborates at two and four lanes and stops at three
 
+Power-off simulation
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-power-sim`` runs the final netlists of both levels in four states,
+with the kit's cell models and no timing, through one power cycle. At the
+power-down write every partition holds five transferred gets. One has sent six
+flits and waits for a bank that the local port reads in every cycle, and the
+others wait behind it or for credits that the network withholds. Once both are
+released, the drain must answer all twenty before the clamps close. From
+rail-off to rail-good every net that a partition drives, every flip-flop and
+clock gate and every register-file word is unknown, while the partition's
+input pins stay driven by the top. While the clamps are closed a get waits on
+each request link, which must read not-ready. Every block output, bank input
+and partition input is sampled in each cycle and must be known. After
+rail-good, reset and clamp opening, the waiting gets transfer once, and they
+and twelve more complete with correct data and CRC (48 gets in all on
+part-route-2 and top-route-9, about 13 minutes). ``POWER_SIM_VIEW=rtl`` runs
+the same bench on the RTL, with every signal of the partitions forced instead.
+
+The method leaves out the partition's input pins, which the simulator merges
+with the top's nets, electrical effects (no Z, leakage or rail ramp), a drain
+cancelled by a power-up write and a reset while off. The check was seen to fail
+with two clamp enables tied open in a copy of the top netlist.
+
 The bench prints ``FIGURE first_flit_cycles``, ``FIGURE local_read_cycles``,
 ``FIGURE get_cycles`` and ``FIGURE get_lanes``, and sign-off holds them to the
 locked goals.
