@@ -1188,6 +1188,10 @@ check these.
    * - lane count
      - the partition elaborates at two and four lanes and stops at three
 
+The bench prints ``FIGURE first_flit_cycles``, ``FIGURE local_read_cycles``,
+``FIGURE get_cycles`` and ``FIGURE get_lanes``, and sign-off holds them to the
+locked goals.
+
 Power-off simulation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1211,10 +1215,6 @@ The method leaves out the partition's input pins, which the simulator merges
 with the top's nets, electrical effects (no Z, leakage or rail ramp), a drain
 cancelled by a power-up write and a reset while off. The check was seen to fail
 with two clamp enables tied open in a copy of the top netlist.
-
-The bench prints ``FIGURE first_flit_cycles``, ``FIGURE local_read_cycles``,
-``FIGURE get_cycles`` and ``FIGURE get_lanes``, and sign-off holds them to the
-locked goals.
 
 RTL freeze
 ----------
