@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 route_on_layers [crossing_nets] $crossing_layers
-set reports $build_dir/final/reports
-file mkdir $reports $build_dir/final
+set reports $build_dir/eco/reports
+file mkdir $reports $build_dir/eco
 
 # PARASITICS
 # The sign-off's extraction of the routed database where ECO_SPEF_DIR names it, else our own.
@@ -22,9 +22,9 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   puts "eco: no extraction of the routed database ($message), so no edits"
   set extracted 0
 } else {
-  write_spef $build_dir/final/routed.spef
+  write_spef $build_dir/eco/routed.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final/routed.spef
+    read_spef -corner $corner $build_dir/eco/routed.spef
   }
 }
 
@@ -115,17 +115,16 @@ if {$extracted} {
 }
 check_placement
 
-save_stage final
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $build_dir/final/rgr_top.v
+save_stage eco
 
 set summary [open $reports/route.txt w]
 puts $summary "router violations $violations"
 puts $summary "nets routed again [dict size $touched]"
 close $summary
 if {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  write_spef $build_dir/final/rgr_top.spef
+  write_spef $build_dir/eco/rgr_top.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final/rgr_top.spef
+    read_spef -corner $corner $build_dir/eco/rgr_top.spef
   }
   write_top_reports $reports
 }
