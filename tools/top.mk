@@ -35,6 +35,7 @@ TOP_FLOW_EXTRA_place := $(TOP_FLOW)/scan_stitch.tcl tools/top_hooks.tcl
 TOP_FLOW_EXTRA_cts := tools/top_hooks.tcl
 TOP_FLOW_EXTRA_route := tools/top_hooks.tcl
 TOP_FLOW_EXTRA_eco := tools/top_hooks.tcl
+TOP_FLOW_EXTRA_hold := tools/top_hooks.tcl
 
 # Steps that need laypnr's own commands stand in tools/top_hooks.tcl.
 define top_stage
@@ -72,9 +73,13 @@ TOP_ECO_SPEF_DIR ?=
 $(BUILD)/stamps/top_eco_spef.sha: FORCE
 	$(STAMP) $@ $(if $(TOP_ECO_SPEF_DIR),$(wildcard $(TOP_ECO_SPEF_DIR)/*.spef),/dev/null)
 
-$(TOP)/final/rgr_top.odb: $(BUILD)/stamps/top_route.odb.sha $(BUILD)/stamps/top_eco_spef.sha \
-                          $(BUILD)/stamps/top_flow_eco.sha
+$(TOP)/eco/rgr_top.odb: $(BUILD)/stamps/top_route.odb.sha $(BUILD)/stamps/top_eco_spef.sha \
+                        $(BUILD)/stamps/top_flow_eco.sha
 	$(call top_stage,eco,ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR))
+
+# Hold padding with the fast corner alone, as the sign-off times it, gives the final database.
+$(TOP)/final/rgr_top.odb: $(BUILD)/stamps/top_eco.odb.sha $(BUILD)/stamps/top_flow_hold.sha
+	$(call top_stage,hold)
 
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts and the partition's GDS. The banks and
@@ -140,13 +145,14 @@ top-signoff: $(TOP)/final/rgr_top.gds $(SIGNOFF_MACRO_LIBS)
 	$(SIGNOFF_LOCK) signoff run signoff/rgr_top.toml -j $(TOP_SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/rgr_top
 
-.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-gds top-pictures
+.PHONY: top-floorplan top-pdn top-scan top-place top-cts top-route top-eco top-final top-gds top-pictures
 top-floorplan: $(TOP)/floorplan/rgr_top.odb
 top-pdn: $(TOP)/pdn/rgr_top.odb
 top-scan: $(TOP)/scan/rgr_top.odb
 top-place: $(TOP)/place/rgr_top.odb
 top-cts: $(TOP)/cts/rgr_top.odb
 top-route: $(TOP)/route/rgr_top.odb
+top-eco: $(TOP)/eco/rgr_top.odb
 top-final: $(TOP)/final/rgr_top.odb
 top-gds: $(TOP)/final/rgr_top.gds
 top-pictures: $(TOP)/pdn/overview.png $(TOP)/floorplan/rgr_top.png $(TOP)/pdn/rgr_top.png $(TOP)/place/rgr_top.png \
