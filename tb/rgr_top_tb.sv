@@ -37,6 +37,7 @@ module rgr_top_tb;
   localparam int PROBE = 30;
   localparam int PICK = 29;
   localparam int SPARE = 28;
+  localparam int BURST_SOURCES [4] = '{3, 10, 17, 24};
 
   localparam int RESET_CLK_CYCLES = 48;
   localparam int RESET_RCLK_CYCLES = 10;
@@ -330,6 +331,11 @@ module rgr_top_tb;
     int     r_cold_count;
 
     int latency_table [4][16][PARTS];
+    bit     burst_watch [PARTS];
+    longint burst_start;
+    string  burst_log [$];                      // source and first-flit cycle of each get of a burst
+    bit     rotation_watch;
+    int     rotation_log [PARTS][$];            // sources in the order their gets finish
     int heads_met;
     int promotions_met [4][PARTS][PARTS];
 
@@ -641,6 +647,8 @@ module rgr_top_tb;
               get = parts[p].done.pop_front();
               recent_done[p][get.source].push_back(cycle);
               last_get[p] = get;
+              if (burst_watch[p]) burst_log.push_back($sformatf("s%0d@%0d", get.source, get.t_first - burst_start));
+              if (rotation_watch) rotation_log[p].push_back(get.source);
               last_get_of[p][get.source] = get.t_first;
               last_request_of[p][get.source] = get.t_request;
               gets_done++;
@@ -1376,7 +1384,96 @@ module rgr_top_tb;
       end
       $display("FIGURE first_flit_cycles %0d", first_flit_worst);
       check_back_to_back = 0;
+
+      rotation();
+
+      // Bursts of gets from four sources, on one partition at a time
+      for (int k = 0; k < 2; k++) begin
+        string order [PARTS][$];
+        int flits;
+        flits = k == 0 ? 1 : 8;
+        for (int p = 0; p < PARTS; p++) burst(p, flits, order[p]);
+        note($sformatf("burst of %0d-flit gets on p0: %s", flits, joined(order[0])));
+        for (int p = 1; p < PARTS; p++) begin
+          if (order[p] != order[0])
+            fail($sformatf("burst of %0d-flit gets: p%0d left %s, p0 %s", flits, p, joined(order[p]),
+                           joined(order[0])));
+        end
+      end
     endtask
+
+    // ROUND ROBIN
+    // Four sources keep four 8-flit gets each outstanding, with credits to spare, so that every one of them
+    // waits with an eligible get whenever the full splitter takes the next one. Once that holds, any four
+    // gets in a row must come from the four sources. The first and last gets of the window are left out,
+    // while the queues fill and drain.
+    task automatic rotation();
+      int first [PARTS];
+      rotation_watch = 1;
+      for (int p = 0; p < PARTS; p++) first[p] = rotation_log[p].size();
+      for (int n = 0; n < 700; n++) begin
+        for (int p = 0; p < PARTS; p++) begin
+          foreach (BURST_SOURCES[i]) begin
+            if (busy(p, BURST_SOURCES[i]) < GETS_PER_SOURCE)
+              offer_get(p, tile_of(p, BURST_SOURCES[i]), 16 * below(2048), 128);
+          end
+        end
+        step();
+      end
+      wait_quiet(1000, "round robin");
+      rotation_watch = 0;
+      for (int p = 0; p < PARTS; p++) begin
+        int last;
+        last = rotation_log[p].size() - 8;
+        if (last - first[p] < 40) fail($sformatf("round robin: p%0d finished %0d gets", p, last - first[p]));
+        note($sformatf("round robin: p%0d finished %0d gets in the window", p, last - first[p]));
+        for (int k = first[p] + 12; k + 4 <= last; k++) begin
+          bit [SOURCES-1:0] seen;
+          seen = '0;
+          for (int j = 0; j < 4; j++) seen[rotation_log[p][k + j]] = 1;
+          if ($countones(seen) != 4)
+            fail($sformatf("round robin: p%0d gets %0d to %0d came from sources %0d %0d %0d %0d", p, k - first[p],
+                           k - first[p] + 3, rotation_log[p][k], rotation_log[p][k + 1], rotation_log[p][k + 2],
+                           rotation_log[p][k + 3]));
+        end
+      end
+    endtask
+
+    // BURST
+    // The partitions are copies of one block, so one burst must leave each of them in the same order and at
+    // the same pace. A get of the spare source first puts every round-robin pointer at the same place, and
+    // each source holds the credits of its four gets before the burst starts.
+    task automatic burst(input int p, input int flits, output string order [$]);
+      int first;
+      int n;
+      offer_get(p, tile_of(p, SPARE), 0, 16);
+      wait_quiet(300, "burst: spare source");
+      n = 0;
+      foreach (BURST_SOURCES[i]) begin
+        while (nets[p].granted[BURST_SOURCES[i]] < 4 * flits) begin
+          step();
+          if (++n > 500) fail($sformatf("burst: p%0d source %0d short of credits", p, BURST_SOURCES[i]));
+        end
+      end
+      step(8);
+      first = burst_log.size();
+      burst_start = cycle;
+      burst_watch[p] = 1;
+      foreach (BURST_SOURCES[i]) begin
+        for (int g = 0; g < 4; g++) offer_get(p, tile_of(p, BURST_SOURCES[i]), 4096 * i + 640 * g, 16 * flits);
+      end
+      wait_quiet(1000, "burst");
+      burst_watch[p] = 0;
+      order = burst_log[first:$];
+      step(4);
+    endtask
+
+    function automatic string joined(string items [$]);
+      string text;
+      text = "";
+      foreach (items[i]) text = {text, i == 0 ? "" : " ", items[i]};
+      return text;
+    endfunction
 
     // LOCAL
     task automatic test_local();
