@@ -41,3 +41,5 @@ top-route-8,2026-12-25,rgr_top,route,,,,0,1120,,,via stacks copied onto the oute
 top-route-9,2026-12-25,rgr_top,route,21.8,0,5.4,0,0,,107544.0,outer two rows at each edge taken out before the grid; rclk chain ends on a non-synchronizer member; no router fault; SLVT 19.9%; own extraction
 top-ir-3,2026-12-25,rgr_top,sign-off,,,,,,,,partial run (power, ir, crossings) of top-route-9: VDD 1.74%, VDD_SW 1.66%, VSS 1.59% against 1.8%; crossings pass; failed only on the stale pending rows
 handoff-1,2026-12-25,both,hand-off,10.0,0,0.4,,,,,views of part-route-2 and top-route-9 read back in fresh sessions; pins of abstract and model agree; top timed with the partition's models equals flat; UPF read by the layout tool; each reader failed on its bad input
+top-signoff-6,2026-12-25,rgr_top,sign-off,,,-1.3,0,0,,200952.6,whole sign-off of top-route-9 ended during ir: every reported check passed (DRC and LVS on the new grid among them) but hold at scan_in[34] by 1.3 ps; the ECO stage had picked the port reference register on unextracted latencies
+top-route-10,2026-12-25,rgr_top,route,12.8,0,8.1,0,0,,,hold stage with the fast corner alone and parasitics read before the constraints: 51 ends padded to 8 ps (7 delay cells and 45 resized); 104 nets routed again with no fault; own extraction
