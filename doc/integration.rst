@@ -79,9 +79,9 @@ The readback runs these sessions:
 
 The constraints as resolved tie each port budget to one register's clock pin,
 the one with the mean clock arrival at the slow corner in the top-level view.
-At the fast corner the project's own constraint files choose again, so the
-readback's fast-corner hold at ``scan_in`` is 0.4 ps against 5.4 ps from the
-project's files (handoff-1). The layout tool runs the UPF as a script and
+At the fast corner the project's own constraint files choose again. On
+top-route-9 the readback's fast-corner hold at ``scan_in`` was 0.4 ps against
+5.4 ps from the project's files, and on top-route-10 it is 6.4 ps (handoff-1). The layout tool runs the UPF as a script and
 keeps the domains and isolation strategies; it does not judge supply sets or
 power states, and no tool on the build machine does, so those lines have been
 checked only by reading.

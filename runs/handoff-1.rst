@@ -93,3 +93,24 @@ Not checked
 - The GDS against the netlist: that is the sign-off's LVS.
 - The SPEF corners: the kit has one set of extraction rules, so the three
   files of a level are one extraction.
+
+Again on top-route-10
+---------------------
+
+``make handoff-files handoff-readback handoff-selftest`` ran again once the
+hold stage had made top-route-10. The partition's views are unchanged. The
+top's abstract has the same outline and pins, and its model's area is
+85,883.2 um2. The self-test failed each reader on its bad input again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, ``func`` / ``off`` / ``shift``
+     - slow setup
+     - fast hold
+   * - with the partition's models
+     - +10.0 / +30.2 / +161.5
+     - +6.4 / +6.4 / +6.4
+   * - flat
+     - +10.0 / +23.3 / +161.5
+     - +6.4 / +6.4 / +6.4

@@ -43,3 +43,4 @@ top-ir-3,2026-12-25,rgr_top,sign-off,,,,,,,,partial run (power, ir, crossings) o
 handoff-1,2026-12-25,both,hand-off,10.0,0,0.4,,,,,views of part-route-2 and top-route-9 read back in fresh sessions; pins of abstract and model agree; top timed with the partition's models equals flat; UPF read by the layout tool; each reader failed on its bad input
 top-signoff-6,2026-12-25,rgr_top,sign-off,,,-1.3,0,0,,200952.6,whole sign-off of top-route-9 ended during ir: every reported check passed (DRC and LVS on the new grid among them) but hold at scan_in[34] by 1.3 ps; the ECO stage had picked the port reference register on unextracted latencies
 top-route-10,2026-12-25,rgr_top,route,12.8,0,8.1,0,0,,,hold stage with the fast corner alone and parasitics read before the constraints: 51 ends padded to 8 ps (7 delay cells and 45 resized); 104 nets routed again with no fault; own extraction
+handoff-2,2026-12-25,both,hand-off,10.0,0,6.4,,,,,views of part-route-2 and top-route-10 read back again; fast hold of the top +6.4 ps with the partition's models and flat; readers failed on their bad inputs
