@@ -19,7 +19,8 @@ MUTANT_PROOFS := part-10 part-28 part-111
 MUTANT_MISSES := part-8 part-109 top-17
 
 MUTANT_POPPY = poppy sim --top rgr_top_tb --timescale 1ns/1ps --threads 1 --no-assert --seed $(BENCH_SEED)
-mutant_rtl = $(1)/rgr_pkg.sv $(filter-out $(1)/rgr_pkg.sv,$(sort $(wildcard $(1)/*.sv))) \
+# The tree is listed by the shell, since make would list it before the recipe copies it.
+mutant_rtl = $(1)/rgr_pkg.sv $$(ls $(1)/*.sv | grep -v '/rgr_pkg.sv$$' | LC_ALL=C sort) \
              $(sort $(wildcard tb/models/*.sv))
 
 # mutant_tree(NAME): a copy of rtl/ with the patch applied, or a failure
