@@ -1216,6 +1216,47 @@ with the top's nets, electrical effects (no Z, leakage or rail ramp), a drain
 cancelled by a power-up write and a reset while off. The check was seen to fail
 with two clamp enables tied open in a copy of the top netlist.
 
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+Each survivor of the sign-off's mutant check gets a test that kills it or an
+equivalence proof against the original RTL, kept as a patch in
+``tests/cases/mutants`` and run by ``make check-mutants``. The target fails
+while any survivor has neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - survivor
+     - mutant
+     - answer
+   * - top 19
+     - ``pick_valid`` stuck at 1 in the read-pending term of one partition
+     - killed by the latency run, whose burst on each partition in turn must
+       leave all four in the same order at the same pace
+   * - partition 10
+     - a reorder register file read every cycle
+     - proved equivalent on ``rgr_sram_1r1w``, with the model's unknown read
+       data taken as free; that this data never reaches a port is argued, not
+       proved
+   * - partition 111
+     - the pick's source register loaded without a pick
+     - proved equivalent on ``rgr_pick`` in a harness that reads the source
+       only beside ``pick_valid``, as the descriptor queue does
+   * - partition 28
+     - the credit loss term's pick condition stuck at 1
+     - proved equivalent on ``rgr_credit`` fed only picks that the count
+       covers, which is the specification's credit rule
+   * - partition 8, 109
+     - the lane data clock gate enabled always, or out of reset
+     - miss: no run tells them apart, and the proof found no relation between
+       the registers
+   * - top 17
+     - a reorder register file written at the falling edge
+     - miss: no run tells it apart, and the proof did not finish with an
+       answer
+
 RTL freeze
 ----------
 
