@@ -44,3 +44,6 @@ handoff-1,2026-12-25,both,hand-off,10.0,0,0.4,,,,,views of part-route-2 and top-
 top-signoff-6,2026-12-25,rgr_top,sign-off,,,-1.3,0,0,,200952.6,whole sign-off of top-route-9 ended during ir: every reported check passed (DRC and LVS on the new grid among them) but hold at scan_in[34] by 1.3 ps; the ECO stage had picked the port reference register on unextracted latencies
 top-route-10,2026-12-25,rgr_top,route,12.8,0,8.1,0,0,,,hold stage with the fast corner alone and parasitics read before the constraints: 51 ends padded to 8 ps (7 delay cells and 45 resized); 104 nets routed again with no fault; own extraction
 handoff-2,2026-12-25,both,hand-off,10.0,0,6.4,,,,,views of part-route-2 and top-route-10 read back again; fast hold of the top +6.4 ps with the partition's models and flat; readers failed on their bad inputs
+ci-2,2026-12-25,both,ci,,,,,,,,fresh clone at 8d2e98e with an empty environment: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 160 min 11 s
+part-signoff-4,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,make signoff from a clean checkout at 8d2e98e: SIGNOFF PASS with 28 checks
+top-signoff-7,2026-12-25,rgr_top,sign-off,41.9,0,6.2,0,0,94895,200952.6,make signoff from a clean checkout at 8d2e98e on top-route-10: 28 checks pass; the goal outline_aspect errs since its locked formula names figures the sign-off does not measure (die 633.96 x 316.98 um); listed in signoff/pending

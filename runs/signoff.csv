@@ -19,17 +19,17 @@ rgr_top,bench_first_flit_cycles,13
 rgr_top,bench_get_cycles,32.99
 rgr_top,bench_get_lanes,4
 rgr_top,bench_local_read_cycles,3
-rgr_top,cell_area_um2,11102.2
-rgr_top,core_area_um2,200953
+rgr_top,cell_area_um2,11065.6
+rgr_top,core_area_um2,200268
 rgr_top,die_area_um2,200953
 rgr_top,excepted_endpoints,390
 rgr_top,exceptions,16
 rgr_top,get_efficiency,0.969991
-rgr_top,hold_slack_ns,0.005463
+rgr_top,hold_slack_ns,0.00624
 rgr_top,max_delays_ns,0.8333
 rgr_top,period_ns,0.8333
-rgr_top,power_mw,683.425
-rgr_top,setup_slack_ns,0.001597
+rgr_top,power_mw,339.698
+rgr_top,setup_slack_ns,0.041932
 rgr_top,synth_cells,37915
 rgr_top,timed_endpoints,72634
-rgr_top,wire_length_um,1.70288e+06
+rgr_top,wire_length_um,1.68072e+06
