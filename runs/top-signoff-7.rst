@@ -57,3 +57,20 @@ checks`` was run by hand in the same folder afterwards.
 
 The partition's figures are those of part-signoff-3, since its layout and
 views did not change.
+
+With the pending row in place, a partial run of placement, bench and goals on
+the same layout (goals-check) gave:
+
+.. code-block:: text
+
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF PARTIAL rgr_top (not signed off): 2 passed; open: goals; ...
+
+``make checks``, run by hand in the clean checkout after the sign-off, passed
+every target in 7 min 44 s: floorplan of both levels, chains, clamps, SLVT
+(10.9% partition, 19.9% top, 14.6% of the 233,207 cells of the block), scan
+shift through all 8 and 41 chains, the power-off simulation on the final
+netlists (5 gets in flight on each partition at the power-down write, 4
+offered while off, 48 in all, ``POWER PASS``), flat timing across both levels
+(slow setup +7.1 ps, fast hold +8.2 ps), the bump feed list and the lane
+count.

@@ -12,42 +12,48 @@ The floorplan of the top: the four partitions along the north edge under the
 kept for the tile network (dark stripes, 8 um every 24 um). The routed top and
 partition are in doc/images.
 
-**Status.** The partition is signed off (SIGNOFF PASS, part-signoff-3). The
-top's static drop, open since top-signoff-2, has a new grid (runs/top-grid-1.rst)
-and its final database (top-route-9) passes the project's own checks and
-routes with no fault. The sign-off's static drop, crossings, power (top-ir-3)
-and equivalence pass on it; its whole sign-off (top-signoff-5) had not
-finished when this README was written, so the top is not yet signed off. The
-RTL is frozen at commit 4fb9bad.
+**Status.** `make signoff` from a clean checkout of commit 8d2e98e
+(top-signoff-7) gives SIGNOFF PASS for the partition and passes every check of
+the top but one goal: the locked `outline_aspect` divides `width_um` by
+`height_um`, figures that the sign-off does not measure, so the item errs. The
+same run measured the die at 633.96 x 316.98 um (2.000, goal 1.98 to 2.02).
+That item stands in signoff/pending as a misstated limit, so the top's verdict
+is OPEN, not PASS, and the top is not signed off. CI (`make ci`, the full-size
+flow at both levels) passed from a fresh clone in 160 minutes (ci-2). The RTL
+is frozen at commit 4fb9bad.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| first flit after request | 16 cycles | 13 (15 at two lanes) | bench, latency run |
-| local read | 4 cycles | 3 | bench, local run |
-| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | part-signoff-3, goals |
-| partition setup / hold, SS..FF | 0 ps | +9.8 / +7.8 ps | part-signoff-3 |
-| partition outline, utilization | 12,800 um2, 64% | 12,721 um2, 64.0% | part-signoff-3 |
-| partition static drop | 0.6% | 0.38% VDD, 0.25% VSS (estimate) | part-signoff-3 |
-| partition power at the workload | | 35.8 mW (estimate) | part-signoff-3 |
-| top setup / hold, own extraction | 0 ps | +21.8 / +5.4 ps | top-route-9 |
-| top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-ir-3 |
-| both levels' drop added | 2.4% | 2.04% VDD_SW, 1.84% VSS (estimate) | part-signoff-3, top-ir-3 |
-| top power at the workload | | 339.7 mW (estimate) | top-ir-3 |
-| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 2.00 | top-route-9 |
-| top router faults | 0 | 0 | top-route-9 |
-| top sign-off | SIGNOFF PASS | not finished | top-signoff-5 |
-| SLVT share | 25% | 11.1% partition, 19.9% top | part-route-2, top-route-9 |
-| flat timing, both levels, setup / hold | 0 ps | +7.1 / +5.4 ps | make checks on top-route-9 |
+| first flit after request | 16 cycles | 13 (15 at two lanes) | top-signoff-7, bench |
+| local read | 4 cycles | 3 | top-signoff-7, bench |
+| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-7, goals |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | part-signoff-4 |
+| partition setup / hold, SS..FF | 0 ps | +9.8 / +7.8 ps | part-signoff-4 |
+| partition outline, utilization | 12,800 um2, 64% | 12,721 um2, 64.0% | part-signoff-4 |
+| partition static drop | 0.6% | 0.38% VDD, 0.25% VSS (estimate) | part-signoff-4, part-signoff-3 |
+| partition power at the workload | | 35.8 mW (estimate) | part-signoff-4 |
+| top sign-off | SIGNOFF PASS | 28 checks pass, goal `outline_aspect` errs (pending) | top-signoff-7 |
+| top setup / hold, SS..FF | 0 ps | +41.9 / +6.2 ps | top-signoff-7 |
+| top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-signoff-7 |
+| both levels' drop added | 2.4% | 2.04% VDD_SW, 1.84% VSS (estimate) | part-signoff-4, top-signoff-7 |
+| top power at the workload | | 339.7 mW (estimate) | top-signoff-7 |
+| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 633.96 / 316.98 = 2.000 | top-signoff-7 |
+| top DRC beyond a stock block's, LVS | 0, pass | 0, pass | top-signoff-7 |
+| mutants caught | 85% | 27 of 30 partition, 29 of 30 top | part-signoff-4, top-signoff-7 |
+| SLVT share | 25% | 10.9% partition, 19.9% top, 14.6% block | make checks on top-route-10 |
+| flat timing, both levels, setup / hold | 0 ps | +7.1 / +8.2 ps | make checks on top-route-10 |
+| power-off simulation, final netlists | pass | pass: 5 gets in flight on each partition, 4 offered while off, 48 in all | make checks on top-route-10 |
+| CI, full-size flow at both levels | 180 min | 160 min 11 s, pass | ci-2 |
 
-Figures come from the runs named: the partition's layout at commit a89676b
-(part-route-2) and its sign-off at ce72de1; the top's layout and sign-off at
-9147bc0 (top-route-9, top-ir-3). runs/runs.csv holds every run and runs/*.rst the records. Timing
-and power figures that touch the banks and register files rest on their
-typical-only views and are estimates.
+Every figure comes from the clean-checkout run at commit 8d2e98e (part-route-2
+and top-route-10, whose databases are byte for byte those of the working
+build) unless the table names another run. runs/runs.csv holds every run and
+runs/*.rst the records. Timing and power figures that touch the banks and
+register files rest on their typical-only views and are estimates.
 
 Sizes: partition die 141.9 x 89.6 um (core 139.8 x 87.5 um, 64.0% utilized);
-top die and core 634.0 x 317.0 um (200,953 um2, width over height 2.0, 54%
-utilized with macros).
+top die 634.0 x 317.0 um (200,953 um2, width over height 2.0, 53.7% utilized
+with macros), 94,895 cells placed at the top.
 
 ## Power grid
 
@@ -61,30 +67,26 @@ the expected drop, runs/top-grid-1.rst the steps.
 
 ## Open
 
-- The top's whole sign-off on top-route-9 (top-signoff-5, at commit 47dd96e)
-  was running when this README was written: lock, size, structure, design,
-  equiv, rtl, bench, coverage, mutants, gatesim, placement, crossings and power
-  had passed; timing, DRC, LVS, routing, grid, ir and the rest had not
-  reported. top-signoff-2 is the last whole top run that finished; its timing,
-  DRC and LVS passed on the earlier grid. So the top is not signed off.
-- CI runs the bench with coverage and mutants on both levels (`make ci`, 9
-  minutes 10 seconds from a fresh clone at commit 62f5799). The full-size
-  flow, early sign-off, routed layout checks and equivalence of both levels
-  are in `make ci-full`, which has not been seen to pass from a clean checkout
-  and is not yet what CI runs.
-- Mutants that survive: the partition's lane data clock-gate enables, the
-  reorder read enable, the credit-loss term of the pick and the pick's
-  `pick_src` load; at the top, the reorder write clock and the pick read
-  timing. Each was argued unobservable at the ports, without a test that
-  kills it or a proof of equivalence, and stays a miss.
-- The hand-off views (`make handoff`) and release 1.0 are not yet made.
+- The top's goal `outline_aspect` (signoff/pending): the locked formula names
+  figures that the sign-off does not produce. The outline meets the
+  requirement; the limit needs the figure names `die_width_um` and
+  `die_height_um`. Until then the top's verdict is OPEN.
+- CI takes 160 minutes, over the 120 minute aim: the top's layout checks run
+  after the other steps one at a time and take about 110 minutes of it
+  (runs/ci-2.rst).
+- Mutant survivors that stay misses (`make check-mutants` fails on them): the
+  partition's lane data clock-gate enables (8, 109) and the top's reorder
+  register file written on the falling edge (17). No bench run tells them
+  apart and the equivalence checker found no answer. Three others are proved
+  equivalent and one is killed (doc/spec.rst, Mutant survivors).
+- Release 1.0 (a run with the release bars) has not been made.
 
 ## Use
 
-- `make ci`: the landing check, the bench with its coverage and mutants on
-  both levels through the sign-off command. `make ci-full`: the full-size flow
-  through routing, early sign-off, layout checks, floorplan checks and
-  equivalence.
+- `make ci`: the landing check that `.ci/run` runs, the bench with its
+  coverage and mutants on both levels, the full-size flow through routing,
+  early sign-off, the layout checks, floorplan and scan checks and
+  equivalence of both levels. `make ci-quick`: the bench alone.
 - `make bench`, `make bench-lanes2`, `make bench-random-start`: the bench in the
   simulator.
 - `make part-final`, `make top-final`, `make top-gds`: the layout stages;
@@ -93,6 +95,9 @@ the expected drop, runs/top-grid-1.rst the steps.
   project's own checks (`make checks`: floorplan, chains, clamps, SLVT, scan
   shift, power-off simulation, flat timing, bump feed list, lane count);
   `make equiv-part`, `make equiv-top`: equivalence of the final netlists;
+  `make handoff`: the hand-off views of both levels in build/handoff, each
+  read back once (doc/integration.rst); `make check-mutants`: the tests and
+  proofs of the mutant survivors;
   `make model`: the protocol models, outside CI. They need Debian's rumur
   (`apt-get install rumur`); without it the target stops and says so.
 
