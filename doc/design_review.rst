@@ -118,10 +118,10 @@ First review
        ``lane_rsp_data`` registered within 60 ps of the pins. The top's
        first routing (top-route-1) still missed by 274 ps, so the line is now
        registered at the group's edge, one cycle more for every remote read.
-     - The top's sign-off slack check on top-route-5 (every mode and
-       corner met, top-signoff-2), and ``make check-flat-timing`` across both
-       levels on top-route-9 and part-route-2 (slow setup +7.1 ps, fast hold
-       +5.4 ps worst over the whole design). The partition registers the line
+     - The top's sign-off slack check on top-route-10 (every mode and
+       corner met, top-signoff-7), and ``make check-flat-timing`` across both
+       levels on top-route-10 and part-route-2 (slow setup +7.1 ps, fast hold
+       +8.2 ps worst over the whole design). The partition registers the line
        22.1 ps after its pins (part-route-2).
    * - DR-10
      - Partition 0's FIFO holds r1 (bank 2) and then r2 (bank 5). Partition
