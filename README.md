@@ -80,10 +80,12 @@ the expected drop, runs/top-grid-1.rst the steps.
   apart and the equivalence checker found no answer. Three others are proved
   equivalent and one is killed (doc/spec.rst, Mutant survivors).
 - Release 1.0 (a run with the release bars) has not been made.
-- Points where the RTL and *Dakar-RGR interface* need a decision, listed
-  there: a local access or a get can complete its handshake at the edge where
-  its reset asserts and be dropped; credits that arrive in the two edges
-  before the clamps open at power-up are counted while `ret<p>_up` reads 0.
+- Two points of the RTL need a decision. A local access or a get can complete
+  its handshake at the edge where its reset asserts and be dropped, which
+  *Dakar-RGR interface* (Resets) states as lost. Credits that arrive in the
+  two edges before the clamps open at power-up are counted while `ret<p>_up`
+  still reads 0, where the interface (Return link and credits) says they are
+  ignored; it matters only if the network breaks its rule of sending none.
   The RTL is frozen and unchanged.
 
 ## Use
