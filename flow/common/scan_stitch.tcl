@@ -16,14 +16,7 @@ if {$scan_port_edge eq "south"} {
   error "scan_stitch: scan_port_edge is south or west, not '$scan_port_edge'"
 }
 
-proc scan_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
+source flow/common/scan_chain.tcl
 
 # The clock port behind a flop, back through buffers, inverters and clock gates
 proc clock_port {inst} {
@@ -115,48 +108,7 @@ dict for {clock chains} $groups {
     set back [lsort -integer -decreasing -index 1 [lrange $share $half end]]
     set stages [lmap flop [concat $out $back] { lindex $flop 2 }]
 
-    # A chain that ended on a synchronizer's first stage would be timed as a crossing.
-    set last [lindex $stages end]
-    if {$last ne "" && [regexp {(meta|stage\[0\])} [$last getName]]} {
-      set stages [linsert [lrange $stages 0 end-1] end-1 $last]
-    }
-
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $scan_in connect $previous
-    }
-    foreach flop $stages {
-      [$flop findITerm SI] connect $previous
-      set previous [scan_net [$flop findITerm QN] "[$flop getName]_scan"]
-    }
-
-    # The scan output is tied low in the RTL: drop the tie and drive the port
-    # from the last flop.
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$scan_out getNet]
-    if {$tied ne "NULL"} {
-      $scan_out disconnect
-      set drivers {}
-      set loads [llength [$tied getBTerms]]
-      foreach iterm [$tied getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend drivers [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {$loads == 0} {
-        foreach driver $drivers {
-          odb::dbInst_destroy $driver
-        }
-        odb::dbNet_destroy $tied
-      }
-    }
-    $scan_out connect $previous
-    dict set order $chain $stages
-    puts "scan_stitch: chain $chain has [llength $stages] flops"
+    dict set order $chain [stitch_chain $chain $stages]
   }
 }
 

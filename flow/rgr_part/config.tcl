@@ -7,6 +7,8 @@ if {[info exists ::env(PART_BUILD)]} {
 set netlist $build_dir/synth/$design.v
 set sdc_func constraints/$design.func.sdc
 
+source flow/common/layout.tcl
+
 # PLATFORM
 set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
@@ -158,19 +160,5 @@ proc write_reports {stage {folder reports}} {
   report_clock_latency -digits 1 >> $reports/clock.txt
   report_design_area >> $reports/summary.txt
   report_cell_usage -verbose > $reports/cells.txt
-
-  # Threshold mix, taps and fill left out
-  set counts {L 0 R 0 SL 0}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
-      dict incr counts $vt
-    }
-  }
-  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
-  set vt_file [open $reports/vt.txt w]
-  dict for {vt count} $counts {
-    puts $vt_file [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
-  }
-  close $vt_file
+  report_vt_mix $reports/vt.txt
 }

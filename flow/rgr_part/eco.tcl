@@ -31,10 +31,7 @@ write_reports final routed
 # place are kept, so that the wires of every net on a new, resized or moved
 # cell can be taken up before the incremental route.
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_places $block]
 
 # Hold cells placed on estimates give the lane data registers more hold than
 # extraction shows they need, out of setup. The last round keeps 1 ps of hold
@@ -45,28 +42,8 @@ set hold_margin 1
 repair_timing -setup -setup_margin 0
 repair_hold
 detailed_placement
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
+set rerouted [unroute_changed $block $before]
+puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
@@ -78,12 +55,7 @@ for {set pass 2} {$pass <= 4 && [detailed_route_num_drvs] > 0} {incr pass} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt -verbose 1
 }
 set violations [detailed_route_num_drvs]
-set fillers {}
-foreach vt $vts {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
+fill_rows $vts
 check_placement
 
 save_stage final
@@ -91,7 +63,7 @@ write_netlist final
 
 set summary [open $reports/route.txt w]
 puts $summary "router violations $violations"
-puts $summary "nets routed again [dict size $touched]"
+puts $summary "nets routed again $rerouted"
 close $summary
 if {$violations == 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -51,21 +51,7 @@ report_tns -digits 1 >> $reports/summary.txt
 report_worst_slack -min -digits 1 >> $reports/summary.txt
 report_design_area >> $reports/summary.txt
 report_cell_usage -verbose > $reports/cells.txt
-
-# Threshold mix, taps and fill left out
-set counts {L 0 R 0 SL 0}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
-    dict incr counts $vt
-  }
-}
-set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
-set summary [open $reports/vt.txt w]
-dict for {vt count} $counts {
-  puts $summary [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
-}
-close $summary
+report_vt_mix $reports/vt.txt
 
 save_stage place
 

@@ -35,15 +35,7 @@ for {set pass 2} {$pass <= 4 && [detailed_route_num_drvs] > 0} {incr pass} {
 }
 set violations [detailed_route_num_drvs]
 
-# FILL
-# Every row is filled and the taps stay, as the kit's rules want.
-# Each threshold has fillers of its own implant.
-set fillers {}
-foreach vt $vts {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
+fill_rows $vts
 check_placement
 
 save_stage route

@@ -11,6 +11,8 @@ set netlist [setting TOP_NETLIST build/rgr_top/synth/rgr_top.v]
 set part_lef [setting PART_LEF build/rgr_part/views/rgr_part.lef]
 set part_lib [setting PART_SLOW_LIB build/rgr_part/views/rgr_part_slow.lib]
 
+source flow/common/layout.tcl
+
 # PLATFORM
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -201,19 +203,5 @@ proc write_top_reports {reports} {
   report_design_area >> $reports/summary.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
   write_failing_paths $reports/failing.tsv
-
-  # Threshold mix, taps and fill left out
-  set counts {L 0 R 0 SL 0}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
-      dict incr counts $vt
-    }
-  }
-  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
-  set vt_file [open $reports/vt.txt w]
-  dict for {vt count} $counts {
-    puts $vt_file [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
-  }
-  close $vt_file
+  report_vt_mix $reports/vt.txt
 }

@@ -28,7 +28,7 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   }
 }
 
-set touched {}
+set rerouted 0
 if {$extracted} {
   write_top_reports $reports/routed
 
@@ -37,10 +37,7 @@ if {$extracted} {
   # that the wires of every net on a new, resized or moved cell are taken up before the
   # incremental route.
   remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
+  set before [cell_places $block]
 
   # No design repair here: on extracted wires it buffers about 120 nets again, puts the buffers
   # into the crowded pin channels and leaves the router 46 faults. Slew and load were repaired on
@@ -73,25 +70,8 @@ if {$extracted} {
   set_dont_use $delay_cells
   follow_columns
   detailed_placement
-
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $touched] nets routed again"
+  set rerouted [unroute_changed $block $before]
+  puts "eco: $rerouted nets routed again"
   global_route -end_incremental
 }
 
@@ -101,12 +81,7 @@ if {$extracted} {
   if {[detailed_route_num_drvs] > 0} {
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
   }
-  set fillers {}
-  foreach vt {L R SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  global_connect
+  fill_rows {L R SL}
   set violations [detailed_route_num_drvs]
 } else {
   # The routed stage's count stands, with its report.
@@ -119,7 +94,7 @@ save_stage eco
 
 set summary [open $reports/route.txt w]
 puts $summary "router violations $violations"
-puts $summary "nets routed again [dict size $touched]"
+puts $summary "nets routed again $rerouted"
 close $summary
 if {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   write_spef $build_dir/eco/rgr_top.spef

@@ -33,10 +33,7 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_fas
 # (scan_in[34] -1.3 ps there against +2.2 ps here, lp_wdata[245] +2.4 against +5.4), so every end
 # under 8 ps is padded to 8 ps and no further. Only delay cells are added.
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [cell_places $block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG* BUF*}
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 global_route -start_incremental
@@ -44,26 +41,8 @@ free_columns
 repair_timing -hold -hold_margin 8 -hold_missed_only -skip_buffer_removal -skip_size_down
 follow_columns
 detailed_placement
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "hold: [dict size $touched] nets routed again"
+set rerouted [unroute_changed $block $before]
+puts "hold: $rerouted nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
@@ -71,12 +50,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $repor
 if {[detailed_route_num_drvs] > 0} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
 }
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
+fill_rows {L R SL}
 set violations [detailed_route_num_drvs]
 check_placement
 
@@ -85,7 +59,7 @@ write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $build_dir/fi
 
 set route [open $reports/route.txt w]
 puts $route "router violations $violations"
-puts $route "nets routed again [dict size $touched]"
+puts $route "nets routed again $rerouted"
 close $route
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -45,14 +45,7 @@ if {[detailed_route_num_drvs] > 0} {
 }
 set violations [detailed_route_num_drvs]
 
-# FILL
-# Every row is filled, with fillers of each threshold's own implant.
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
+fill_rows {L R SL}
 check_placement
 
 save_stage route
