@@ -14,10 +14,10 @@ $(BUILD)/stamps/part_%.odb.sha: $(PART)/%/rgr_part.odb FORCE
 	$(STAMP) $@ $<
 
 $(BUILD)/stamps/part_flow_%.sha: FORCE
-	$(STAMP) $@ $(PART_FLOW)/config.tcl $(PART_FLOW)/$*.tcl $(PART_FLOW_COMMON_$*)
+	$(STAMP) $@ $(PART_FLOW)/config.tcl flow/common/layout.tcl $(PART_FLOW)/$*.tcl $(PART_FLOW_COMMON_$*)
 
 PART_FLOW_COMMON_scan := flow/common/scan_swap.tcl
-PART_FLOW_COMMON_place := flow/common/scan_stitch.tcl
+PART_FLOW_COMMON_place := flow/common/scan_stitch.tcl flow/common/scan_chain.tcl
 
 define part_stage
 	mkdir -p $(@D)
@@ -68,7 +68,10 @@ $(PART)/final/rgr_part.odb: $(BUILD)/stamps/part_route.odb.sha $(BUILD)/stamps/p
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 PART_GDS_INPUTS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PART)/final/rgr_part.gds: $(BUILD)/stamps/part_final.odb.sha flow/common/stream.py
+$(BUILD)/stamps/stream.sha: FORCE
+	$(STAMP) $@ flow/common/stream.py
+
+$(PART)/final/rgr_part.gds: $(BUILD)/stamps/part_final.odb.sha $(BUILD)/stamps/stream.sha
 	klayout -zz -rd def_file=$(PART)/final/rgr_part.def -rd lefs="$(PART_LEFS)" -rd gds="$(PART_GDS_INPUTS)" \
 	  -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd black_boxes=fakeregfile_128x64 -rd out=$@ \
 	  -r flow/common/stream.py > $(PART)/final/stream.log 2>&1 || (tail -5 $(PART)/final/stream.log; exit 1)

@@ -28,10 +28,10 @@ $(BUILD)/stamps/top_%.odb.sha: $(TOP)/%/rgr_top.odb FORCE
 	$(STAMP) $@ $<
 
 $(BUILD)/stamps/top_flow_%.sha: FORCE
-	$(STAMP) $@ $(TOP_FLOW)/config.tcl $(TOP_FLOW)/$*.tcl $(TOP_FLOW_EXTRA_$*)
+	$(STAMP) $@ $(TOP_FLOW)/config.tcl flow/common/layout.tcl $(TOP_FLOW)/$*.tcl $(TOP_FLOW_EXTRA_$*)
 
 TOP_FLOW_EXTRA_scan := flow/common/scan_swap.tcl
-TOP_FLOW_EXTRA_place := $(TOP_FLOW)/scan_stitch.tcl tools/top_hooks.tcl
+TOP_FLOW_EXTRA_place := $(TOP_FLOW)/scan_stitch.tcl flow/common/scan_chain.tcl tools/top_hooks.tcl
 TOP_FLOW_EXTRA_cts := tools/top_hooks.tcl
 TOP_FLOW_EXTRA_route := tools/top_hooks.tcl
 TOP_FLOW_EXTRA_eco := tools/top_hooks.tcl
@@ -89,7 +89,7 @@ TOP_GDS_INPUTS = $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a
                  $(BUILD)/rgr_part/final/rgr_part.gds
 
 $(TOP)/final/rgr_top.gds: $(BUILD)/stamps/top_final.odb.sha $(BUILD)/stamps/top_part_gds.sha \
-                          flow/common/stream.py
+                          $(BUILD)/stamps/stream.sha
 	klayout -zz -rd def_file=$(TOP)/final/rgr_top.def -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS_INPUTS)" \
 	  -rd lyt=$(TOP_KIT)/KLayout/asap7.lyt -rd black_boxes="fakeram_256x128 fakeregfile_128x64" -rd out=$@ \
 	  -r flow/common/stream.py > $(TOP)/final/stream.log 2>&1 || (tail -5 $(TOP)/final/stream.log; exit 1)
