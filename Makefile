@@ -46,15 +46,16 @@ all: views top-views
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, then the
-# project's own checks. One whole sign-off runs at a time on a machine.
+# project's own checks. The checks run even when the top's sign-off fails, so that one run
+# gives every verdict; the target then fails. One whole sign-off runs at a time on a machine.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
 
 .PHONY: signoff signoff-part signoff-top
-signoff: signoff-part signoff-top
-	$(MAKE) checks
+signoff:
+	status=0; $(MAKE) signoff-top || status=1; $(MAKE) checks || status=1; exit $$status
 
 signoff-part: part-final part-gds part-views $(SIGNOFF_MACRO_LIBS)
 	$(SIGNOFF_LOCK) signoff run signoff/rgr_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
