@@ -1,20 +1,22 @@
 Dakar-RGR design review
 =======================
 
-Every finding of the design review of the plan is shown by a failing case
-worked through the plan or by a recomputed budget.
-
-Each row gives the failing case, the fix now in the specification or the reason
-for none, and the run that covers it. A run named ``+test=NAME`` is a run of the
+Each finding of the design review is shown by a failing case worked through
+the design or by a recomputed budget. The fix is now in the specification, or
+the row gives the reason for none. A run named ``+test=NAME`` is a run of the
 top-level testbench at the default four lanes, and ``make bench-lanes2`` runs
-every one of them at two lanes. A ``make check-*`` target is one of the checks
+all of them at two lanes. A ``make check-*`` target is one of the checks
 outside sign-off.
 
-The last column was checked against the last results recorded: the bench runs
-at four lanes on the current testbench, the runs at two lanes, made on the
-frozen RTL before the testbench's last changes, the checks outside sign-off on
-part-route-2 and top-route-9, and the run records named in the rows. Every
-named test passed there, so no row is open.
+The last column was checked against the latest recorded results:
+
+- the bench runs at four lanes on the current testbench
+- the runs at two lanes, made on the frozen RTL before the testbench's last
+  changes
+- the checks outside sign-off on part-route-2 and top-route-9
+- the run records named in the rows
+
+Every named test passed there, so no row is open.
 
 First review
 ------------
@@ -48,7 +50,7 @@ First review
        and stops at three on its unsupported-count module (also in
        ``make ci-full``).
    * - DR-3
-     - A get that starts at word 9 never reads lines 0 and 1 of its first
+     - A get that starts at word 9 does not read lines 0 and 1 of its first
        quad. The entry never gets four valid bits, the in-order reader stops
        and the partition hangs. About three gets in four start this way.
      - serious
@@ -157,15 +159,15 @@ First review
 
 The review of the budgets also found the outline, the macro areas, the pin
 counts, the grant path, the local read and the IR split sound. It estimated
-about 20,000 hold buffers on the banks' address and write-data pins, which the
-top's cell and area estimates took in. The layout of top-route-9 has 4,139 hold
-buffers, 458 of them on bank inputs. *Dakar-RGR specification*, Sizes and
-margins, gives the top's cells as placed.
+about 20,000 hold buffers on the banks' address and write-data pins, which were
+included in the top's cell and area estimates. The layout of top-route-9 has
+4,139 hold buffers, 458 of them on bank inputs. *Dakar-RGR specification*,
+Sizes and margins, gives the top's cells as placed.
 
 Second review
 -------------
 
-The revised plan was reviewed again in the same way, and six more cases were
+The revised design was reviewed again in the same way, and six more cases were
 found.
 
 .. list-table::

@@ -1,9 +1,9 @@
 Dakar-RGR integration notes
 ===========================
 
-These notes are for the tile owner who places ``rgr_top`` in the compute tile.
-The ports and their behaviour are specified in *Dakar-RGR interface*, and the
-plan with its budgets in *Dakar-RGR specification*.
+These notes cover placing ``rgr_top`` in the compute tile. The ports and their
+behaviour are specified in *Dakar-RGR interface*, and the design and its
+budgets in *Dakar-RGR specification*.
 
 Hand-off views
 --------------
@@ -24,9 +24,9 @@ record handoff-1.
      - leaves out
    * - GDS
      - ``rgr_part.gds``, ``rgr_top.gds``
-     - streamed from the final database with KLayout; the top's has the
+     - streamed from the final database with KLayout, the top's with the
        partition's GDS merged in
-     - the memories' layouts (the kit's memories ship none, so their cells are
+     - the memories' layouts (the PDK's memories ship none, so their cells are
        empty)
    * - abstract
      - ``rgr_part.lef``, ``rgr_top.lef``
@@ -36,55 +36,56 @@ record handoff-1.
      - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - written from the final database and its extraction, one corner a
        session, from the functional constraints without driving cells
-     - internal paths of the level, which are signed off with the level;
-       the area is the cell area, not the outline
+     - internal paths of the level, which are signed off with the level (the
+       area is the cell area, not the outline)
    * - netlist
      - ``rgr_part.v``, ``rgr_top.v``
      - the final database's, with scan chains, clock trees and fill
      - supply connections
    * - parasitics
      - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - extracted from the final database with the kit's rules
-     - corner spread: the kit has one set of extraction rules, so the three
-       files are the same extraction
+     - extracted from the final database with the PDK's rules
+     - corner spread (the PDK has one set of extraction rules, so the three
+       files are the same extraction)
    * - constraints
      - ``rgr_part.{func,shift}.sdc``, ``rgr_top.{func,off,shift}.sdc``
      - each mode's constraints as the timer resolves them on the final
        netlist, with propagated clocks
-     - nothing; the port budgets are tied to the register clock pins that the
-       resolution picked at the slow corner (see below)
+     - nothing, but the port budgets are tied to the register clock pins that
+       the resolution picked at the slow corner (see below)
    * - power intent
      - ``rgr_part.upf``, ``rgr_top.upf``
      - copied from ``upf/``
      - nothing
 
-The memories are the kit's ``fakeram_256x128`` and ``fakeregfile_128x64``,
+The memories are the PDK's ``fakeram_256x128`` and ``fakeregfile_128x64``,
 which have only typical timing views and no layout. Every timing figure that
 rests on them is an estimate with a 10% derate on the macros.
 
 The readback runs these sessions:
 
-- each abstract is read by the router's LEF reader and each timing model by
+- Each abstract is read by the router's LEF reader and each timing model by
   the timer, and their signal pins are compared (1,310 for the partition and
-  4,102 for the top, none missing on either side);
-- the partition is timed alone from its netlist, parasitics and constraints at
-  the slow and fast corners in ``func`` and ``shift``;
-- the top is timed in each mode at the slow and fast corners twice, once with
+  4,102 for the top, none missing on either side).
+- The partition is timed alone from its netlist, parasitics and constraints at
+  the slow and fast corners in ``func`` and ``shift``.
+- The top is timed in each mode at the slow and fast corners twice, once with
   the partition's timing models and once flat with both netlists and their
-  parasitics;
-- each GDS is read by KLayout, its outline compared with the abstract, and the
-  placements of the partitions and memories counted;
-- each power intent file is read by the layout tool onto its level's netlist,
+  parasitics.
+- Each GDS is read by KLayout, its outline compared with the abstract, and the
+  placements of the partitions and memories counted.
+- Each power intent file is read by the layout tool onto its level's netlist,
   and every domain element is looked up in the design.
 
 The constraints as resolved tie each port budget to one register's clock pin,
 the one with the mean clock arrival at the slow corner in the top-level view.
-At the fast corner the project's own constraint files choose again. On
+At the fast corner the project's constraint files choose again. On
 top-route-9 the readback's fast-corner hold at ``scan_in`` was 0.4 ps against
-5.4 ps from the project's files, and on top-route-10 it is 6.4 ps (handoff-1). The layout tool runs the UPF as a script and
-keeps the domains and isolation strategies; it does not judge supply sets or
-power states, and no tool on the build machine does, so those lines have been
-checked only by reading.
+5.4 ps from the project's files, and on top-route-10 it is 6.4 ps (handoff-1).
+
+The layout tool runs the UPF as a script and keeps the domains and isolation
+strategies. It does not check supply sets or power states, and no tool on the
+build machine does. Those parts of the UPF have been checked only by reading.
 
 Supplies
 --------
@@ -100,7 +101,7 @@ Supplies
      - always on
    * - ``VDD_SW``
      - the four partitions
-     - switched outside the die; bumps only over the partitions
+     - switched outside the die, with bumps only over the partitions
    * - ``VSS``
      - everything
      - common ground, joined in metal
@@ -108,25 +109,25 @@ Supplies
 Bumps stand on a 48 um grid centred on the die (13 columns from x = 28.98 um,
 6 rows from y = 38.49 um), supply and ground in a checkerboard. A supply bump
 whose pad centre lies over a partition is ``VDD_SW``, every other supply bump
-``VDD``. Each bump lands on the M9 straps of its net under its 16 um pad; the
-bump pins of the LEF and DEF are those strap pieces. The top's grid carries
+``VDD``. Each bump lands on the M9 straps of its net under its 16 um pad, and
+the bump pins of the LEF and DEF are those strap pieces. The top's grid carries
 the bumps' current on M8 and M9 and reaches the partitions' M6 supply pins
 through M7 straps.
 
 One third of the M7 tracks over the whole outline is left free for the tile
-network's wires: an 8 um band every 24 um, centred on each bump column and
-halfway between (the first centred at x = 4.98 um). The tile network may cross
-the block on M7 in those bands. The layout uses nothing above M7 for signals,
-and M8 and M9 carry only the grid.
+network's wires. It is an 8 um band every 24 um, centred on each bump column
+and halfway between (the first centred at x = 4.98 um). The tile network may
+cross the block on M7 in those bands. The layout uses nothing above M7 for
+signals, and M8 and M9 carry only the grid.
 
 What the chip must do
 ---------------------
 
-- The chip's power controller keeps the four-phase handshake of the interface
-  specification: it switches ``VDD_SW`` off only after ``pwr_off_req`` rises,
-  lowers ``pwr_rail_good`` before the rail leaves its range, and raises it again
-  only once the rail is good. It must be reset together with the block when both
-  ``rst_n`` and ``rrst_n`` are asserted.
+- The chip's power controller keeps the four-phase handshake of *Dakar-RGR
+  interface*, Power sequence. It switches ``VDD_SW`` off only after
+  ``pwr_off_req`` rises, lowers ``pwr_rail_good`` before the rail leaves its
+  range, and raises it again only once the rail is good. It must be reset
+  together with the block when both ``rst_n`` and ``rrst_n`` are asserted.
 - The network sends no credits while ``ret<p>_up`` is 0. After ``ret<p>_up``
   rises it grants one credit for each free slot of a source's return buffer,
   counting flits still in flight as occupied. A source must be able to grant at
@@ -147,8 +148,8 @@ positions are in the abstract.
 Test
 ----
 
-Every flip-flop is a scan flip-flop. The chains are listed in the interface
-specification: eight a partition, eight on ``clk`` in the top and one on
-``rclk``. ASAP7's scan flip-flops have only an inverted output, so a chain may
+Every flip-flop is a scan flip-flop. There are eight chains a partition, eight
+on ``clk`` in the top and one on ``rclk``, as listed in *Dakar-RGR interface*,
+Top ports. ASAP7's scan flip-flops have only an inverted output, so a chain may
 invert its data. ``pwr_off_req`` stays 0 while ``scan_mode`` is 1, so a shift
 never asks for power-off.

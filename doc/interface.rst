@@ -2,10 +2,10 @@ Dakar-RGR interface
 ===================
 
 Dakar-RGR answers remote gets from the tile's 128 KB local memory and serves the
-core's local pipeline from the same memory. This note gives everything that is
-seen at the ports of ``rgr_top`` and at the boundary of the hardened partition
-``rgr_part``, with the outcome wherever two requests meet on one address or
-resource. Cycle counts are edges of ``clk`` unless ``rclk`` is named.
+core's local pipeline from the same memory. The block is specified here at the
+ports of ``rgr_top`` and at the boundary of the hardened partition
+``rgr_part``, including the outcome wherever two requests meet on one address
+or resource. Cycle counts are edges of ``clk`` unless ``rclk`` is named.
 
 Data formats
 ------------
@@ -135,7 +135,7 @@ outside takes.
      - ``clk``
      - north
      - 40%
-     - one flit in this cycle; there is no ready
+     - one flit in this cycle, with no ready
    * - ``ret<p>_up``
      - out
      - ``clk``
@@ -281,10 +281,9 @@ once, except a fifth get (below) and a get lost to a reset (Resets).
 A source may keep at most four gets outstanding at its partition, counted from
 the edge at which the request transfers to the edge at which its last flit is
 on the return link. A request that transfers at that same edge already sees the
-slot free. A get that
-transfers while its source already has four outstanding is dropped: it gets no
-flit, and the partition sets its error flag ``fifth_get``. The link never stalls
-for it.
+slot free. A get that transfers while its source already has four outstanding
+is dropped. It gets no flit, and the partition sets its error flag
+``fifth_get``. The link does not stall for it.
 
 Return link and credits
 -----------------------
@@ -303,7 +302,7 @@ is kept.
 The partition picks the next get round-robin over the sources whose queue is not
 empty and whose credits cover every flit of their oldest get, and it takes all
 of those credits at the pick. A started get therefore never waits for credits.
-A source must be able to grant at least 32 credits, or its 2 KB gets never
+A source must be able to grant at least 32 credits, or its 2 KB gets cannot
 start.
 
 Flits leave in this order:
@@ -332,12 +331,12 @@ Local-pipeline port
 Slot ``g`` reads or writes one line of group ``g`` each cycle. Its line address
 is ``{lp_addr[11g+10:11g], g}``. A slot transfers at an edge where its
 ``lp_valid`` and ``lp_ready`` are 1. ``lp_ready`` comes from a register and is 0
-only while the local port is in reset, so the port never refuses an access in
+only while the local port is in reset. The port therefore refuses no access in
 operation.
 
 A read that transfers at edge ``t`` sets ``lp_rvalid[g]`` and ``lp_rdata`` for the
-cycle after edge ``t + 3``. A write has no response. The local slot has the
-first grant at every bank, so its timing never depends on remote traffic.
+cycle after edge ``t + 3``. A write has no response. Because the local slot has
+the first grant at every bank, its timing does not depend on remote traffic.
 
 Register port
 -------------
@@ -386,8 +385,8 @@ Power sequence
 
 The sequencer on ``clk`` owns ``drain``, the clamps (``iso_en``) and the
 partitions' reset. ``pwr_off_req`` comes from a flip-flop on ``rclk`` that keeps
-the four-phase handshake with the chip's power controller: it rises when the
-sequencer asks for power-off, and it falls only when the sequencer asks for
+the four-phase handshake with the chip's power controller. It rises when the
+sequencer asks for power-off and falls only when the sequencer asks for
 power-on and ``pwr_rail_good`` is 0. In scan test mode ``pwr_off_req`` is held at
 0, so shifting never asks for power-off.
 
@@ -417,7 +416,7 @@ power-on and ``pwr_rail_good`` is 0. In scan test mode ``pwr_off_req`` is held a
      - 1
      - open
      - released
-     - all four ``idle`` are 1, to ``ISOLATE``; a power-up write, to ``ON``
+     - all four ``idle`` are 1, to ``ISOLATE``, or a power-up write, to ``ON``
    * - 3
      - ``ISOLATE``
      - 1
@@ -464,21 +463,21 @@ power-up write in ``ISOLATE`` or ``OFF_WAIT`` is held as pending and taken in
 open after power-up and falls one cycle later. A request that waits at a closed
 clamp therefore transfers only once, after the clamps are open.
 
-The table gives the sequencer's own registers. Each partition takes ``drain``,
-its reset and its clamp enables from registers beside it, one cycle later, so
-their order is kept. The partitions' ``idle``, ``ret_up`` and error flags are
-registered once after their clamps, and ``PART_STATUS`` and the sequencer
-read those copies through one more register each. The sequencer takes ``idle``
-only after three cycles in ``DRAIN``, so an ``idle`` left over from a cancelled
-drain is never taken.
+The table gives the values of the sequencer's registers. Each partition takes
+``drain``, its reset and its clamp enables from registers beside it, one cycle
+later, so their order is kept. The partitions' ``idle``, ``ret_up`` and error
+flags are registered once after their clamps, and ``PART_STATUS`` and the
+sequencer read those copies through one more register each. The sequencer
+takes ``idle`` only after three cycles in ``DRAIN``, so an ``idle`` left over
+from a cancelled drain is not taken.
 
 A partition answers ``drain`` with ``idle``. ``idle`` is a register that is 1 only
 when ``drain`` is 1 at its edge, ``ready`` is already 0 (so ``drain`` was also 1
-one edge before), and the skid buffer, the
-descriptor queues, the lanes, the reorder buffer and the send path are empty. A
-get that transfers in the cycle in which ``drain`` arrives is answered before
-``idle`` rises. Drain waits as long as a source withholds credits for a queued
-get, and ``PART_STATUS`` then shows that partition not idle in state ``DRAIN``.
+one edge before), and the skid buffer, the descriptor queues, the lanes, the
+reorder buffer and the send path are empty. A get that transfers in the cycle
+in which ``drain`` arrives is answered before ``idle`` rises. Drain waits as
+long as a source withholds credits for a queued get, and ``PART_STATUS`` then
+shows that partition not idle in state ``DRAIN``.
 
 Partition boundary
 ------------------
@@ -562,7 +561,7 @@ counter, register or state, and says where the order is free.
        read returns the line as it stands at its grant, with every write granted
        before it and none granted after.
    * - local writes while a get of the same lines is in progress
-     - Each line of the get is read at its own grant. A get is not atomic, and
+     - Each line of the get is read at a separate grant. A get is not atomic, and
        it can return some lines from before such a write and some from after.
    * - local accesses of one line in two cycles
      - They take effect in port order. A read after a write returns the new data.
@@ -616,7 +615,7 @@ Resets
 Each reset is asynchronous in and synchronous out, through a two-stage reset
 synchronizer that samples it like data, so both its assertion and its release
 reach the logic at the second edge of the domain's clock after the pin
-changes. No port takes a transfer while the logic behind it is in reset:
+changes. No port takes a transfer while the logic behind it is in reset.
 ``req<p>_ready`` and ``lp_ready`` are 0, and ``reg_ack`` is not given.
 
 .. list-table::

@@ -116,9 +116,10 @@ start line in a quad and one to three lines. The model holds these tables:
 - the read pointer, the gather register of the entry at the read pointer, the
   macro read in flight and the aligner's previous quad.
 
-A line holds its own address, so data is checked at each step. Every get reads
-the quads whose rows equal its reorder entries. The lines of the entries in
-flight then all differ, and a line in the wrong place is always seen.
+The data of each line is its address, so data is checked at each step. Every
+get reads the quads whose rows equal its reorder entries. The lines of the
+entries in flight then all differ, and a line in the wrong place is always
+seen.
 
 .. list-table:: Sizes of the pipeline model
    :header-rows: 1
@@ -276,15 +277,15 @@ above). The others were not tried the other way.
   The model holds ``UP_RESET`` until the network has seen it, which the 16
   cycles of that state allow for. A network that misses the low phase keeps
   counting credits that the partition has lost.
-- The partition ignores credits while its own ``ret_up`` register is 0. During
-  ``UP_RELEASE`` that register is already 1, but the clamp still holds the
-  port at 0, so no credit comes.
+- The partition ignores credits while its internal ``ret_up`` register is 0.
+  During ``UP_RELEASE`` that register is already 1, but the clamp still holds
+  the port at 0, so no credit comes.
 - A get that transfers counts against its source's limit with every get
   already in the skid register, the queue or the send register, including one
   whose last flit leaves in the same cycle.
 - A power-up write in the cycle in which ``DRAIN`` sees ``idle`` may land
   either way (back to ``ON``, or pending in ``ISOLATE``). Both are safe.
-- A lane walks the reorder entries from a cursor of its own. The splitter only
+- Each lane walks the reorder entries with a separate cursor. The splitter only
   allocates entries and their masks, and a lane passes an entry without lines
   for it in one cycle. A read counts as outstanding from the lane request
   register to the lane data register. The limit equals the top FIFO depth, so
@@ -295,8 +296,8 @@ above). The others were not tried the other way.
   arrive for the next entry go through as well. The macro is read once for the
   next entry's earlier lines, in that same edge, and the next entry can be
   handed over in the cycle that this read returns. The row read is always the
-  new head, whose lines are never written, so no row is read and written in
-  one cycle, and the reader takes one entry a cycle.
+  new head, whose lines are never written. No row is therefore read and
+  written in one cycle, and the reader takes one entry a cycle.
 - An entry is freed when it is handed over and can be allocated again in the
   next cycle.
 
@@ -405,6 +406,6 @@ Not checked
 - Three gets in flight in the pipeline at two sources, and in ``make model``
   at all.
 - Arbitration between the heads of several partitions by entry cycle, the
-  local port and the register port's own handshake.
+  local port and the register port's handshake.
 - Anything of the RTL itself. The models check the rules that the RTL must
   keep, and the testbench checks the RTL.

@@ -9,8 +9,8 @@ writes four lines a cycle and always has the first grant at a bank. The block is
 built in ASAP7 and runs at 1.2 GHz.
 
 There are two levels. Four copies of the hardened partition ``rgr_part``
-(``u_part0`` to ``u_part3``) each serve 32 of the chip's 128 tiles, with a
-request link and a credit-based return link of their own. The top level
+(``u_part0`` to ``u_part3``) each serve 32 of the chip's 128 tiles and have a
+separate request link and credit-based return link. The top level
 ``rgr_top`` holds the memory as 32 single-port banks of 256 x 128 bits in four
 line-interleaved groups, the grants and read muxes of every bank, the
 local-pipeline port, the register port, the power sequencer and the clamps. The
@@ -68,7 +68,7 @@ A partition takes one request a cycle and keeps up to four gets per source.
    * - ``rgr_split``
      - Turns a get into quads. It allocates one reorder entry per quad with a
        four-bit mask of the lines that the get needs from it, and gives each
-       lane its own sequence of line reads. A lane that finishes one get goes
+       lane a separate sequence of line reads. A lane that finishes one get goes
        on to the next, and the lanes run independently.
    * - ``rgr_lane``
      - One per lane. Lane ``k`` reads the lines of the groups ``g`` with
@@ -95,7 +95,7 @@ The memory models return X on read data after a cycle without a read, and on a
 read of a register-file row that is written in the same cycle. The partition
 relies on neither. Read data is taken only in the cycle after a read, and the
 entry at the read pointer takes the lines that arrive for it from the
-write-through path, never from a read of the row being written.
+write-through path, not from a read of the row being written.
 
 Top level
 ~~~~~~~~~
@@ -139,10 +139,9 @@ Lanes and bank grants
 ~~~~~~~~~~~~~~~~~~~~~
 
 A lane sends at most one read a cycle, and the top returns its lines in request
-order, at most one a cycle. This holds because a lane has exactly one FIFO and
-only the FIFO head is offered. A later read of the same lane can never pass an
-earlier one that waits for a busy bank, even when the two read different
-groups.
+order, at most one a cycle. This holds because a lane has a single FIFO and
+only its head is offered. A later read of the same lane cannot pass an earlier
+one that waits for a busy bank, even when the two read different groups.
 
 Each bank arbiter sees the local slot and the heads of four FIFOs. The local
 slot always wins. Among remote heads the one with the oldest stamp wins, with
@@ -152,13 +151,13 @@ heads, and is held in a register beside the head. The head's bank is also kept
 one-hot in a register, and so is the local slot's. The arbiters therefore start
 from flops, and the grant path carries no stamp arithmetic. After a long local
 run on one bank the modulo comparison can order three heads in a circle, and
-the lowest partition is then granted so that the bank keeps working. The grant is
-registered at the bank's own clock edge and is the select of the read muxes in
+the lowest partition is then granted so that the bank keeps working. The grant
+is registered at the bank's clock edge and is the select of the read muxes in
 the next cycle.
 
-The local-first rule gives remote reads no bound on waiting. A slot that
-accesses one bank in every cycle holds back every remote read of that bank for
-as long as it does so, and a drain waits with it.
+The local-first rule puts no bound on the wait of a remote read. A slot that
+accesses one bank every cycle holds back all remote reads of that bank for as
+long as it does so, and a drain waits with them.
 
 Read lanes
 ~~~~~~~~~~
@@ -390,7 +389,7 @@ Column ``p`` holds, from north to south:
      - 15 high
      - 15 high
 
-The section on sizes and margins derives both columns. The outline is frozen
+Both columns are derived in Sizes and margins below. The outline is frozen
 with the RTL.
 
 Clamp channel
@@ -498,11 +497,11 @@ partitions.
 
 The first synthesis gave under half the planned cells (run part-synth-1), and
 the layout scripts now size the partition from the synthesized area. They count
-the scan flops' extra area exactly and allow 3% for repair and 2% for taps, as
-measured in the first placement, at 64% with macros. This gives a partition of
-about 138 x 88 um (run part-place-2 and later). The pitch is then 150 um, and
-2:1 would make the die 600 x 300 um. The column no longer fits in 300 um,
-because the bank group fixes 180 um of it:
+the extra area of the scan flops in full and allow 3% for repair and 2% for
+taps, as measured in the first placement, at 64% with macros. This gives a
+partition of about 138 x 88 um (run part-place-2 and later). The pitch is then
+150 um, and 2:1 would make the die 600 x 300 um. The column no longer fits in
+300 um, because the bank group fixes 180 um of it:
 
     12 + 88 + 20 + 180 + 15 = 315 um
 
@@ -510,11 +509,11 @@ The die is therefore 315 um high and 630 um wide, and the spare width goes to
 the margins at the east and west edges. The lane strip is held at 20 um, which
 is the least that its clamps and FIFOs need (estimate).
 
-The plan gave the top about 35,000 cells of logic and about 20,000 hold buffers
-on the banks' address and write-data pins, which need 50 ps of hold at every
-corner (both estimates). At 0.1 um² a cell that came to under 6,000 um², and
-the top is limited by wiring, not by cell area. At top-route-5 its cells took
-11,102 um² of the 200,953 um² die (top-signoff-2).
+We planned about 35,000 cells of logic for the top and about 20,000 hold
+buffers on the banks' address and write-data pins, which need 50 ps of hold at
+every corner (both estimates). At 0.1 um² a cell that came to under
+6,000 um², and the top is limited by wiring, not by cell area. At top-route-5
+its cells took 11,102 um² of the 200,953 um² die (top-signoff-2).
 
 Cell counts
 ~~~~~~~~~~~
@@ -554,11 +553,10 @@ the top of top-route-5, where top-signoff-2 counted 95,636 cells, it held
 and the top about 59,900 over it. Each level synthesizes to under 40,000
 cells, well inside the about 110,000 that the sign-off takes in one level.
 
-The partition's registers came out as planned, 7,091 against the 7,000 to
-8,000 of the plan (part-synth-1). Its storage is in the nine register files,
-not in flip-flops, with the reorder buffer's 65,536 bits and the descriptor
-queue's 8,192 bits. The registers split by unit as synthesis's register list
-gives them.
+The partition's registers came out as planned, 7,091 against 7,000 to 8,000
+(part-synth-1). Its storage is in the nine register files, not in flip-flops,
+with 65,536 bits in the reorder buffer and 8,192 bits in the descriptor queue.
+The table splits the registers by unit as synthesis lists them.
 
 .. list-table:: Partition registers after synthesis
    :header-rows: 1
@@ -627,7 +625,7 @@ where the estimate, with its 7,000 to 8,000 registers, left room for about
 Layout adds 6,563 cells, or 23%. The buffers are 2,813 hold buffers, 1,218
 port buffers, 614 repair buffers and 273 clock tree buffers, counted by their
 instance names in the final netlist. Repair adds a net 1,010 inverters, and
-placement gives every tied pin a tie cell of its own (594 more). The hold
+placement gives each tied pin a separate tie cell (594 more). The hold
 buffers sit on the register files' inputs (1,174, mostly write data), on scan
 inputs where one flop feeds the next one's scan input directly (1,067) and on
 register and gate inputs (572). The register files' hold times come from their
@@ -691,21 +689,21 @@ data into the partitions, 2,048 wires of up to 650 um, or about six a wire.
 Another 8,531 drive bank inputs, 7,683 of them the write data, which fans out
 from each slot to the eight banks of its group over 180 um. Of the rest, 4,936
 drive output ports, 1,151 other partition inputs and 1,738 scan inputs only,
-and 27,610 drive the top's own gates, registers and clock pins.
+and 27,610 drive gates, registers and clock pins in the top.
 
-The plan's 35,000 cells were logic, and the review's 20,000 hold buffers were
-the only buffering that it allowed for. Layout puts repeaters and repair
-buffers in their place. Hold buffers came to 4,139. Of these, 1,525 are on scan inputs, 992 on
-output ports (785 of them on ``ret2_flit``), 946 on register inputs, 458 on
-bank inputs, 39 on partition inputs and 179 on gates. The banks need far fewer
-than estimated, because their write data and addresses already reach the eight
-banks of their group through fanout trees of up to 14 and 7 buffers, and most
-bank pins meet their 50 ps of hold without a hold buffer. That hold time and
-the bank read path come from the banks' typical-only view, so the buffer
-counts at the banks are estimates.
+The estimate of 35,000 cells covered logic only, and the 20,000 hold buffers
+from the design review were the only buffering that it allowed for. Layout
+puts repeaters and repair buffers in their place. Hold buffers came to 4,139,
+with 1,525 on scan inputs, 992 on output ports (785 of them on ``ret2_flit``),
+946 on register inputs, 458 on bank inputs, 39 on partition inputs and 179 on
+gates. The banks need far fewer than estimated, because their write data and
+addresses already reach the eight banks of their group through fanout trees of
+up to 14 and 7 buffers, and most bank pins meet their 50 ps of hold without a
+hold buffer. That hold time and the bank read path come from the banks'
+typical-only view, so the buffer counts at the banks are estimates.
 
-In short, the block is smaller than estimated because the partitions are.
-Their registers match the plan, their storage is in macros, and their other
+The block is smaller than estimated because the partitions are. Their
+registers match the estimate, their storage is in macros, and their other
 cells come to about half of what the estimate allowed for. The top is larger,
 almost entirely by the buffers that layout puts on the long wires between the
 banks, the partitions and the edges.
@@ -828,11 +826,11 @@ synthesis.
 
 The table leaves out the skew between the bank's clock pin and the lane
 register, which the top's clock tree must keep near zero. With RVT repeaters
-and muxes the path misses by about 100 ps (estimate). To keep it, lane ``k``'s
-pins lie in the ``k``-th quarter of the partition's south edge, each requester's last mux
-level sits at its region's edge nearest the partition, the crossing runs on M6
-and M7 with LVT repeaters, and the partition registers ``lane_rsp_data``
-within 60 ps of its pins.
+and muxes the path misses by about 100 ps (estimate). To close the path, lane
+``k``'s pins lie in the ``k``-th quarter of the partition's south edge, each
+requester's last mux level sits at its region's edge nearest the partition,
+the crossing runs on M6 and M7 with LVT repeaters, and the partition registers
+``lane_rsp_data`` within 60 ps of its pins.
 
 At two lanes a lane's data comes from two groups and is joined by an OR gate
 near the receiving partition. The gate costs about 15 ps of the slack
@@ -852,8 +850,8 @@ A get's first flit must be on the return link within 16 cycles of its request
 when nothing else runs. The worst case is a get of at least 32 words that does
 not start on a quad, because flit 0 then needs all of quad 1. At two lanes it
 is worst when the get starts in line 0 or 1 of its quad, so that one lane has
-two lines of quad 0 to read. The table gives the edge, counted from the edge
-at which the request transfers, at which each register loads.
+two lines of quad 0 to read. The table gives the edge at which each register
+loads, counted from the edge at which the request transfers.
 
 .. list-table:: First flit, no contention
    :header-rows: 1
@@ -909,9 +907,10 @@ at which the request transfers, at which each register loads.
 
 At two lanes each lane reads two lines of a quad. Quad 0 completes one
 cycle later and quad 1 two cycles later than at four lanes. The group read
-register, built since the top's first routing missed the bank read path, adds
+register, added after the top's first routing missed the bank read path, adds
 one cycle to both columns. Two lanes therefore meet the limit with one cycle
 to spare.
+
 A get that starts on a quad needs only quad 0 for its first flit and is
 faster. The bench reports the worst count over all start offsets as
 ``FIGURE first_flit_cycles``.
@@ -952,11 +951,10 @@ lane that reads every cycle needs 5 reads outstanding. A window of 4 would cap
 the lane at 4/5 of a line a cycle, or 80%.
 
 We allow 8 reads outstanding per lane (``LANE_OUTSTANDING``). This covers the
-loop, and the 3 reads beyond it keep the
-FIFO filled while its head waits for a bank. A read leaves the FIFO at its
-grant, before its data returns, and the FIFO never holds more than the lane's
-outstanding reads. A depth of 8 (``LANE_FIFO_DEPTH``)
-therefore never overflows, and the FIFO needs no ready.
+loop, and the 3 reads beyond it keep the FIFO filled while its head waits for
+a bank. A read leaves the FIFO at its grant, before its data returns, so the
+FIFO holds no more than the lane's outstanding reads. A depth of 8
+(``LANE_FIFO_DEPTH``) therefore cannot overflow, and the FIFO needs no ready.
 
 Throughput
 ~~~~~~~~~~
@@ -979,11 +977,12 @@ In the workload run all four partitions stream 2 KB gets at random word
 addresses from all their sources, while the local pipeline reads four
 consecutive lines every cycle. The local stream then takes the banks of all
 groups in turn, one bank further each cycle. At four lanes a remote lane also
-moves one bank a cycle through its group, so a lane that meets the local
-stream loses one cycle and then stays one bank behind it until its next get.
-At two lanes a lane reads each of its groups every other cycle and moves at
-half the speed of the local stream, which overtakes it and can collide again,
-so the margin is smaller there. The workload run gives the measured figure.
+moves one bank a cycle through its group. A lane that meets the local stream
+therefore loses one cycle and then stays one bank behind it until its next
+get. At two lanes a lane reads each of its groups every other cycle and moves
+at half the speed of the local stream, which overtakes it and can collide
+again. The margin is smaller there. The workload run gives the measured
+figure.
 
 Random local reads would break the goal. Each remote head then finds its bank
 taken by the local slot one cycle in eight, and a lane moves at most 7/8 of a
@@ -1000,33 +999,33 @@ IR drop
 
 The static drop must stay within 3% of the supply at 1.25 times the power of
 the peak workload. Static drop is linear in current, so this is 2.4% at the
-workload itself, and sign-off measures the drop at the workload's power. The drops of the two
-levels add along the path from bump to cell. We give 1.8% to the top, which
-carries the bump mesh, the long strap runs with a third of M7 gone and the
-banks, and 0.6% to a partition, whose own grid spans at most 150 x 95 um. Both
-are locked as limits.
+workload itself, and sign-off measures the drop at the workload's power. The
+drops of the two levels add along the path from bump to cell. We give 1.8% to
+the top, which carries the bump mesh, the long strap runs with a third of M7
+gone and the banks, and 0.6% to a partition, whose grid spans at most
+150 x 95 um. Both are locked as limits.
 
 Each macro is counted as accessed every cycle. The 32 banks at 4.0 mW draw
 128 mW from ``VDD``. The 36 register files at 1.5 mW draw 54 mW from
 ``VDD_SW``, 13.5 mW per partition. The cells' power comes from the workload's
-activity. The kit's memory views carry internal power tables of their own
-(6.6 mW for a register file and 3.4 mW for a bank at this clock), and the
-sign-off adds the figure above to whatever the view gives. The views that the
-sign-off reads are therefore copies without their power groups, made at build
-time, so that each macro counts exactly the figure above. With the kit's
-tables a partition counted 95.1 mW, 59 mW of it in the register files' tables
-(part-signoff-2); without them it counts 35.8 mW (part-signoff-3).
+activity. The PDK's memory views carry internal power tables (6.6 mW for a
+register file and 3.4 mW for a bank at this clock), and the sign-off adds the
+figure above to whatever the view gives. The sign-off therefore reads copies
+of the views without their power groups, made at build time, so that each
+macro counts only the figure above. With the PDK's tables a partition counted
+95.1 mW, 59 mW of it in the register files' tables (part-signoff-2). Without
+them it counts 35.8 mW (part-signoff-3).
 
 A partition's drop at the top is judged with its whole current drawn at one
 node, which the analysis joins to the middle of each of its M6 supply pins.
-The top's grid is laid out for that: both nets have an M7 strap within 0.4 um
+The top's grid is laid out for this. Both nets have an M7 strap within 0.4 um
 of each partition's middle, and M8, the only layer that carries current across
 a partition, is as wide as its spacing rule allows.
 
 The drop we expect follows from the straps. A partition draws 51 mA from two
 or three bumps, about 20 mA a bump, into a mesh whose M8 and M9 straps of one
 net cover a third and a fifth of the area, 1.2 and 2.1 ohm a square at the
-kit's 0.4 ohm a square. Spreading from a 16 um pad to the edge of a bump's
+PDK's 0.4 ohm a square. Spreading from a 16 um pad to the edge of a bump's
 48 x 48 um cell then costs about (I R / 2 pi) ln(r / a) = 5 to 6 mV, and the
 M6 and M7 path into a partition's middle 2 to 3 mV, against 12.6 mV allowed.
 The grid of top-signoff-2 had one 1.6 um strap of each net every 48 um on M8
@@ -1087,7 +1086,7 @@ One third of the M7 tracks over the whole outline is reserved for the tile
 network's wires passing over. It is an 8 um band every 24 um, over each bump
 column and halfway between, which carries neither straps nor signal wires. A
 16 um band every 48 um would cover the middle of partitions 1 and 2 or the
-whole channel between partitions 1 and 2, whatever its phase; the 24 um
+whole channel between partitions 1 and 2, whatever its phase. The 24 um
 period leaves both free.
 
 The clamps in the north channel draw ``VDD``, and the channel has no bump.
@@ -1097,9 +1096,9 @@ meet the channel's M8 ``VDD`` straps. The four partition grids are joined on
 M8 across the channels between them, and their ground joins the core grid's on
 M9 across their edges.
 
-The two outermost rows at the north and south edges hold no cells: the grid
-builder ends its M5 straps at their last via, 0.47 um inside the die, so those
-rows' rails had no via to M5.
+The two outermost rows at the north and south edges hold no cells. The M5
+straps of the grid end at their last via, 0.47 um inside the die, which leaves
+the rails of those rows without a via to M5.
 
 A partition routes up to M6. Its grid ends in ``VDD_SW`` and ``VSS`` pins on
 M6, which the top's M7 straps meet where they cross. The top routes up to M7.
@@ -1133,8 +1132,8 @@ A chain holds at most about 1,000 flops. The partition has 7,091 flops after
 synthesis (part-signoff-3), and its longest chain holds 887 in the scan shift
 check on part-route-2. The top has 7,710, of which 39 are on ``rclk``
 (top-route-9's clock tree stage), and its longest chain holds 959 in the scan
-shift check on top-route-9. The ``rclk`` flops are on a chain of their own, and
-no chain crosses between the clocks.
+shift check on top-route-9. The ``rclk`` flops are on a separate chain, and no
+chain crosses between the clocks.
 
 ``scan_mode`` opens the clamps, bypasses the reset synchronizers, holds the
 test enable of every clock gate and holds ``pwr_off_req`` at 0. In shift mode
@@ -1196,7 +1195,7 @@ Power-off simulation
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make check-power-sim`` runs the final netlists of both levels in four states,
-with the kit's cell models and no timing, through one power cycle. At the
+with the PDK's cell models and no timing, through one power cycle. At the
 power-down write every partition holds five transferred gets. One has sent six
 flits and waits for a bank that the local port reads in every cycle, and the
 others wait behind it or for credits that the network withholds. Once both are
@@ -1238,8 +1237,8 @@ while any survivor has neither.
    * - partition 10
      - a reorder register file read every cycle
      - proved equivalent on ``rgr_sram_1r1w``, with the model's unknown read
-       data taken as free; that this data never reaches a port is argued, not
-       proved
+       data taken as free (that this data never reaches a port is argued, not
+       proved)
    * - partition 111
      - the pick's source register loaded without a pick
      - proved equivalent on ``rgr_pick`` in a harness that reads the source
@@ -1250,12 +1249,12 @@ while any survivor has neither.
        covers, which is the specification's credit rule
    * - partition 8, 109
      - the lane data clock gate enabled always, or out of reset
-     - miss: no run tells them apart, and the proof found no relation between
-       the registers
+     - miss, because no run tells them apart and the proof found no relation
+       between the registers
    * - top 17
      - a reorder register file written at the falling edge
-     - miss: no run tells it apart, and the proof did not finish with an
-       answer
+     - miss, because no run tells it apart and the proof did not finish with
+       an answer
 
 RTL freeze
 ----------
