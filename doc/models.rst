@@ -29,7 +29,8 @@ one register, the queue of each source, the credit counters, the round-robin
 pick and the send register. The sequencer has every state of *Dakar-RGR
 interface*, Power sequence. The timed states last one edge, except
 ``UP_RELEASE``, which keeps the clamps closed for two edges after the partition
-leaves reset.
+leaves reset. The model adds one state, ``UP_OPEN``, for the edge between
+``UP_RELEASE`` and ``ON`` at which the clamps are already open.
 
 .. list-table:: Sizes of the message model
    :header-rows: 1

@@ -506,7 +506,9 @@ partition of about 138 x 88 um (run part-place-2 and later). The pitch is then
     12 + 88 + 20 + 180 + 15 = 315 um
 
 The die is therefore 315 um high and 630 um wide, and the spare width goes to
-the margins at the east and west edges. The lane strip is held at 20 um, which
+the margins at the east and west edges. The floorplan rounds the height up to
+a whole number of row pairs, which gives the built die of 633.96 x 316.98 um
+(200,953 um²). The lane strip is held at 20 um, which
 is the least that its clamps and FIFOs need (estimate).
 
 We planned about 35,000 cells of logic for the top and about 20,000 hold
@@ -739,7 +741,8 @@ The tightest edge is the partition's north side, with 714 pins on its
 carries the pins and stays clear of the M7 reservation. The top's router left
 hundreds of faults at pins two tracks apart (top-route-1), so the partition's
 pins stand four tracks (0.192 um) apart and 0.288 um deep (part-route-2), which
-just fits. A column of the top's north side is 154 um wide and holds the same
+just fits. A column of the top's north side is 154 um wide (the partition and the
+12 um channel, on the M5 track grid) and holds the same
 714 ports over them.
 
 The read data of the lanes crosses columns on M6 and M7. The worst cut is
@@ -1206,8 +1209,9 @@ input pins stay driven by the top. While the clamps are closed a get waits on
 each request link, which must read not-ready. Every block output, bank input
 and partition input is sampled in each cycle and must be known. After
 rail-good, reset and clamp opening, the waiting gets transfer once, and they
-and twelve more complete with correct data and CRC (48 gets in all on
-part-route-2 and top-route-9, about 13 minutes). ``POWER_SIM_VIEW=rtl`` runs
+and twelve more complete with correct data and CRC. With the twelve gets
+answered before the power-down that makes 48 gets (make checks on part-route-2
+and top-route-10, about 13 minutes). ``POWER_SIM_VIEW=rtl`` runs
 the same bench on the RTL, with every signal of the partitions forced instead.
 
 The method leaves out the partition's input pins, which the simulator merges
