@@ -4,7 +4,7 @@
 # targets, and equivalence of both levels' final netlists.
 
 CI_OUT := $(BUILD)/signoff/ci
-CI_THREADS ?= 6
+CI_THREADS ?= 4
 
 .PHONY: ci ci-quick ci-full ci-bench ci-flow ci-early ci-layout ci-checks ci-equiv ci-part-lane ci-top-lane \
         ci-top-rest ci-early-part ci-early-top ci-layout-part ci-layout-top
