@@ -698,7 +698,13 @@ from the design review were the only buffering that it allowed for. Layout
 puts repeaters and repair buffers in their place. Hold buffers came to 4,139,
 with 1,525 on scan inputs, 992 on output ports (785 of them on ``ret2_flit``),
 946 on register inputs, 458 on bank inputs, 39 on partition inputs and 179 on
-gates. The banks need far fewer than estimated, because their write data and
+gates. The cells on ``ret2_flit`` were placed by the route stage's hold
+repair on global routes. Timed at the fast corner alone on top-route-10's
+extraction, ``ret2_flit[303]`` has 91 ps of hold with three delay cells, and
+``ret0_flit[303]``, driven the same way from partition 0, has 55 ps with none.
+That repair therefore saw misses that extraction does not show. We have not
+traced which estimate caused them, and they cost area only. The banks need far
+fewer than estimated, because their write data and
 addresses already reach the eight banks of their group through fanout trees of
 up to 14 and 7 buffers, and most bank pins meet their 50 ps of hold without a
 hold buffer. That hold time and the bank read path come from the banks'
