@@ -13,6 +13,7 @@ module rgr_top_tb;
   localparam int UP_WAIT = 6;
   localparam int UP_RESET = 7;
   localparam int UP_RELEASE = 8;
+  localparam int POWER_PHASES [7] = '{DRAIN, ISOLATE, OFF_WAIT, OFF, UP_WAIT, UP_RESET, UP_RELEASE};
 
   // REGISTERS
   localparam logic [7:0] POWER_CTRL = 8'h00;
@@ -1548,6 +1549,15 @@ module rgr_top_tb;
       if (nets[p].occupied[s] != nets[p].capacity[s]) fail($sformatf("%s: buffer not full", context_text));
     endtask
 
+    // A get of the source whose buffer fill_buffer filled must not start until the buffer is freed
+    task automatic expect_buffer_full(input int p, input int s, input string run_name);
+      offer_get(p, tile_of(p, s), below(WORDS), 16);
+      step(300);
+      if (parts[p].queue[s][0].next_index != 0) fail({run_name, ": get started with its buffer full"});
+      nets[p].hold[s] = 0;
+      wait_quiet(3000, {run_name, ": full buffer freed"});
+    endtask
+
     task automatic test_credits();
       // Slow return buffers on partition 3 from the next power-up on
       power_down();
@@ -1606,11 +1616,7 @@ module rgr_top_tb;
       // Second review 4: after a power cycle only free buffer slots are granted again
       fill_buffer(3, SPARE, "credits: filling a return buffer");
       cycle_power("credits: power cycle with a full buffer");
-      offer_get(3, tile_of(3, SPARE), below(WORDS), 16);
-      step(300);
-      if (parts[3].queue[SPARE][0].next_index != 0) fail("credits: get started with its buffer full");
-      nets[3].hold[SPARE] = 0;
-      wait_quiet(3000, "credits: full buffer freed");
+      expect_buffer_full(3, SPARE, "credits");
 
       // Every source's count saturates at 63 and still covers a 2 KB get. The partitions then hold
       // credits that the network did not grant, so this comes last.
@@ -1844,6 +1850,20 @@ module rgr_top_tb;
       local_span = 2048;
     endtask
 
+    // Three resets of the given sides under busy traffic, with the registers polled throughout
+    task automatic resets_in_traffic(input bit clk_side, input bit reg_side, input int clk_cycles,
+                                     input int rclk_cycles, input string context_text);
+      busy_traffic();
+      start_polling();
+      for (int k = 0; k < 3; k++) begin
+        step(200 + below(300));
+        hold_reset(clk_side, reg_side, clk_cycles, rclk_cycles);
+        if (clk_side) wait_up(3000, context_text);
+        step(100);
+      end
+      stop_polling();
+    endtask
+
     // Sets up the given power phase, then returns with the sequencer in it
     task automatic enter_phase(input int phase, input int source);
       case (phase)
@@ -1893,20 +1913,9 @@ module rgr_top_tb;
     task automatic test_reset_clk();
       logic [31:0] value;
       int state;
-      int phases [7];
-      int full;
-      phases = '{DRAIN, ISOLATE, OFF_WAIT, OFF, UP_WAIT, UP_RESET, UP_RELEASE};
 
       // DR-7 reset_clk: rst_n alone in mid-traffic, with accesses offered from the first cycle after it
-      busy_traffic();
-      start_polling();
-      for (int k = 0; k < 3; k++) begin
-        step(200 + below(300));
-        hold_reset(1, 0, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
-        wait_up(3000, "reset_clk: mid-traffic");
-        step(100);
-      end
-      stop_polling();
+      resets_in_traffic(1, 0, RESET_CLK_CYCLES, RESET_RCLK_CYCLES, "reset_clk: mid-traffic");
       clear_traffic();
       wait_quiet(8000, "reset_clk: traffic");
       local_write_read("reset_clk: local access");
@@ -1921,12 +1930,12 @@ module rgr_top_tb;
 
       // DR-4 and second review 3: rst_n in each power phase, pwr_off_req and the clamps follow the rail
       for (int i = 0; i < 7; i++) begin
-        enter_phase(phases[i], SILENT);
+        enter_phase(POWER_PHASES[i], SILENT);
         hold_reset(1, 0, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
-        settle_on($sformatf("reset_clk: rst_n in phase %0d", phases[i]));
+        settle_on($sformatf("reset_clk: rst_n in phase %0d", POWER_PHASES[i]));
         rail_down_delay = 2;
         rail_up_delay = 2;
-        short_traffic($sformatf("reset_clk: traffic after rst_n in phase %0d", phases[i]));
+        short_traffic($sformatf("reset_clk: traffic after rst_n in phase %0d", POWER_PHASES[i]));
       end
 
       // Reset in each cycle of a register transfer
@@ -1950,32 +1959,18 @@ module rgr_top_tb;
       end
 
       // Second review 4: a source whose buffer is full at the reset gets no credits after it
-      full = SPARE;
-      fill_buffer(2, full, "reset_clk: filling a return buffer");
+      fill_buffer(2, SPARE, "reset_clk: filling a return buffer");
       hold_reset(1, 0, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
       settle_on("reset_clk: reset with a full buffer");
-      offer_get(2, tile_of(2, full), below(WORDS), 16);
-      step(300);
-      if (parts[2].queue[full][0].next_index != 0) fail("reset_clk: get started with its buffer full");
-      nets[2].hold[full] = 0;
-      wait_quiet(3000, "reset_clk: full buffer freed");
+      expect_buffer_full(2, SPARE, "reset_clk");
     endtask
 
     task automatic test_reset_reg();
       logic [31:0] value;
       int state;
-      int phases [7];
-      phases = '{DRAIN, ISOLATE, OFF_WAIT, OFF, UP_WAIT, UP_RESET, UP_RELEASE};
 
       // DR-7 reset_reg: rrst_n alone in mid-traffic; the links keep running, the next access works
-      busy_traffic();
-      start_polling();
-      for (int k = 0; k < 3; k++) begin
-        step(200 + below(300));
-        hold_reset(0, 1, 0, RRESET_RCLK_CYCLES);
-        step(100);
-      end
-      stop_polling();
+      resets_in_traffic(0, 1, 0, RRESET_RCLK_CYCLES, "reset_reg: mid-traffic");
       read_state(state, value);
       if (value !== 32'h41) fail($sformatf("reset_reg: POWER_STATUS %h after rrst_n", value));
       clear_traffic();
@@ -1984,11 +1979,11 @@ module rgr_top_tb;
       // DR-4 reset_reg: rrst_n in each power phase leaves the sequence running
       for (int i = 0; i < 7; i++) begin
         logic off_before;
-        enter_phase(phases[i], SILENT);
+        enter_phase(POWER_PHASES[i], SILENT);
         off_before = pwr_off_req;
         hold_reset(0, 1, 0, RRESET_RCLK_CYCLES);
         if (off_before && !pwr_off_req && pwr_rail_good) fail("reset_reg: pwr_off_req lost across rrst_n");
-        case (phases[i])
+        case (POWER_PHASES[i])
           DRAIN: begin
             expect_state(DRAIN, "reset_reg: drain across rrst_n");
             credit_inject[1].push_back(SILENT);
@@ -2008,8 +2003,8 @@ module rgr_top_tb;
         endcase
         rail_down_delay = 2;
         rail_up_delay = 2;
-        settle_on($sformatf("reset_reg: rrst_n in phase %0d", phases[i]));
-        short_traffic($sformatf("reset_reg: traffic after rrst_n in phase %0d", phases[i]));
+        settle_on($sformatf("reset_reg: rrst_n in phase %0d", POWER_PHASES[i]));
+        short_traffic($sformatf("reset_reg: traffic after rrst_n in phase %0d", POWER_PHASES[i]));
       end
 
       // rrst_n in each cycle of a register transfer; the abandoned access leaves no trace
@@ -2041,27 +2036,8 @@ module rgr_top_tb;
       end
     endtask
 
-    task automatic test_reset_both();
-      logic [31:0] value;
-      int state;
-
-      // DR-7 reset_both: both resets at their minimum length in mid-traffic
-      busy_traffic();
-      start_polling();
-      for (int k = 0; k < 3; k++) begin
-        step(200 + below(300));
-        hold_reset(1, 1, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
-        wait_up(3000, "reset_both: mid-traffic");
-        step(100);
-      end
-      stop_polling();
-      clear_traffic();
-      wait_quiet(8000, "reset_both: traffic");
-      local_write_read("reset_both: local access");
-
-      // Cold start from OFF clears pwr_off_req; the power controller is reset with the block
-      power_down();
-      wait_off("reset_both: off");
+    // Both resets, with the rail forced good two cycles in and frozen there until the caller frees it
+    task automatic cold_start_rail_good();
       fork
         hold_reset(1, 1, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
         begin
@@ -2071,6 +2047,22 @@ module rgr_top_tb;
           -> inputs_changed;
         end
       join
+    endtask
+
+    task automatic test_reset_both();
+      logic [31:0] value;
+      int state;
+
+      // DR-7 reset_both: both resets at their minimum length in mid-traffic
+      resets_in_traffic(1, 1, RESET_CLK_CYCLES, RESET_RCLK_CYCLES, "reset_both: mid-traffic");
+      clear_traffic();
+      wait_quiet(8000, "reset_both: traffic");
+      local_write_read("reset_both: local access");
+
+      // Cold start from OFF clears pwr_off_req; the power controller is reset with the block
+      power_down();
+      wait_off("reset_both: off");
+      cold_start_rail_good();
       rstep(3);
       if (pwr_off_req) fail("reset_both: pwr_off_req not cleared by a cold start");
       rail_frozen = 0;
@@ -2089,15 +2081,7 @@ module rgr_top_tb;
       wait_off("reset_both: off again");
       power_up();
       step(30);
-      fork
-        hold_reset(1, 1, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
-        begin
-          step(2);
-          rail_frozen = 1;
-          pwr_rail_good = 1'b1;
-          -> inputs_changed;
-        end
-      join
+      cold_start_rail_good();
       rail_frozen = 0;
       rail_up_delay = 2;
       settle_on("reset_both: cold start in UP_WAIT");
@@ -2242,28 +2226,17 @@ module rgr_top_tb;
     // time from grant to flit, and a late flit within two cycles of its rival shows the order of grants.
     task automatic bank_order_trial(input int group, input int holder, input int other, input bit with_s0,
                                     input int delay);
-      local_op_t op;
       int bank_a;
       int bank_b;
       bank_a = below(8);
       bank_b = (bank_a + 1 + below(7)) % 8;
-      op.valid = 4'b0001 << group;
-      op.write = '0;
-      op.wdata = '0;
-      op.addr = '0;
-      for (int n = 0; n < 48; n++) begin
-        op.addr[11*group +: 11] = {8'(below(256)), 3'(n < 24 ? bank_a : bank_b)};
-        local_script.push_back(op);
-      end
-      local_kind = LOCAL_SCRIPT;
-      offer_get(holder, tile_of(holder, 1), bank_word(group, bank_a), 1);
-      offer_get(holder, tile_of(holder, 2), bank_word(group, bank_b), 1);
+      hold_banks(group, bank_a, 24, bank_b, 24);
+      bank_read(holder, 1, group, bank_a);
+      bank_read(holder, 2, group, bank_b);
       step(delay);
-      if (with_s0) offer_get(other, tile_of(other, 3), bank_word(group, bank_a), 1);
-      offer_get(other, tile_of(other, 4), bank_word(group, bank_b), 1);
-      while (local_script.size() > 0) step();
-      local_kind = LOCAL_IDLE;
-      wait_quiet(400, "conflict: bank order trial");
+      if (with_s0) bank_read(other, 3, group, bank_a);
+      bank_read(other, 4, group, bank_b);
+      finish_script(400, "conflict: bank order trial");
       if (with_s0) older_first(holder, 1, other, 3);
       older_first(holder, 2, other, 4);
     endtask
@@ -2271,31 +2244,20 @@ module rgr_top_tb;
     // The other two partitions queue reads of bank a ahead of r1, so that r1 waits a few cycles while s1
     // (bank b, held by the local slot) becomes a head just behind r2. r2 must still go first.
     task automatic bank_backlog_trial(input int group, input int holder, input int other, input int delay);
-      local_op_t op;
       int bank_a;
       int bank_b;
       bank_b = below(8);
       bank_a = (bank_b + 1 + below(7)) % 8;
-      op.valid = 4'b0001 << group;
-      op.write = '0;
-      op.wdata = '0;
-      op.addr = '0;
-      for (int n = 0; n < 36; n++) begin
-        op.addr[11*group +: 11] = {8'(below(256)), 3'(bank_b)};
-        local_script.push_back(op);
-      end
-      local_kind = LOCAL_SCRIPT;
+      hold_banks(group, bank_b, 36);
       for (int p = 0; p < PARTS; p++) begin
-        if (p != holder && p != other) for (int s = 5; s < 11; s++) offer_get(p, tile_of(p, s), bank_word(group, bank_a), 1);
+        if (p != holder && p != other) for (int s = 5; s < 11; s++) bank_read(p, s, group, bank_a);
       end
       step(2);
-      offer_get(holder, tile_of(holder, 1), bank_word(group, bank_a), 1);
-      offer_get(holder, tile_of(holder, 2), bank_word(group, bank_b), 1);
+      bank_read(holder, 1, group, bank_a);
+      bank_read(holder, 2, group, bank_b);
       step(delay + 1);
-      offer_get(other, tile_of(other, 4), bank_word(group, bank_b), 1);
-      while (local_script.size() > 0) step();
-      local_kind = LOCAL_IDLE;
-      wait_quiet(400, "conflict: bank backlog trial");
+      bank_read(other, 4, group, bank_b);
+      finish_script(400, "conflict: bank backlog trial");
       older_first(holder, 2, other, 4);
     endtask
 
@@ -2303,7 +2265,6 @@ module rgr_top_tb;
     // held by the local slot) become heads together. Entered in one cycle they tie and the lower
     // partition goes first; a cycle later the other is younger.
     task automatic bank_pair_trial(input int group, input int holder, input int other, input int delay);
-      local_op_t op;
       int bank_a;
       int bank_b;
       int bank_c;
@@ -2311,23 +2272,13 @@ module rgr_top_tb;
       bank_b = below(8);
       bank_a = (bank_b + 1 + below(7)) % 8;
       bank_c = (bank_b + 1 + below(7)) % 8;
-      op.valid = 4'b0001 << group;
-      op.write = '0;
-      op.wdata = '0;
-      op.addr = '0;
-      for (int n = 0; n < 30; n++) begin
-        op.addr[11*group +: 11] = {8'(below(256)), 3'(bank_b)};
-        local_script.push_back(op);
-      end
-      local_kind = LOCAL_SCRIPT;
-      offer_get(holder, tile_of(holder, 1), bank_word(group, bank_a), 1);
-      offer_get(holder, tile_of(holder, 2), bank_word(group, bank_b), 1);
+      hold_banks(group, bank_b, 30);
+      bank_read(holder, 1, group, bank_a);
+      bank_read(holder, 2, group, bank_b);
       if (delay > 0) step(delay);
-      offer_get(other, tile_of(other, 3), bank_word(group, bank_c), 1);
-      offer_get(other, tile_of(other, 4), bank_word(group, bank_b), 1);
-      while (local_script.size() > 0) step();
-      local_kind = LOCAL_IDLE;
-      wait_quiet(400, "conflict: bank pair trial");
+      bank_read(other, 3, group, bank_c);
+      bank_read(other, 4, group, bank_b);
+      finish_script(400, "conflict: bank pair trial");
       first = (delay == 0 && other < holder) ? other : holder;
       if (first == holder) older_first(holder, 2, other, 4);
       else older_first(other, 4, holder, 2);
@@ -2338,7 +2289,6 @@ module rgr_top_tb;
     // the delays, so r2 and s1 (bank b) become heads together with r2 the older. Equal flit cycles of r1 and
     // s0 show the simultaneous grant, and the sweep must reach it for every group and ordered pair.
     task automatic bank_promotion_trial(input int group, input int holder, input int other, input int delay);
-      local_op_t op;
       int bank_a;
       int bank_b;
       int bank_c;
@@ -2346,27 +2296,17 @@ module rgr_top_tb;
       bank_c = (bank_b + 1 + below(7)) % 8;
       bank_a = (bank_b + 1 + below(7)) % 8;
       while (bank_a == bank_c || bank_a == bank_b) bank_a = (bank_a + 1) % 8;
-      op.valid = 4'b0001 << group;
-      op.write = '0;
-      op.wdata = '0;
-      op.addr = '0;
-      for (int n = 0; n < 40; n++) begin
-        op.addr[11*group +: 11] = {8'(below(256)), 3'(n < 24 ? bank_c : bank_b)};
-        local_script.push_back(op);
-      end
-      local_kind = LOCAL_SCRIPT;
-      offer_get(holder, tile_of(holder, 1), bank_word(group, bank_c), 1);
-      offer_get(holder, tile_of(holder, 2), bank_word(group, bank_b), 1);
+      hold_banks(group, bank_c, 24, bank_b, 16);
+      bank_read(holder, 1, group, bank_c);
+      bank_read(holder, 2, group, bank_b);
       step(delay);
       for (int p = 0; p < PARTS; p++) begin
-        if (p != holder && p != other) for (int s = 5; s < 8; s++) offer_get(p, tile_of(p, s), bank_word(group, bank_a), 1);
+        if (p != holder && p != other) for (int s = 5; s < 8; s++) bank_read(p, s, group, bank_a);
       end
       step(1);
-      offer_get(other, tile_of(other, 3), bank_word(group, bank_a), 1);
-      offer_get(other, tile_of(other, 4), bank_word(group, bank_b), 1);
-      while (local_script.size() > 0) step();
-      local_kind = LOCAL_IDLE;
-      wait_quiet(400, "conflict: bank promotion trial");
+      bank_read(other, 3, group, bank_a);
+      bank_read(other, 4, group, bank_b);
+      finish_script(400, "conflict: bank promotion trial");
       older_first(holder, 2, other, 4);
       if (last_get_of[holder][1] == last_get_of[other][3]) promotions_met[group][holder][other]++;
     endtask
@@ -2374,6 +2314,33 @@ module rgr_top_tb;
     function automatic int bank_word(int group, int bank);
       return 4 * ((below(256) << 5) | (bank << 2) | group) + 1 + below(3);
     endfunction
+
+    // A one-word get of partition p, source s, from a random line of one bank of the group
+    function automatic void bank_read(int p, int s, int group, int bank);
+      offer_get(p, tile_of(p, s), bank_word(group, bank), 1);
+    endfunction
+
+    // Scripts the group's local slot onto random lines of first_bank, then of then_bank
+    function automatic void hold_banks(int group, int first_bank, int first_reads, int then_bank = 0,
+                                       int then_reads = 0);
+      local_op_t op;
+      op.valid = 4'b0001 << group;
+      op.write = '0;
+      op.wdata = '0;
+      op.addr = '0;
+      for (int n = 0; n < first_reads + then_reads; n++) begin
+        op.addr[11*group +: 11] = {8'(below(256)), 3'(n < first_reads ? first_bank : then_bank)};
+        local_script.push_back(op);
+      end
+      local_kind = LOCAL_SCRIPT;
+    endfunction
+
+    // Runs the local script out, then waits for the gets
+    task automatic finish_script(input int timeout, input string context_text);
+      while (local_script.size() > 0) step();
+      local_kind = LOCAL_IDLE;
+      wait_quiet(timeout, context_text);
+    endtask
 
     function automatic void older_first(int older_part, int older_source, int younger_part, int younger_source);
       longint older_flit;
@@ -2387,11 +2354,8 @@ module rgr_top_tb;
     endfunction
 
     task automatic test_conflict();
-      local_op_t op;
-
       // The bank order sweeps make this run about 55000 cycles long
       watchdog_cycles = 120000;
-
 
       // DR-10 conflict, every group and every ordered pair of partitions. A reset at a random time before
       // each group restarts every FIFO's entry count together.
@@ -2430,19 +2394,9 @@ module rgr_top_tb;
         int hold;
         quad = below(WORDS / 16);
         hold = 4 + below(30);
-        op.valid = 4'b0001 << (k % 4);
-        op.write = '0;
-        op.wdata = '0;
-        op.addr = '0;
-        for (int n = 0; n < hold; n++) begin
-          op.addr[11*(k % 4) +: 11] = {8'(below(256)), 3'(quad % 8)};
-          local_script.push_back(op);
-        end
-        local_kind = LOCAL_SCRIPT;
+        hold_banks(k % 4, quad % 8, hold);
         offer_get(k % PARTS, tile_of(k % PARTS, random_source(k % PARTS)), 16 * quad + below(4), 16 + below(200));
-        while (local_script.size() > 0) step();
-        local_kind = LOCAL_IDLE;
-        wait_quiet(600, "conflict: DR-1 get");
+        finish_script(600, "conflict: DR-1 get");
       end
 
       // Every partition reads the same lines at once

@@ -177,16 +177,19 @@ module rgr_power_tb;
    dut.u_part``p``.lane_rsp_valid, dut.u_part``p``.lane_rsp_data, dut.u_part``p``.scan_en, \
    dut.u_part``p``.scan_mode, dut.u_part``p``.scan_in}
 
+  function automatic bit outputs_unknown();
+    return $isunknown({req_ready, ret_flit, ret_hdr, ret_valid, ret_up, lp_ready, lp_rvalid, lp_rdata, reg_ack,
+                       reg_rdata, pwr_off_req, scan_out});
+  endfunction
+
   always @(negedge clk) begin
-    if (watch && $isunknown({req_ready, ret_flit, ret_hdr, ret_valid, ret_up, lp_ready, lp_rvalid, lp_rdata,
-                             reg_ack, reg_rdata, pwr_off_req, scan_out})) begin
+    if (watch && outputs_unknown()) begin
       output_unknown++;
       if (output_unknown <= 5) begin
         $error("unknown block output while the partitions are off: ready %b valid %b up %b lp_ready %b reg_ack %b",
                req_ready, ret_valid, ret_up, lp_ready, reg_ack);
       end
-    end else if (up_again && $isunknown({req_ready, ret_flit, ret_hdr, ret_valid, ret_up, lp_ready, lp_rvalid,
-                                         lp_rdata, reg_ack, reg_rdata, pwr_off_req, scan_out})) begin
+    end else if (up_again && outputs_unknown()) begin
       output_unknown++;
       if (output_unknown <= 5) begin
         $error("unknown block output after power-up: %0d flit bits, %0d header bits, ready %b valid %b up %b",
