@@ -7,7 +7,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import CheckError, Flat, fail, read_lef_pins, read_modules, read_port_directions  # noqa: E402
+from netlist import (CLAMP, CheckError, Flat, fail, pin_directions, read_lef_pins, read_modules,  # noqa: E402
+                     read_port_directions, verdict, walk)
 
 MAX_FLOPS = 1100             # about 1,000 by the plan, with room for the stitch step's rounding
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
@@ -15,7 +16,6 @@ SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB\dx)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^(DLL|DHL)")
-CLAMP = re.compile(r"(^|[/.])g_bit\[\d+\][./]u_and$")
 PORT_BIT = re.compile(r"^(\w+)\[(\d+)\]$")
 
 
@@ -46,21 +46,7 @@ def main():
     except (CheckError, OSError, ValueError, KeyError) as error:
         fail(error)
 
-    def direction(path, pin):
-        cell = flat.cells[path]
-        if cell in boxes:
-            return box_directions.get(pin.split("[")[0])
-        return directions.get(cell, {}).get(pin)
-
-    unknown = sorted({c for c in flat.cells.values() if c not in boxes and c not in directions})
-    if unknown:
-        fail(f"no LEF for cells {' '.join(unknown[:10])}")
-
-    drivers = {}
-    for path, pins in flat.pins.items():
-        for pin, net in pins.items():
-            if direction(path, pin) == "output":
-                drivers[flat.find(net)] = (path, pin)
+    _, drivers = pin_directions(flat, directions, box_directions)
 
     def output_net(path):
         pins = flat.pins[path]
@@ -95,12 +81,7 @@ def main():
         """Scan inputs and scan outputs that a net reaches through buffers, inverters, latches and clamps."""
         stops = []
         frontier = [(net, 0)]
-        seen = set()
-        while frontier:
-            net, parity = frontier.pop()
-            if net in seen:
-                continue
-            seen.add(net)
+        for net, parity in walk(frontier, key=lambda item: item[0]):
             for bit, port_direction in flat.port_bits.get(net, []):
                 if port_direction == "output" and bit.startswith("scan_out"):
                     stops.append(("port", bit, parity))
@@ -235,12 +216,7 @@ def main():
                 out.write(f"+chain{position}_length={row['length']}\n")
                 out.write(f"+chain{position}_invert={row['invert']}\n")
 
-    for miss in misses:
-        print(f"MISS {miss}")
-    if misses:
-        print(f"FAIL chains: {len(misses)} misses")
-        sys.exit(1)
-    print("PASS chains")
+    verdict("chains", misses)
 
 
 if __name__ == "__main__":

@@ -6,9 +6,9 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist import CheckError, Flat, fail, read_lef_pins, read_modules, read_port_directions  # noqa: E402
+from netlist import (CLAMP, CheckError, Flat, fail, pin_directions, read_lef_pins, read_modules,  # noqa: E402
+                     read_port_directions, walk)
 
-CLAMP_NAME = re.compile(r"(^|[/.])g_bit\[\d+\][./]u_and$")
 PASS_CELL = re.compile(r"^(BUF|HB\dx|INV|CKINV)")
 
 
@@ -31,24 +31,10 @@ def main():
     except CheckError as error:
         fail(error)
 
-    def direction(path, pin):
-        cell = flat.cells[path]
-        if cell == args.part:
-            return part_directions.get(pin.split("[")[0])
-        return directions.get(cell, {}).get(pin)
-
-    unknown = sorted({flat.cells[p] for p in flat.cells if flat.cells[p] != args.part and flat.cells[p] not in directions})
-    if unknown:
-        fail(f"no LEF for cells {' '.join(unknown[:10])}")
-
-    drivers = {}
-    for path, pins in flat.pins.items():
-        for pin, net in pins.items():
-            if direction(path, pin) == "output":
-                drivers[flat.find(net)] = (path, pin)
+    direction, drivers = pin_directions(flat, directions, part_directions)
 
     def is_clamp(path):
-        return flat.cells[path].startswith("AND2x") and CLAMP_NAME.search(path)
+        return flat.cells[path].startswith("AND2x") and CLAMP.search(path)
 
     parts = sorted(p for p, cell in flat.cells.items() if cell == args.part)
     if not parts:
@@ -74,12 +60,7 @@ def main():
                 misses.append(f"{part}.{pin} is tied to a constant")
                 continue
             frontier = [start]
-            seen = set()
-            while frontier:
-                net = frontier.pop()
-                if net in seen:
-                    continue
-                seen.add(net)
+            for net in walk(frontier):
                 for bit, port_direction in flat.port_bits.get(net, []):
                     misses.append(f"{part}.{pin} reaches port {bit} without a clamp")
                 for load, load_pin in flat.loads.get(net, []):
@@ -107,12 +88,7 @@ def main():
             misses.append(f"clamp {clamp} has its enable tied to {enable}")
             continue
         frontier = [enable]
-        seen = set()
-        while frontier:
-            net = frontier.pop()
-            if net in seen:
-                continue
-            seen.add(net)
+        for net in walk(frontier):
             if net in part_output_nets:
                 misses.append(f"clamp {clamp} has an enable that depends on {net}, a partition output")
                 break

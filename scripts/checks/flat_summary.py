@@ -4,6 +4,9 @@ import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import verdict  # noqa: E402
+
 
 def read(path):
     with open(path) as result:
@@ -46,12 +49,7 @@ def main():
             if hold < 0:
                 misses.append(f"{mode} {corner}: flat hold slack {hold:.1f} ps, paths in {paths}")
 
-    for miss in misses:
-        print(f"MISS {miss}")
-    if misses:
-        print(f"FAIL flat timing: {len(misses)} misses")
-        sys.exit(1)
-    print("PASS flat timing")
+    verdict("flat timing", misses)
 
 
 if __name__ == "__main__":

@@ -327,6 +327,7 @@ def main():
                     over.setdefault(layer.getName(), set()).add(bterm.getName())
 
     settings = []
+    variables = {}
     for path in args.settings:
         try:
             with open(path) as script:
@@ -334,18 +335,11 @@ def main():
                     match = re.search(r"set_routing_layers\b.*-signal\s+\S+-(\$?[\w:()]+)", line)
                     if match:
                         settings.append((path, match.group(1)))
-        except OSError as error:
-            report.item(False, f"cannot read {path}: {error.strerror}")
-    variables = {}
-    for path in args.settings:
-        try:
-            with open(path) as script:
-                for line in script:
                     match = re.match(r"\s*set\s+(\w+)\s+(M\d+)\s*$", line)
                     if match:
                         variables[match.group(1)] = match.group(2)
-        except OSError:
-            pass
+        except OSError as error:
+            report.item(False, f"cannot read {path}: {error.strerror}")
     for path, layer in settings:
         layer = variables.get(layer.lstrip("$"), layer)
         found = tech.getDB().getTech().findLayer(layer)

@@ -2,6 +2,9 @@ import gzip
 import re
 import sys
 
+# The AND gate of a clamp bit, by instance name
+CLAMP = re.compile(r"(^|[/.])g_bit\[\d+\][./]u_and$")
+
 
 class CheckError(Exception):
     pass
@@ -10,6 +13,15 @@ class CheckError(Exception):
 def fail(message):
     print(f"FAIL {message}")
     sys.exit(1)
+
+
+def verdict(check, misses):
+    for miss in misses:
+        print(f"MISS {miss}")
+    if misses:
+        print(f"FAIL {check}: {len(misses)} misses")
+        sys.exit(1)
+    print(f"PASS {check}")
 
 
 def open_text(path):
@@ -413,3 +425,37 @@ class Flat:
 
     def net_of(self, path, pin):
         return self.find(self.pins[path][pin])
+
+
+# DRIVERS AND WALKS
+
+def pin_directions(flat, cell_pins, box_ports):
+    """The direction of an instance pin, from the cells' LEF pins or a box's declared ports, and
+    the driver of each net."""
+    unknown = sorted({cell for cell in flat.cells.values() if cell not in flat.boxes and cell not in cell_pins})
+    if unknown:
+        fail(f"no LEF for cells {' '.join(unknown[:10])}")
+
+    def direction(path, pin):
+        cell = flat.cells[path]
+        if cell in flat.boxes:
+            return box_ports.get(pin.split("[")[0])
+        return cell_pins.get(cell, {}).get(pin)
+
+    drivers = {}
+    for path, pins in flat.pins.items():
+        for pin, net in pins.items():
+            if direction(path, pin) == "output":
+                drivers[flat.find(net)] = (path, pin)
+    return direction, drivers
+
+
+def walk(frontier, key=lambda item: item):
+    """Items taken off the end of a frontier that the caller extends meanwhile, each key once."""
+    seen = set()
+    while frontier:
+        item = frontier.pop()
+        if key(item) in seen:
+            continue
+        seen.add(key(item))
+        yield item

@@ -1,12 +1,5 @@
 # A level's final netlist with its own parasitics and one mode's constraints, at one corner.
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(NETLIST)
-link_design $::env(TOP)
+source [file join [file dirname [info script]] link_level.tcl]
 
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -1,13 +1,6 @@
 # The power intent read by the layout tool onto the level's netlist, with each domain's elements
 # found in the design.
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(NETLIST)
-link_design $::env(TOP)
+source [file join [file dirname [info script]] link_level.tcl]
 read_upf -file $::env(UPF)
 
 set block [ord::get_db_block]
