@@ -33,6 +33,17 @@ proc unroute_changed {block before} {
   return [dict size $touched]
 }
 
+# DETAILED ROUTE
+# Each further pass starts from the wires of the one before and takes on what it left. Returns
+# the router's violations.
+proc route_in_passes {top_layer drc_report passes} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -verbose 1
+  for {set pass 2} {$pass <= $passes && [detailed_route_num_drvs] > 0} {incr pass} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -verbose 1
+  }
+  return [detailed_route_num_drvs]
+}
+
 # FILL
 # Every row is filled and the taps stay, as the kit's rules want. Each threshold has fillers of
 # its own implant.
@@ -43,6 +54,20 @@ proc fill_rows {vts} {
   }
   filler_placement $fillers
   global_connect
+}
+
+# SLACK AT EACH CORNER
+proc write_corner_slack {reports} {
+  set summary [open $reports/summary.txt w]
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+      > $reports/setup_$corner.txt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 > $reports/hold_$corner.txt
+    puts $summary [format "%-5s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %9.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $summary
 }
 
 # THRESHOLD MIX

@@ -145,16 +145,7 @@ proc write_reports {stage {folder reports}} {
   global build_dir
   set reports $build_dir/$stage/$folder
   file mkdir $reports
-  set summary [open $reports/summary.txt w]
-  foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    report_checks -path_delay max -corner $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-      > $reports/setup_$corner.txt
-    report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 > $reports/hold_$corner.txt
-    puts $summary [format "%-5s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %9.1f" $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  }
-  close $summary
+  write_corner_slack $reports
   report_lane_inputs $reports/lane.txt
   report_clock_skew -digits 1 > $reports/clock.txt
   report_clock_latency -digits 1 >> $reports/clock.txt

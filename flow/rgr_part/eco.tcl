@@ -49,12 +49,7 @@ global_route -end_incremental
 # DETAILED ROUTE AND FILL
 set reports $build_dir/final/reports
 file mkdir $reports
-# Each further pass starts from the wires of the one before.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt -verbose 1
-for {set pass 2} {$pass <= 4 && [detailed_route_num_drvs] > 0} {incr pass} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt -verbose 1
-}
-set violations [detailed_route_num_drvs]
+set violations [route_in_passes M6 $reports/drc.rpt 4]
 fill_rows $vts
 check_placement
 

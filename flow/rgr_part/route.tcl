@@ -28,12 +28,7 @@ estimate_parasitics -global_routing
 write_reports route repaired
 
 # DETAILED ROUTE
-# Each further pass starts from the wires of the one before.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt -verbose 1
-for {set pass 2} {$pass <= 4 && [detailed_route_num_drvs] > 0} {incr pass} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/drc.rpt -verbose 1
-}
-set violations [detailed_route_num_drvs]
+set violations [route_in_passes M6 $reports/drc.rpt 4]
 
 fill_rows $vts
 check_placement

@@ -181,22 +181,13 @@ proc crossing_nets {} {
 # mix of a stage
 proc write_top_reports {reports} {
   file mkdir $reports
-  set summary [open $reports/summary.txt w]
-  foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    report_checks -path_delay max -corner $corner -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-      > $reports/setup_$corner.txt
-    report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 > $reports/hold_$corner.txt
-    puts $summary [format "%-5s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %9.1f" $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  }
+  write_corner_slack $reports
 
   # Group 0's banks through the read mux to partition 3's lane 0, the farthest column
   set banks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" {g_group[0]*}] \
     -filter "direction == output"]
   report_checks -path_delay max -corner slow -from $banks -to [get_pins {u_part3/lane_rsp_data[*]}] \
     -fields {slew cap fanout} -format full_clock_expanded -digits 1 > $reports/bank_read.txt
-  close $summary
 
   report_clock_skew -digits 1 > $reports/clock.txt
   report_clock_latency -digits 1 >> $reports/clock.txt

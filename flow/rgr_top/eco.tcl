@@ -77,12 +77,8 @@ if {$extracted} {
 
 # DETAILED ROUTE AND FILL
 if {$extracted} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
-  if {[detailed_route_num_drvs] > 0} {
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
-  }
+  set violations [route_in_passes M7 $reports/drc.rpt 2]
   fill_rows {L R SL}
-  set violations [detailed_route_num_drvs]
 } else {
   # The routed stage's count stands, with its report.
   file copy -force $build_dir/route/reports/drc.rpt $reports/drc.rpt

@@ -46,12 +46,8 @@ puts "hold: $rerouted nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
-if {[detailed_route_num_drvs] > 0} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
-}
+set violations [route_in_passes M7 $reports/drc.rpt 2]
 fill_rows {L R SL}
-set violations [detailed_route_num_drvs]
 check_placement
 
 save_stage final

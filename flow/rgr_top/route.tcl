@@ -38,12 +38,7 @@ estimate_parasitics -global_routing
 write_top_reports $reports/repaired
 
 # DETAILED ROUTE
-# A second pass starts from the wires of the first and takes on what it left.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
-if {[detailed_route_num_drvs] > 0} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/drc.rpt -verbose 1
-}
-set violations [detailed_route_num_drvs]
+set violations [route_in_passes M7 $reports/drc.rpt 2]
 
 fill_rows {L R SL}
 check_placement
