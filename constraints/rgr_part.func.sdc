@@ -7,9 +7,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # TEST MODE OFF
-# Case analysis: the scan enable and test mode are 0 in operation.
+# The scan enable and test mode are 0 in operation. Test mode 0 also closes the
+# reset bypass and the clock gates' test enable.
 set_case_analysis 0 [get_ports scan_en]
-# Case analysis: test mode 0 closes the reset bypass and the clock gates' test enable.
 set_case_analysis 0 [get_ports scan_mode]
 
 # ON-CHIP VARIATION

@@ -7,9 +7,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # SCAN SHIFT
-# Case analysis: the flip-flops take their scan inputs.
+# The flip-flops take their scan inputs.
 set_case_analysis 1 [get_ports scan_en]
-# Case analysis: test mode opens the clock gates and bypasses the reset synchronizer.
+# Test mode opens the clock gates and bypasses the reset synchronizer.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ON-CHIP VARIATION

@@ -1,5 +1,6 @@
+# Expects clk_period, rclk_period, scan_share, resets_bypassed and shifting from the mode file
+
 # CLOCKS
-# Each mode file sets both periods, scan_share and its case analysis, then sources this file.
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name rclk -period $rclk_period [get_ports rclk]
 

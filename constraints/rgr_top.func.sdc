@@ -7,7 +7,6 @@ set shifting 0
 # TEST INPUTS
 # Scan is idle in operation.
 set_case_analysis 0 [get_ports scan_mode]
-# Scan is idle in operation.
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/rgr_top.common.sdc

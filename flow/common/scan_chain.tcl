@@ -1,5 +1,5 @@
 # CHAIN STITCHING
-# SDFH has only QN, so every stage inverts.
+# SDFH has only QN, so every stage of a chain inverts.
 
 proc scan_net {iterm name} {
   set net [$iterm getNet]

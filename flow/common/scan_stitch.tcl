@@ -1,7 +1,4 @@
-# Set before sourcing: scan_port_edge (south or west). Optional:
-# scan_chain_clocks, a dict from each clock port to the indices of its chains,
-# so that no chain crosses between clocks (by default every flop goes on the
-# chains of all scan_in ports); scan_chain_file, for the order of the chains.
+# Expects scan_port_edge; scan_chain_clocks and scan_chain_file are optional
 
 set block [ord::get_db_block]
 
@@ -57,6 +54,9 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 if {![llength $all_chains]} {
   error "scan_stitch: the design has no scan_in ports"
 }
+
+# scan_chain_clocks maps each clock port to its chains, so that no chain
+# crosses between clocks. Without it every flop may go on any chain.
 if {[info exists scan_chain_clocks]} {
   set groups $scan_chain_clocks
 } else {
@@ -83,8 +83,7 @@ foreach inst [$block getInsts] {
 # Each clock's flops are cut into bands of equal count across the scan port
 # edge, the band nearest each scan_in pin going to its chain. A chain runs away
 # from the edge through one half of its band and back through the other, so
-# that it starts and ends near its pins. SDFH has only QN, so every stage
-# inverts.
+# that it starts and ends near its pins.
 set order {}
 dict for {clock chains} $groups {
   set ports {}

@@ -27,9 +27,7 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 write_reports final routed
 
 # EDITS
-# Fill comes out first so that new cells find room. Each cell's master and
-# place are kept, so that the wires of every net on a new, resized or moved
-# cell can be taken up before the incremental route.
+# Fill comes out first so that new cells find room.
 remove_fillers
 set before [cell_places $block]
 

@@ -177,13 +177,12 @@ proc crossing_nets {} {
 }
 
 # REPORTS
-# Slack at each corner, the bank read path of the design review, clock tree, area and the threshold
-# mix of a stage
 proc write_top_reports {reports} {
   file mkdir $reports
   write_corner_slack $reports
 
-  # Group 0's banks through the read mux to partition 3's lane 0, the farthest column
+  # Bank read path: group 0's banks through the read mux to partition 3's lane 0, the farthest
+  # column
   set banks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" {g_group[0]*}] \
     -filter "direction == output"]
   report_checks -path_delay max -corner slow -from $banks -to [get_pins {u_part3/lane_rsp_data[*]}] \

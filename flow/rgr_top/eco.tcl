@@ -33,9 +33,7 @@ if {$extracted} {
   write_top_reports $reports/routed
 
   # EDITS
-  # Fill comes out first so that new cells find room. Each cell's master and place are kept, so
-  # that the wires of every net on a new, resized or moved cell are taken up before the
-  # incremental route.
+  # Fill comes out first so that new cells find room.
   remove_fillers
   set before [cell_places $block]
 

@@ -32,10 +32,10 @@ set group_width [expr {4 * $bank_width + 2 * $channel}]
 set group_height [expr {2 * $bank_height + $channel}]
 
 # OUTLINE
-# The partitions stand 12 um apart, so a column is one partition and one plain channel wide, and
-# the die is twice as wide as high. The height must also hold the clamp channel, a partition, the
-# lane band, a bank group and the south band, so the die grows if the partition is taller than
-# planned, and the spare width goes to the margins at the east and west edges.
+# A column is one partition and one 12 um channel wide, and the die is twice as wide as high.
+# The height must also hold the clamp channel, a partition, the lane band, a bank group and the
+# south band, so a tall partition grows the die, and the spare width goes to the east and west
+# margins.
 set die_height [snap [expr {2 * ($part_width + $channel)}] [expr {2 * $row_height}]]
 set column_height [expr {$channel + $part_height + $lane_band + $group_height + $south_band}]
 if {$die_height < $column_height} {
@@ -74,11 +74,10 @@ for {set p 0} {$p < 4} {incr p} {
 }
 
 # BANK GROUPS
-# Group g is found from its banks' names. Its eight banks form two rows of two facing pairs,
-# MY and R0, whose pins face a channel for the arbiters and the first mux level. The rest of the
-# column is the group's placement region, east of the banks in columns 0 and 1 and west of them
-# in columns 2 and 3, so that every region faces the middle of the die. The regions themselves are
-# drawn after global placement (follow_columns).
+# Each group's eight banks form two rows of two facing pairs, MY and R0, whose pins face a channel
+# for the arbiters and the first mux level. The banks sit at the west of columns 0 and 1 and the
+# east of columns 2 and 3, so that the rest of each column, the group's placement region, faces
+# the middle of the die. follow_columns draws the regions after global placement.
 set groups {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -288,9 +287,9 @@ for {set chain 0} {$chain < 32} {incr chain} { lappend upper "scan_in\[$chain\]"
 spread_pins $upper west [expr {$low + 2 * $third}] $high
 
 # CLAMP ROWS
-# Clamps are placed by hand, each next to the pin it serves: the partitions' link outputs in the
-# north channel under their ports, and the lane and status outputs in a row under the partition.
-# Rows are filled nearest first, around the taps, and the clamps are then fixed.
+# The clamps are placed here rather than by the placer, each next to the pin it serves: the
+# partitions' link outputs in the north channel under their ports, and the lane and status outputs
+# in a row under the partition. Rows fill nearest first, around the taps, and the clamps are locked.
 proc row_segments {low high} {
   set segments {}
   foreach row [[ord::get_db_block] getRows] {

@@ -10,8 +10,8 @@ file mkdir $reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The modes hold the scan enable by case analysis, but here it is left free, so that its net
-# gets a buffer tree and the shift paths are timed.
+# The scan enable is freed from its case analysis, so that its net gets a buffer tree and the
+# shift paths are timed.
 unset_case_analysis [get_ports scan_en]
 
 # CROSSING WIRES
@@ -22,7 +22,7 @@ global_placement -timing_driven -density 0.6
 
 # SCAN CHAINS
 # The partitions' chains already run through their own ports. The top's flip-flops form chains
-# 32 to 39 on clk and chain 40 on rclk, stitched by place.
+# 32 to 39 on clk and chain 40 on rclk.
 set clk_chains {32 33 34 35 36 37 38 39}
 set rclk_chain 40
 set rclk_flops [lmap cell [all_registers -clock rclk -cells] { sta::sta_to_db_inst $cell }]
@@ -58,7 +58,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 write_failing_paths $reports/failing.tsv
 
-# Bank read path of the design review: group 0's banks through the read mux to partition 3's lane 0.
+# Bank read path: group 0's banks through the read mux to partition 3's lane 0
 set banks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" {g_group[0]*}] -filter "direction == output"]
 report_checks -path_delay max -from $banks -to [get_pins {u_part3/lane_rsp_data[*]}] -unconstrained \
   -fields {slew cap fanout} -digits 1 > $reports/bank_read.txt

@@ -1,6 +1,4 @@
-# Set before sourcing: clk_chains, rclk_chain and rclk_flops. The ports stand on the west edge,
-# so the clk flops are cut into bands of equal count across it, in the order of their scan_in
-# pins, and each chain runs east through one half of its band and back through the other.
+# Expects clk_chains, rclk_chain and rclk_flops
 
 set block [ord::get_db_block]
 
@@ -20,6 +18,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLK CHAINS
+# The scan ports stand on the west edge, so the clk flops are cut into bands of equal count across
+# it, in the order of their scan_in pins. Each chain runs east through one half of its band and
+# back through the other.
 set ports {}
 foreach chain $clk_chains {
   lassign [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] found x y
