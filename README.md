@@ -12,44 +12,48 @@ The floorplan of the top: the four partitions along the north edge under the
 kept for the tile network (dark stripes, 8 um every 24 um). The routed top and
 partition are in doc/images.
 
-**Status.** `make signoff` from a clean checkout of commit 8d2e98e
-(top-signoff-7) gives SIGNOFF PASS for the partition and passes every check of
-the top but one goal: the locked `outline_aspect` divides `width_um` by
-`height_um`, figures that the sign-off does not measure, so the item errs. The
-same run measured the die at 633.96 x 316.98 um (2.000, goal 1.98 to 2.02).
-That item stands in signoff/pending as a misstated limit, so the top's verdict
-is OPEN, not PASS, and the top is not signed off. CI (`make ci`, the full-size
-flow at both levels) passed from a fresh clone in 160 minutes (ci-2). The RTL
-is frozen at commit 4fb9bad.
+**Status.** Release 1.0 is commit 1506ad0 (release-1). From a clean checkout
+of it, `make signoff` with the release bars gives SIGNOFF PASS for the
+partition and passes every check of the top but one goal: the locked
+`outline_aspect` divides `width_um` by `height_um`, figures that the sign-off
+does not measure, so the item errs. The same run measured the die at 633.96 x
+316.98 um (2.000, goal 1.98 to 2.02). That item stands in signoff/pending as a
+misstated limit. It is open in an ordinary run and fails a release run, so
+**the top is not signed off**, and release 1.0 is made from its routed
+database with that item open. The project's checks and `make handoff` pass in
+the same folder. CI (`make ci`, the full-size flow at both levels) passed from
+a fresh clone in 138 minutes (ci-4). The RTL is frozen at commit 4fb9bad.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| first flit after request | 16 cycles | 13 (15 at two lanes) | top-signoff-7, bench |
-| local read | 4 cycles | 3 | top-signoff-7, bench |
-| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-7, goals |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | part-signoff-4 |
-| partition setup / hold, SS..FF | 0 ps | +9.8 / +7.8 ps | part-signoff-4 |
-| partition outline, utilization | 12,800 um2, 64% | 12,721 um2, 64.0% | part-signoff-4 |
-| partition static drop | 0.6% | 0.38% VDD, 0.25% VSS (estimate) | part-signoff-4, part-signoff-3 |
-| partition power at the workload | | 35.8 mW (estimate) | part-signoff-4 |
-| top sign-off | SIGNOFF PASS | 28 checks pass, goal `outline_aspect` errs (pending) | top-signoff-7 |
-| top setup / hold, SS..FF | 0 ps | +41.9 / +6.2 ps | top-signoff-7 |
-| top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-signoff-7 |
-| both levels' drop added | 2.4% | 2.04% VDD_SW, 1.84% VSS (estimate) | part-signoff-4, top-signoff-7 |
-| top power at the workload | | 339.7 mW (estimate) | top-signoff-7 |
-| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 633.96 / 316.98 = 2.000 | top-signoff-7 |
-| top DRC beyond a stock block's, LVS | 0, pass | 0, pass | top-signoff-7 |
-| mutants caught | 85% | 27 of 30 partition, 29 of 30 top | part-signoff-4, top-signoff-7 |
-| SLVT share | 25% | 10.9% partition, 19.9% top, 14.6% block | make checks on top-route-10 |
-| flat timing, both levels, setup / hold | 0 ps | +7.1 / +8.2 ps | make checks on top-route-10 |
-| power-off simulation, final netlists | pass | pass: 5 gets in flight on each partition, 4 offered while off, 48 in all | make checks on top-route-10 |
-| CI, full-size flow at both levels | 180 min | 160 min 11 s, pass | ci-2 |
+| first flit after request | 16 cycles | 13 (15 at two lanes) | top-signoff-8, bench |
+| local read | 4 cycles | 3 | top-signoff-8, bench |
+| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-8, goals |
+| partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | part-signoff-5 |
+| partition setup / hold, SS..FF | 0 ps | +9.8 / +7.8 ps | part-signoff-5 |
+| partition outline, utilization | 12,800 um2, 64% | 12,721 um2, 64.0% | part-signoff-5 |
+| partition static drop | 0.6% | 0.38% VDD, 0.25% VSS (estimate) | part-signoff-5 |
+| partition power at the workload | | 35.8 mW (estimate) | part-signoff-5 |
+| top sign-off, release bars | SIGNOFF PASS | 29 checks pass, goal `outline_aspect` errs (pending) | top-signoff-8 |
+| top setup / hold, SS..FF | 0 ps | +41.9 / +6.2 ps | top-signoff-8 |
+| top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-signoff-8 |
+| both levels' drop added | 2.4% | 2.04% VDD_SW, 1.84% VSS (estimate) | part-signoff-5, top-signoff-8 |
+| top power at the workload | | 339.7 mW (estimate) | top-signoff-8 |
+| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 633.96 / 316.98 = 2.000 | top-signoff-8 |
+| top DRC beyond a stock block's, LVS | 0, pass | 0, pass | top-signoff-8 |
+| mutants caught | 85% | 27 of 30 partition, 29 of 30 top | part-signoff-5, top-signoff-8 |
+| SLVT share | 25% | 10.9% partition, 19.9% top, 14.6% block | release-1, make checks |
+| flat timing, both levels, setup / hold | 0 ps | +7.1 / +8.2 ps | release-1, make checks |
+| power-off simulation, final netlists | pass | pass: 5 gets in flight on each partition, 4 offered while off, 48 in all | release-1, make checks |
+| hand-off views read back | pass | pass, top +6.4 ps fast hold with the partition's models and flat | release-1, make handoff |
+| CI, full-size flow at both levels | 180 min | 138 min 16 s, pass | ci-4 |
 
-Every figure comes from the clean-checkout run at commit 8d2e98e (part-route-2
-and top-route-10, whose databases are byte for byte those of the working
-build) unless the table names another run. runs/runs.csv holds every run and
-runs/*.rst the records. Timing and power figures that touch the banks and
-register files rest on their typical-only views and are estimates.
+Every figure comes from the clean-checkout release run at commit 1506ad0
+(release-1: part-route-2 and top-route-10, whose databases are byte for byte
+those of the working build) unless the table names another run. runs/runs.csv
+holds every run and runs/*.rst the records. Timing and power figures that
+touch the banks and register files rest on their typical-only views and are
+estimates.
 
 Sizes: partition die 141.9 x 89.6 um (core 139.8 x 87.5 um, 64.0% utilized);
 top die 634.0 x 317.0 um (200,953 um2, width over height 2.0, 53.7% utilized
@@ -67,40 +71,48 @@ the expected drop, runs/top-grid-1.rst the steps.
 
 ## Open
 
-- The top's goal `outline_aspect` (signoff/pending): the locked formula names
+- The top's goal `outline_aspect` (signoff/pending). The locked formula names
   figures that the sign-off does not produce. The outline meets the
-  requirement; the limit needs the figure names `die_width_um` and
-  `die_height_um`. Until then the top's verdict is OPEN.
-- CI takes 160 minutes, over the 120 minute aim: the top's layout checks run
-  after the other steps one at a time and take about 110 minutes of it
-  (runs/ci-2.rst).
+  requirement, and the limit needs the figure names `die_width_um` and
+  `die_height_um`. Until then the top's verdict is OPEN in an ordinary run and
+  FAIL with the release bars, and the top is not signed off.
+- CI takes 138 minutes, over the 120 minute aim. The three lanes of `make ci`
+  end within half an hour but for the top's layout checks, whose routing check
+  alone runs about two hours after the top is routed (runs/ci-4.rst). CI needs
+  the installed tools in `/usr/local/bin` ahead of `/usr/bin`, whose older
+  Verilator (5.032) stops on the bench with an internal error.
 - Mutant survivors that stay misses (`make check-mutants` fails on them): the
   partition's lane data clock-gate enables (8, 109) and the top's reorder
   register file written on the falling edge (17). No bench run tells them
   apart and the equivalence checker found no answer. Three others are proved
   equivalent and one is killed (doc/spec.rst, Mutant survivors).
-- Release 1.0 (a run with the release bars) has not been made.
 - Two points of the RTL need a decision. A local access or a get can complete
   its handshake at the edge where its reset asserts and be dropped, which
   *Dakar-RGR interface* (Resets) states as lost. Credits that arrive in the
   two edges before the clamps open at power-up are counted while `ret<p>_up`
   still reads 0, where the interface (Return link and credits) says they are
-  ignored; it matters only if the network breaks its rule of sending none.
+  ignored. This matters only if the network breaks its rule of sending none.
   The RTL is frozen and unchanged.
+- 738 delay cells on `ret2_flit` come from the route stage's hold repair, where
+  extraction shows no need for them (doc/spec.rst, Cell counts). They cost
+  area only and were left in the frozen layout.
 
 ## Use
 
-- `make ci`: the landing check that `.ci/run` runs, the bench with its
-  coverage and mutants on both levels, the full-size flow through routing,
+- `make ci`: the test command, which `.ci/run` runs. It covers the bench with
+  its coverage and mutants on both levels, the full-size flow through routing,
   early sign-off, the layout checks, floorplan and scan checks and
-  equivalence of both levels. `make ci-quick`: the bench alone.
+  equivalence of both levels, in three lanes side by side. `make ci-quick`:
+  the bench alone.
 - `make bench`, `make bench-lanes2`, `make bench-random-start`: the bench in the
   simulator.
 - `make part-final`, `make top-final`, `make top-gds`: the layout stages;
   `make views top-views`: the partition's and the top's abstract and timing
   views; `make signoff`: both levels to GDS, the whole sign-off of each and the
   project's own checks (`make checks`: floorplan, chains, clamps, SLVT, scan
-  shift, power-off simulation, flat timing, bump feed list, lane count);
+  shift, power-off simulation, flat timing, bump feed list, lane count), which
+  run even after a failed top sign-off (`SIGNOFF_FLAGS=--release` applies the
+  release bars);
   `make equiv-part`, `make equiv-top`: equivalence of the final netlists;
   `make handoff`: the hand-off views of both levels in build/handoff, each
   read back once (doc/integration.rst); `make check-mutants`: the tests and
