@@ -12,8 +12,10 @@ Hand-off views
 current, collects the views below in ``build/handoff/rgr_part`` and
 ``build/handoff/rgr_top`` with a SHA-256 manifest, and reads each one back in a
 fresh session. Nothing here is committed, because netlists, layouts and
-parasitics are build products. The readback of the current views is the run
-record handoff-1.
+parasitics are build products. Release 1.0 (commit 1506ad0) was handed off
+from a clean checkout, and its readback is in the run record release-1, with
+the size of every file. The run record handoff-1 has the first readback and
+the self-test of each reader.
 
 .. list-table::
    :header-rows: 1
