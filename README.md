@@ -22,7 +22,8 @@ misstated limit. It is open in an ordinary run and fails a release run, so
 **the top is not signed off**, and release 1.0 is made from its routed
 database with that item open. The project's checks and `make handoff` pass in
 the same folder. CI (`make ci`, the full-size flow at both levels) passed from
-a fresh clone in 138 minutes (ci-4). The RTL is frozen at commit 4fb9bad.
+a fresh clone of commit 3d44f51 in 138 minutes (ci-4); the commits since it
+change only documents and run records. The RTL is frozen at commit 4fb9bad.
 
 | target | limit | measured | run |
 |---|---|---|---|
