@@ -128,3 +128,7 @@ with the partition's timing models and flat alike, setup is +10.0 ps in
 and model have the same 1,310 and 4,102 signal pins. The top's model area is
 85,883.2 um2, against 85,919.8 um2 on top-route-9. The GDS holds four placed
 partitions and 32 banks, and both UPF files read with every element found.
+
+CI on the release commit itself (ci-3) failed because ``.ci/run`` did not
+export ``PATH`` from an empty environment. The fix came in the next commit,
+3d44f51, on which ci-4 passed. It changes only the CI entry script.
