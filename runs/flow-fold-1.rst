@@ -13,6 +13,9 @@ stage of a synchronizer, which no partition chain ends on.
 We rebuilt both levels from synthesis to GDS in an empty build folder at
 commit 2104132 and compared every stage's DEF with the working build's
 (part-route-2 and top-route-10, made with the scripts before the change).
+Commit 9784469 then folded the detailed route passes and the slack report at
+each corner, and the layout stages of both levels were run again in the same
+folder with the same outcome.
 
 .. list-table::
    :header-rows: 1
@@ -31,5 +34,5 @@ commit 2104132 and compared every stage's DEF with the working build's
      - same records, apart from the creation dates in the library and
        structure headers
 
-The rebuild took 16 minutes. The sign-off was not run on it, since its
+The first rebuild took 16 minutes and the second 11. The sign-off was not run on it, since its
 inputs are the same files as part-signoff-4's and top-signoff-7's.

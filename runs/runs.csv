@@ -47,7 +47,7 @@ handoff-2,2026-12-25,both,hand-off,10.0,0,6.4,,,,,views of part-route-2 and top-
 ci-2,2026-12-25,both,ci,,,,,,,,fresh clone at 8d2e98e with an empty environment: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 160 min 11 s
 part-signoff-4,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,make signoff from a clean checkout at 8d2e98e: SIGNOFF PASS with 28 checks
 top-signoff-7,2026-12-25,rgr_top,sign-off,41.9,0,6.2,0,0,94895,200952.6,make signoff from a clean checkout at 8d2e98e on top-route-10: 28 checks pass; the goal outline_aspect errs since its locked formula names figures the sign-off does not measure (die 633.96 x 316.98 um); listed in signoff/pending
-flow-fold-1,2026-12-25,both,gds,,,,,,,,layout scripts folded at 2104132: every stage's DEF of both levels byte for byte that of part-route-2 and top-route-10; GDS the same apart from dates
+flow-fold-1,2026-12-25,both,gds,,,,,,,,layout scripts folded at 2104132 and 9784469: every stage's DEF of both levels byte for byte that of part-route-2 and top-route-10; GDS the same apart from dates
 ci-3,2026-12-25,both,ci,,,,,,,,fresh clone at 1506ad0 with an empty environment: failed after 19 min; PATH was not exported so the sign-off's children found no layout tool and an older Verilator that stops on the bench
 ci-4,2026-12-25,both,ci,,,,,,,,fresh clone at 3d44f51 with an empty environment and three lanes side by side: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 138 min 16 s
 part-signoff-5,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,release 1.0: make signoff with the release bars from a clean checkout at 1506ad0: SIGNOFF PASS with 29 checks (record included)
