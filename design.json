@@ -56,7 +56,8 @@
     "top": "rgr_top_tb",
     "files": [
       "tb/rgr_ref_model.sv",
-      "tb/rgr_top_tb.sv"
+      "tb/rgr_top_tb.sv",
+      "tb/rgr_bench_checks.sv"
     ],
     "inc": [],
     "data": [],

@@ -168,6 +168,9 @@ module rgr_top_tb;
 
   always @(posedge rclk) rcycle = rcycle + 1;
 
+  // The checks bound into the design (rgr_bench_checks.sv) judge while this is 1
+  bit bench_checks_live = 1'b0;
+
   // CLK CYCLE
   // Runs between edges: samples the cycle that the last edge began and drives the inputs of the next.
   always @(negedge clk) begin
@@ -185,6 +188,7 @@ module rgr_top_tb;
       pin_lp_wdata = bench.lp_wdata;
       pin_rst_n = bench.rst_n;
       pin_rrst_n = bench.rrst_n;
+      bench_checks_live = bench.checks_on && !bench.scan_active;
     end
   end
 
