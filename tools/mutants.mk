@@ -8,15 +8,18 @@ MUTANTS := $(BUILD)/mutants
 MUTANT_CASES := tests/cases/mutants
 
 # KILLED, WITH THEIR RUNS
-MUTANT_KILLS := top-19
+# part-8 and part-109 fail the lane data clock gate check bound into every lane (tb/rgr_bench_checks.sv).
+MUTANT_KILLS := top-19 part-8 part-109
 MUTANT_RUN_top-19 ?= latency
+MUTANT_RUN_part-8 ?= workload
+MUTANT_RUN_part-109 ?= workload
 
 # PROVED EQUIVALENT
 MUTANT_PROOFS := part-10 part-28 part-111
 
 # NEITHER
-# eqcheck found no relation between the registers of part-8, part-109 and top-17 (INCONCLUSIVE).
-MUTANT_MISSES := part-8 part-109 top-17
+# eqcheck found no relation between the registers of top-17 (INCONCLUSIVE).
+MUTANT_MISSES := top-17
 
 MUTANT_POPPY = poppy sim --top rgr_top_tb --timescale 1ns/1ps --threads 1 --no-assert --seed $(BENCH_SEED)
 # The tree is listed by the shell, since make would list it before the recipe copies it.
@@ -33,8 +36,8 @@ mutant_tree = rm -rf $(MUTANTS)/$(1) && mkdir -p $(MUTANTS)/$(1) && cp -r rtl $(
 # last_verdict(LOG): the last BENCH line of a run, or nothing
 last_verdict = $$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1 | cut -c1-10)
 
-.PHONY: check-mutants check-mutant-kills check-mutant-proofs
-check-mutants: check-mutant-kills check-mutant-proofs
+.PHONY: check-mutants check-mutant-kills check-mutant-proofs check-bench-breaks
+check-mutants: check-bench-breaks check-mutant-kills check-mutant-proofs
 	@for name in $(MUTANT_MISSES); do echo "MISS $$name: neither killed nor proved"; done
 	@test -z "$(strip $(MUTANT_MISSES))"
 
@@ -55,6 +58,35 @@ $(MUTANTS)/%.killed: FORCE
 	  "$${original:-no verdict}"; \
 	grep -m1 '^BENCH FAIL' $(MUTANTS)/$*/mutant.log || true; \
 	test "$$mutant" = "BENCH FAIL" -a "$$original" = "BENCH PASS"
+	@touch $@
+
+# BROKEN COPIES FOR THE BOUND CHECKS
+# Each patch in tests/cases/bench breaks a rule that a check bound into the design judges. Its run
+# must fail with that check's message, while the same run passes on the original RTL.
+BENCH_BREAK_CASES := tests/cases/bench
+BENCH_BREAKS := regfile-collision regfile-falling-pin
+BENCH_BREAK_RUN := workload
+BENCH_BREAK_MESSAGE_regfile-collision := read in the cycle in which it is written
+BENCH_BREAK_MESSAGE_regfile-falling-pin := a pin moved between the falling and the rising edge
+
+check-bench-breaks: $(foreach name,$(BENCH_BREAKS),$(MUTANTS)/break-$(name).caught)
+
+$(MUTANTS)/break-%.caught: FORCE
+	@rm -rf $(MUTANTS)/break-$* && mkdir -p $(MUTANTS)/break-$* && cp -r rtl $(MUTANTS)/break-$*/rtl
+	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(MUTANTS)/break-$* \
+	  < $(BENCH_BREAK_CASES)/$*.patch > $(MUTANTS)/break-$*/patch.log 2>&1 \
+	  || { echo "FAIL break-$*: patch does not apply"; cat $(MUTANTS)/break-$*/patch.log; exit 1; }
+	@test -n "$(BENCH_BREAK_MESSAGE_$*)" || { echo "FAIL break-$*: no message named"; exit 1; }
+	@$(MUTANT_POPPY) $(call mutant_rtl,$(MUTANTS)/break-$*/rtl) $(BENCH_TB) +test=$(BENCH_BREAK_RUN) \
+	  +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(MUTANTS)/break-$*/broken.log 2>&1 || true; \
+	$(MUTANT_POPPY) $(call mutant_rtl,rtl) $(BENCH_TB) +test=$(BENCH_BREAK_RUN) +seed=$(BENCH_SEED) \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(MUTANTS)/break-$*/original.log 2>&1 || true; \
+	broken=$(call last_verdict,$(MUTANTS)/break-$*/broken.log); \
+	original=$(call last_verdict,$(MUTANTS)/break-$*/original.log); \
+	printf '%-26s broken: %-12s original: %s\n' "break-$*" "$${broken:-no verdict}" "$${original:-no verdict}"; \
+	grep -m1 '^BENCH FAIL' $(MUTANTS)/break-$*/broken.log || true; \
+	test "$$broken" = "BENCH FAIL" -a "$$original" = "BENCH PASS" && \
+	grep -q '^BENCH FAIL .*$(BENCH_BREAK_MESSAGE_$*)' $(MUTANTS)/break-$*/broken.log
 	@touch $@
 
 # PROOFS

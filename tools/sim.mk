@@ -7,7 +7,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 0.8333
 BENCH_THREADS ?= 4
 BENCH_RTL = rtl/rgr_pkg.sv $(filter-out rtl/rgr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.sv))
-BENCH_TB := tb/rgr_ref_model.sv tb/rgr_top_tb.sv
+BENCH_TB := tb/rgr_ref_model.sv tb/rgr_top_tb.sv tb/rgr_bench_checks.sv
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_TB) tests/cases/crc32_vectors.svh
 
 # The RTL's concurrent assertions fire on the unknown state before the first reset edge, so they
