@@ -229,6 +229,12 @@ of 32 bits or more) sit behind an ``rgr_icg``. Its enable is the load enable
 OR the reset of its domain, which gives every flip-flop clock edges while its
 reset is asserted. Its test enable is ``scan_mode``.
 
+A lane's line data register takes the bank's read data straight from the pins,
+with no load enable, because the data arrives late in the cycle. Its gate is
+open in exactly the cycles in which a read of the lane is in flight, and in
+every cycle of the partition's reset; with no read in flight and out of reset
+it is closed, so an idle lane's data register takes no clock edge.
+
 Every path between ``clk`` and ``rclk`` goes through a two-flop synchronizer
 or is held stable by a four-phase handshake whose request and acknowledge are
 synchronized. These paths are bounded by a maximum delay of one ``clk``
@@ -1225,6 +1231,51 @@ with the top's nets, electrical effects (no Z, leakage or rail ramp), a drain
 cancelled by a power-up write and a reset while off. The check was seen to fail
 with two clamp enables tied open in a copy of the top netlist.
 
+Bench checks bound into the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some rules of this specification show at no port, so the bench binds checkers
+into the design's modules, judged in every run from the first reset on and not
+while the chains shift. A bind whose module a netlist lacks binds nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - check
+     - rule
+     - where it runs
+   * - lane data clock, cycle by cycle
+     - the gated clock of each lane's data register rises at an edge if and
+       only if a read of the lane was in flight or the partition was in reset
+     - RTL (the lanes are modules there)
+   * - lane data clock, idle window
+     - at the end of every run, with no read in flight, no lane data clock
+       rises for 32 cycles; the bench must find ``PARTS`` x ``LANES`` lane
+       data clock gates among the kit's clock gate cells, so that it cannot
+       pass by finding none
+     - RTL and every netlist that keeps its cells, the sign-off's flat mutated
+       netlists included; not in the sign-off's gate-level runs of the
+       partition, which flatten its netlist into logic with no cell or
+       instance names, and where the bench prints ``BENCH NOTE lane idle
+       window not judged``
+   * - register file reads
+     - no register file is read at the entry that it writes in the same cycle
+     - RTL and every netlist (the register files stay macros in each)
+   * - register file pins
+     - no pin of a register file moves between a falling edge of its clock and
+       the next rising edge
+     - RTL and every netlist
+
+The two register file rules were seen to fail on broken copies of the RTL in
+``tests/cases/bench`` (a reorder read beside a write of its entry, a read
+address moved at the falling edge), which ``make check-mutants`` runs. The lane
+checks were seen to fail on the partition's survivors 8 and 109.
+
+In the reorder buffer the first register file rule follows from its valid bits:
+a line is written only while its valid bit is clear (the RTL's assertion
+``a_no_overwrite``) and read only while it is set.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
@@ -1259,12 +1310,18 @@ while any survivor has neither.
        covers, which is the specification's credit rule
    * - partition 8, 109
      - the lane data clock gate enabled always, or out of reset
-     - miss, because no run tells them apart and the proof found no relation
-       between the registers
+     - killed by the workload run, in which the lane data clock rises where
+       the gate should be closed (8) or does not rise in reset (109); in the
+       sign-off's flat mutated netlist the idle window check kills both
    * - top 17
      - a reorder register file written at the falling edge
-     - miss, because no run tells it apart and the proof did not finish with
-       an answer
+     - proved equivalent on ``rgr_sram_1r1w`` with the register file's model
+       by k-induction (SymbiYosys with Yices), from a start with the clock
+       high, under the two register file rules that the bench judges in every
+       run; without either rule the proof fails. The equivalence checker gave
+       no answer (no relation between the registers), because the mutant's
+       words differ from the original's between the falling and the rising
+       edge
 
 RTL freeze
 ----------

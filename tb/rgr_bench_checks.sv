@@ -1,11 +1,12 @@
 // Checks bound into the design's modules, judged in every run of rgr_top_tb while the bench
 // judges the design (after the first reset has acted, and not while the chains shift).
-// A bind whose module a netlist does not hold binds nothing there: the lane check runs on the
-// RTL only, the register file check on the RTL and on netlists, whose register files are the
-// same macro.
+// A bind whose module a build does not hold binds nothing there. The lane check runs on the
+// RTL only, where the lanes are modules. The clock gate probe runs where the kit's clock gates
+// are cells (the RTL, and netlists that keep their cells, such as the sign-off's flat mutated
+// ones), and the register file check wherever the register files are macros, in every build.
 
 // LANE DATA CLOCK GATE
-// The specification's rule (Partition, clock gating): the data register of a lane is clocked in
+// Dakar-RGR specification, Clocks, modes and resets: the data register of a lane is clocked in
 // exactly the cycles in which a read of the lane is in flight, and in every cycle of reset. The
 // gated clock must rise at an edge of clk if and only if the rule held just before that edge.
 module rgr_lane_gate_check (
@@ -25,6 +26,8 @@ module rgr_lane_gate_check (
   bit open_rule = 1'b0;
   bit judged = 1'b0;
   int gated_edges = 0;
+
+  initial rgr_top_tb.lane_modules_found++;
 
   // Read at the rising edge, before the edge's register updates
   always @(posedge clk) begin
@@ -50,6 +53,66 @@ bind rgr_lane rgr_lane_gate_check u_gate_check (
   .reads_in_flight (outstanding != '0),
   .data_clk        (data_clk)
 );
+
+// LANE DATA CLOCK GATES IN AN IDLE WINDOW
+// Bound into every clock gate cell of the kit. A gate whose instance path holds
+// "u_lane.u_data_icg" is a lane's data clock gate: it counts itself at the start, and its gated
+// clock must not rise while the bench holds lane_idle_window at 1, which it does at the end of
+// every run, when no read is in flight and no reset is applied. The bench then requires
+// PARTS x LANES such gates, so that the check cannot pass by finding none, unless the build
+// holds neither lane modules nor such gates: a netlist flattened into logic, as the sign-off's
+// gate-level runs are, where the bench says that the window was not judged.
+module rgr_icg_probe (
+  input logic CLK,
+  input logic ENA,
+  input logic SE,
+  input logic GCLK
+);
+  function automatic void check_fail(string reason);
+    $display("BENCH FAIL %s (bound check, %0t)", reason, $time);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic bit holds(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  bit lane_gate = 1'b0;
+
+  initial begin
+    lane_gate = holds($sformatf("%m"), "u_lane.u_data_icg");
+    if (lane_gate) rgr_top_tb.lane_gates_found++;
+  end
+
+  always @(posedge GCLK) begin
+    if (lane_gate && rgr_top_tb.lane_idle_window) begin
+      check_fail($sformatf("%m: lane data clock rose in the idle window, with no read in flight"));
+    end
+  end
+endmodule
+
+`define RGR_BIND_ICG(cell) bind cell rgr_icg_probe u_icg_probe (.CLK (CLK), .ENA (ENA), .SE (SE), .GCLK (GCLK));
+`define RGR_BIND_ICG_VT(size) \
+  `RGR_BIND_ICG(ICG``size``_ASAP7_75t_L) \
+  `RGR_BIND_ICG(ICG``size``_ASAP7_75t_R) \
+  `RGR_BIND_ICG(ICG``size``_ASAP7_75t_SL) \
+  `RGR_BIND_ICG(ICG``size``_ASAP7_75t_SRAM)
+`RGR_BIND_ICG_VT(x1)
+`RGR_BIND_ICG_VT(x2)
+`RGR_BIND_ICG_VT(x2p67DC)
+`RGR_BIND_ICG_VT(x3)
+`RGR_BIND_ICG_VT(x4)
+`RGR_BIND_ICG_VT(x4DC)
+`RGR_BIND_ICG_VT(x5)
+`RGR_BIND_ICG_VT(x5p33DC)
+`RGR_BIND_ICG_VT(x6p67DC)
+`RGR_BIND_ICG_VT(x8DC)
+`undef RGR_BIND_ICG_VT
+`undef RGR_BIND_ICG
 
 // REGISTER FILES
 // No register file is read at the entry that it writes in the same cycle (in the reorder buffer a

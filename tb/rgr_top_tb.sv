@@ -170,6 +170,10 @@ module rgr_top_tb;
 
   // The checks bound into the design (rgr_bench_checks.sv) judge while this is 1
   bit bench_checks_live = 1'b0;
+  // No lane data clock may rise while this is 1; the lane data clock gates and lane modules found
+  bit lane_idle_window = 1'b0;
+  int lane_gates_found = 0;
+  int lane_modules_found = 0;
 
   // CLK CYCLE
   // Runs between edges: samples the cycle that the last edge began and drives the inputs of the next.
@@ -1192,11 +1196,26 @@ module rgr_top_tb;
       wait_quiet(500, "first get after reset");
     endtask
 
+    // With no read in flight, every lane data clock gate stays closed for n cycles. A netlist
+    // flattened into logic holds neither lanes nor gate cells, and the window is not judged there.
+    task automatic idle_lanes(input int n);
+      if (lane_gates_found == 0 && lane_modules_found == 0) begin
+        $display("BENCH NOTE lane idle window not judged: this build holds no lane module and no lane data clock gate cell");
+        return;
+      end
+      if (lane_gates_found != PARTS * LANES)
+        fail($sformatf("%0d lane data clock gates found, %0d expected", lane_gates_found, PARTS * LANES));
+      lane_idle_window = 1'b1;
+      step(n);
+      lane_idle_window = 1'b0;
+    endtask
+
     task automatic end_run();
       clear_traffic();
       wait_quiet(20000, "end of run");
       step(20);
       check_part_status(4'b0000, "end of run");
+      idle_lanes(32);
       if (failed) return;
       $display("BENCH PASS");
       $finish;
