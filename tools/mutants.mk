@@ -17,9 +17,19 @@ MUTANT_RUN_part-109 ?= workload
 # PROVED EQUIVALENT
 MUTANT_PROOFS := part-10 part-28 part-111
 
+# PROVED EQUIVALENT UNDER THE BENCH'S REGISTER FILE RULES
+# eqcheck found no relation between the registers of top-17 (INCONCLUSIVE: the mutant's words
+# differ from the original's between the falling and the rising edge). SymbiYosys proves the
+# miter in tests/cases/mutants by k-induction with Yices instead, and each of the two assumptions
+# left out must make it fail.
+MUTANT_SBY_PROOFS := top-17
+MUTANT_SBY_MITER_top-17 := $(MUTANT_CASES)/rgr_sram_1r1w_fall_miter.sv
+MUTANT_SBY_MODULE_top-17 := rgr_sram_1r1w
+MUTANT_SBY_FILE_top-17 := rtl/rgr_sram_1r1w.sv
+MUTANT_SBY_BAD_top-17 := RGR_MITER_NO_READ_RULE RGR_MITER_NO_PIN_RULE
+
 # NEITHER
-# eqcheck found no relation between the registers of top-17 (INCONCLUSIVE).
-MUTANT_MISSES := top-17
+MUTANT_MISSES :=
 
 MUTANT_POPPY = poppy sim --top rgr_top_tb --timescale 1ns/1ps --threads 1 --no-assert --seed $(BENCH_SEED)
 # The tree is listed by the shell, since make would list it before the recipe copies it.
@@ -36,8 +46,8 @@ mutant_tree = rm -rf $(MUTANTS)/$(1) && mkdir -p $(MUTANTS)/$(1) && cp -r rtl $(
 # last_verdict(LOG): the last BENCH line of a run, or nothing
 last_verdict = $$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1 | cut -c1-10)
 
-.PHONY: check-mutants check-mutant-kills check-mutant-proofs check-bench-breaks
-check-mutants: check-bench-breaks check-mutant-kills check-mutant-proofs
+.PHONY: check-mutants check-mutant-kills check-mutant-proofs check-mutant-sby-proofs check-bench-breaks
+check-mutants: check-bench-breaks check-mutant-kills check-mutant-proofs check-mutant-sby-proofs
 	@for name in $(MUTANT_MISSES); do echo "MISS $$name: neither killed nor proved"; done
 	@test -z "$(strip $(MUTANT_MISSES))"
 
@@ -165,4 +175,42 @@ $(MUTANTS)/%.proved: FORCE
 	printf '%-10s %-20s %s\n' "$*" "$(MUTANT_TOP_$*)" \
 	  "$$(grep -m1 -o 'Verdict: [A-Z-]* (exit [0-9])' $$eq/eqcheck.log || echo 'no verdict')"; \
 	test $$status -eq 0
+	@touch $@
+
+# PROOFS BY SYMBIYOSYS
+# The mutated module is renamed <module>_mutant beside the original and the register file's
+# model, and the miter is proved; then each define named for the case must make it fail.
+check-mutant-sby-proofs: $(foreach name,$(MUTANT_SBY_PROOFS),$(MUTANTS)/$(name).sby-proved)
+
+# mutant_sby(NAME, DIR, DEFINE): an sby job in DIR for case NAME, with DEFINE set if given
+mutant_sby = { echo "[options]"; echo "mode prove"; echo "multiclock on"; echo; \
+        echo "[engines]"; echo "smtbmc yices"; echo; \
+        echo "[script]"; \
+        echo "read_slang $(if $(3),-D $(3)) --top $(basename $(notdir $(MUTANT_SBY_MITER_$(1)))) \
+          $(notdir $(MUTANT_MODEL)) original.sv mutant.sv $(notdir $(MUTANT_SBY_MITER_$(1)))"; \
+        echo "prep -top $(basename $(notdir $(MUTANT_SBY_MITER_$(1))))"; echo; \
+        echo "[files]"; echo "$(abspath $(MUTANT_MODEL))"; echo "$(2)/original.sv"; \
+        echo "$(2)/mutant.sv"; echo "$(abspath $(MUTANT_SBY_MITER_$(1)))"; } > $(2)/$(or $(3),proof).sby
+
+$(MUTANTS)/%.sby-proved: FORCE
+	@$(call mutant_tree,$*)
+	@test -n "$(MUTANT_SBY_MITER_$*)" || { echo "FAIL $*: no miter named"; exit 1; }
+	@dir=$(abspath $(MUTANTS))/$*/sby; rm -rf $$dir; mkdir -p $$dir; \
+	cp $(MUTANT_SBY_FILE_$*) $$dir/original.sv; \
+	sed 's/^module $(MUTANT_SBY_MODULE_$*) (/module $(MUTANT_SBY_MODULE_$*)_mutant (/' \
+	  $(MUTANTS)/$*/$(MUTANT_SBY_FILE_$*) > $$dir/mutant.sv; \
+	grep -q '^module $(MUTANT_SBY_MODULE_$*)_mutant (' $$dir/mutant.sv \
+	  || { echo "FAIL $*: mutant module not renamed"; exit 1; }; \
+	$(call mutant_sby,$*,$$dir,); \
+	status=0; (cd $$dir && sby -f proof.sby > proof.log 2>&1) || status=$$?; \
+	verdict=$$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $$dir/proof.log | tail -1); \
+	printf '%-10s %-30s %s\n' "$*" "$(notdir $(MUTANT_SBY_MITER_$*))" "$${verdict:-no verdict}"; \
+	test $$status -eq 0 -a "$$verdict" = "DONE (PASS, rc=0)" || exit 1; \
+	for bad in $(MUTANT_SBY_BAD_$*); do \
+	  $(call mutant_sby,$*,$$dir,$$bad); \
+	  status=0; (cd $$dir && sby -f $$bad.sby > $$bad.log 2>&1) || status=$$?; \
+	  verdict=$$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $$dir/$$bad.log | tail -1); \
+	  printf '%-10s %-30s %s\n' "$*" "without: $$bad" "$${verdict:-no verdict}"; \
+	  test "$$verdict" = "DONE (FAIL, rc=2)" || { echo "FAIL $*: the proof without $$bad did not fail"; exit 1; }; \
+	done
 	@touch $@
