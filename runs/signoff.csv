@@ -27,6 +27,7 @@ rgr_top,exceptions,16
 rgr_top,get_efficiency,0.969991
 rgr_top,hold_slack_ns,0.00624
 rgr_top,max_delays_ns,0.8333
+rgr_top,outline_aspect,2
 rgr_top,period_ns,0.8333
 rgr_top,power_mw,339.698
 rgr_top,setup_slack_ns,0.041932
