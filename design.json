@@ -56,8 +56,7 @@
     "top": "rgr_top_tb",
     "files": [
       "tb/rgr_ref_model.sv",
-      "tb/rgr_top_tb.sv",
-      "tb/rgr_bench_checks.sv"
+      "tb/rgr_top_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -44,8 +44,7 @@
       "rtl/rgr_power.sv",
       "rtl/rgr_top.sv",
       "tb/rgr_ref_model.sv",
-      "tb/rgr_top_tb.sv",
-      "tb/rgr_bench_checks.sv"
+      "tb/rgr_top_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -1234,9 +1234,16 @@ with two clamp enables tied open in a copy of the top netlist.
 Bench checks bound into the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Some rules of this specification show at no port, so the bench binds checkers
-into the design's modules, judged in every run from the first reset on and not
-while the chains shift. A bind whose module a netlist lacks binds nothing.
+Some rules of this specification show at no port. The project's own runs of
+the bench (``make bench``, ``make bench-lanes2``, ``make bench-verilator`` and
+the mutant kills of ``make check-mutants``) bind checkers into the design's
+modules (``tb/rgr_bench_checks.sv``), judged in every run from the first reset
+on and not while the chains shift. The sign-off's bench leaves that file out,
+because a bench that the sign-off runs must not reach inside the design: its
+design check failed with the binds in (part-signoff-6). So the sign-off's
+bench, gate-level and mutant runs judge none of these rules, and in them the
+bench prints ``BENCH NOTE lane idle window not judged`` in every run. A bind
+whose module a build lacks binds nothing.
 
 .. list-table::
    :header-rows: 1
@@ -1244,33 +1251,33 @@ while the chains shift. A bind whose module a netlist lacks binds nothing.
 
    * - check
      - rule
-     - where it runs
+     - where it binds
    * - lane data clock, cycle by cycle
      - the gated clock of each lane's data register rises at an edge if and
        only if a read of the lane was in flight or the partition was in reset
-     - RTL (the lanes are modules there)
+     - the RTL's lanes
    * - lane data clock, idle window
      - at the end of every run, with no read in flight, no lane data clock
        rises for 32 cycles; the bench must find ``PARTS`` x ``LANES`` lane
        data clock gates among the kit's clock gate cells, so that it cannot
        pass by finding none
-     - RTL and every netlist that keeps its cells, the sign-off's flat mutated
-       netlists included; not in the sign-off's gate-level runs of the
-       partition, which flatten its netlist into logic with no cell or
-       instance names, and where the bench prints ``BENCH NOTE lane idle
-       window not judged``
+     - the kit's clock gate cells, in the RTL and in netlists that keep their
+       cells
    * - register file reads
      - no register file is read at the entry that it writes in the same cycle
-     - RTL and every netlist (the register files stay macros in each)
+     - the register file macros
    * - register file pins
      - no pin of a register file moves between a falling edge of its clock and
        the next rising edge
-     - RTL and every netlist
+     - the register file macros
 
-The two register file rules were seen to fail on broken copies of the RTL in
-``tests/cases/bench`` (a reorder read beside a write of its entry, a read
-address moved at the falling edge), which ``make check-mutants`` runs. The lane
-checks were seen to fail on the partition's survivors 8 and 109.
+The project's runs build the bench from the RTL, so every one of these checks
+binds in them. The two register file rules were seen to fail on broken copies
+of the RTL in ``tests/cases/bench`` (a reorder read beside a write of its
+entry, a read address moved at the falling edge), which ``make check-mutants``
+runs. The cycle-by-cycle lane check was seen to fail on the partition's
+survivors 8 and 109, and the idle window check caught both in a partial
+sign-off run whose bench still held the binds (part-func-3, bench-checks-1).
 
 In the reorder buffer the first register file rule follows from its valid bits:
 a line is written only while its valid bit is clear (the RTL's assertion
@@ -1310,15 +1317,16 @@ while any survivor has neither.
        covers, which is the specification's credit rule
    * - partition 8, 109
      - the lane data clock gate enabled always, or out of reset
-     - killed by the workload run, in which the lane data clock rises where
-       the gate should be closed (8) or does not rise in reset (109); in the
-       sign-off's flat mutated netlist the idle window check kills both
+     - killed by the project's workload run, in which the lane data clock
+       rises where the gate should be closed (8) or does not rise in reset
+       (109); the sign-off's bench cannot hold that check, so its draw still
+       counts both as survivors
    * - top 17
      - a reorder register file written at the falling edge
      - proved equivalent on ``rgr_sram_1r1w`` with the register file's model
        by k-induction (SymbiYosys with Yices), from a start with the clock
-       high, under the two register file rules that the bench judges in every
-       run; without either rule the proof fails. The equivalence checker gave
+       high, under the two register file rules that the project's bench runs
+       judge in every run; without either rule the proof fails. The equivalence checker gave
        no answer (no relation between the registers), because the mutant's
        words differ from the original's between the falling and the rising
        edge

@@ -5,7 +5,9 @@ The bench gained checks bound into the design's modules (*Dakar-RGR
 specification*, Bench checks bound into the design), and the top's outline
 goal now divides ``die_width_um`` by ``die_height_um``. These partial sign-off
 runs judged the function checks on the unchanged final databases
-(part-route-2, top-route-10) and recorded the top's figures.
+(part-route-2, top-route-10) and recorded the top's figures. They left out
+the design check, which forbids a bench that reaches inside the design, and
+so they held the binds in the sign-off's bench; see the end of this record.
 
 - part-func-3: ``signoff run signoff/rgr_part.toml -j 6 --only
   bench,coverage,mutants,gatesim`` at commit deba39e's bench.
@@ -46,3 +48,24 @@ messages, part-10, part-28 and part-111 proved by the equivalence checker, and
 top-17 proved by k-induction in 10 s, failing without either assumption. The
 equivalence checker's run on top-17 gave INCONCLUSIVE after 5 min 16 s ("no
 relation between the registers was found").
+
+The first release attempt from a clean checkout of commit 394adcc
+(part-signoff-6, ``make signoff SIGNOFF_FLAGS=--release``) failed the
+partition's design check after 19 minutes, and the top was not reached:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 50 s
+         fail bench/inside: 42 places where the bench reaches inside the design:
+         tb/rgr_bench_checks.sv:49 bind rgr_lane, tb/rgr_bench_checks.sv:104 bind ICGx1_ASAP7_75t_L, ...
+   SIGNOFF FAIL rgr_part (not signed off): 28 passed; failed: design
+
+The sign-off's bench now leaves ``tb/rgr_bench_checks.sv`` out, and only the
+project's own bench runs bind it (``BENCH_TB`` in the simulation rules). With
+that, ``--only design,bench`` passes at both levels (part-db-1: design 14 of
+14, bench 15 of 15; top-db-1: design 14 of 14, bench 16 of 16). The
+sign-off's mutant runs then judge no bound check, so its draw counts the
+partition's 8 and 109 as survivors again, as in part-signoff-5 (27 of 30); the
+partial runs above are the only sign-off runs that caught them. The CI run
+started beside the release attempt (on 394adcc) failed the same design check
+and was stopped.

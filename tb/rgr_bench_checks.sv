@@ -1,9 +1,10 @@
-// Checks bound into the design's modules, judged in every run of rgr_top_tb while the bench
-// judges the design (after the first reset has acted, and not while the chains shift).
-// A bind whose module a build does not hold binds nothing there. The lane check runs on the
-// RTL only, where the lanes are modules. The clock gate probe runs where the kit's clock gates
-// are cells (the RTL, and netlists that keep their cells, such as the sign-off's flat mutated
-// ones), and the register file check wherever the register files are macros, in every build.
+// Checks bound into the design's modules, for the project's own runs of rgr_top_tb (the bench
+// targets and the mutant kills). The sign-off's bench leaves this file out, because a bench that
+// the sign-off runs must not reach inside the design. The checks judge while the bench judges
+// the design (after the first reset has acted, and not while the chains shift). A bind whose
+// module a build does not hold binds nothing there: the lane check runs on the RTL only, where
+// the lanes are modules; the clock gate probe where the kit's clock gates are cells (the RTL and
+// netlists that keep their cells); the register file check wherever the register files are macros.
 
 // LANE DATA CLOCK GATE
 // Dakar-RGR specification, Clocks, modes and resets: the data register of a lane is clocked in
@@ -60,8 +61,8 @@ bind rgr_lane rgr_lane_gate_check u_gate_check (
 // clock must not rise while the bench holds lane_idle_window at 1, which it does at the end of
 // every run, when no read is in flight and no reset is applied. The bench then requires
 // PARTS x LANES such gates, so that the check cannot pass by finding none, unless the build
-// holds neither lane modules nor such gates: a netlist flattened into logic, as the sign-off's
-// gate-level runs are, where the bench says that the window was not judged.
+// holds neither lane modules nor such gates (no checks bound, or a netlist flattened into
+// logic), where the bench says that the window was not judged.
 module rgr_icg_probe (
   input logic CLK,
   input logic ENA,

@@ -168,7 +168,8 @@ module rgr_top_tb;
 
   always @(posedge rclk) rcycle = rcycle + 1;
 
-  // The checks bound into the design (rgr_bench_checks.sv) judge while this is 1
+  // The checks bound into the design in the project's own runs (rgr_bench_checks.sv) judge
+  // while this is 1
   bit bench_checks_live = 1'b0;
   // No lane data clock may rise while this is 1; the lane data clock gates and lane modules found
   bit lane_idle_window = 1'b0;
@@ -1196,8 +1197,9 @@ module rgr_top_tb;
       wait_quiet(500, "first get after reset");
     endtask
 
-    // With no read in flight, every lane data clock gate stays closed for n cycles. A netlist
-    // flattened into logic holds neither lanes nor gate cells, and the window is not judged there.
+    // With no read in flight, every lane data clock gate stays closed for n cycles. Where no
+    // check is bound (the sign-off's runs, which leave rgr_bench_checks.sv out) or in a netlist
+    // flattened into logic, no lane or gate is found and the window is not judged.
     task automatic idle_lanes(input int n);
       if (lane_gates_found == 0 && lane_modules_found == 0) begin
         $display("BENCH NOTE lane idle window not judged: this build holds no lane module and no lane data clock gate cell");
