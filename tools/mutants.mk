@@ -8,7 +8,8 @@ MUTANTS := $(BUILD)/mutants
 MUTANT_CASES := tests/cases/mutants
 
 # KILLED, WITH THEIR RUNS
-# part-8 and part-109 fail the lane data clock gate check bound into every lane (tb/rgr_bench_checks.sv).
+# part-8 and part-109 fail the lane data clock gate check bound into every lane (tb/rgr_bench_checks.sv,
+# part of BENCH_TB; the sign-off's bench leaves it out, since it must not reach inside the design).
 MUTANT_KILLS := top-19 part-8 part-109
 MUTANT_RUN_top-19 ?= latency
 MUTANT_RUN_part-8 ?= workload
