@@ -54,3 +54,7 @@ part-signoff-5,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,release 
 top-signoff-8,2026-12-25,rgr_top,sign-off,41.9,0,6.2,0,0,94895,200952.6,release 1.0 at 1506ad0 with the release bars: 29 checks pass; the goal outline_aspect fails since a release allows no open item and its locked formula names figures the sign-off does not measure; make checks and make handoff pass in the same folder
 bench-checks-1,2026-12-25,both,function,,,,,,,,bench checks bound into the design on the final databases: partial sign-off runs pass bench coverage gatesim mutants at both levels; partition mutants 29 of 30 and 19 of 20 (survivors 8 and 109 caught); the top's figures recorded with the corrected outline goal (outline_aspect 2)
 part-signoff-6,2026-12-25,rgr_part,sign-off,,,,,,,,first release attempt from a clean checkout at 394adcc: FAIL on design (bench/inside: the bench's binds reach inside the design) after 19 min; the top was not reached; the CI run beside it failed the same check and was stopped
+ci-6,2026-12-25,both,ci,,,,,,,,fresh clone at 4d1589d (release 1.0.1) with an empty environment beside the release run: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 125 min 49 s
+part-signoff-7,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,release 1.0.1: make signoff with the release bars from a clean checkout at 4d1589d: SIGNOFF PASS with 29 checks (record included); mutants 27 of 30
+top-signoff-9,2026-12-26,rgr_top,sign-off,41.9,0,6.2,0,0,94895,200952.6,release 1.0.1 at 4d1589d with the release bars: SIGNOFF PASS with 30 checks (goals with outline_aspect 2 and record included); make checks and make handoff pass in the same folder
+release-2,2026-12-26,both,release,,,,,,,,release 1.0.1 (tag release-1.0.1) from a clean checkout at 4d1589d: both levels SIGNOFF PASS with the release bars in 170 min; checks, handoff and its self-test pass; final DEFs byte for byte part-route-2's and top-route-10's

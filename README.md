@@ -12,49 +12,53 @@ The floorplan of the top: the four partitions along the north edge under the
 kept for the tile network (dark stripes, 8 um every 24 um). The routed top and
 partition are in doc/images.
 
-**Status.** Release 1.0 is commit 1506ad0 (release-1). From a clean checkout
-of it, `make signoff` with the release bars gives SIGNOFF PASS for the
-partition and passes every check of the top but one goal: the locked
-`outline_aspect` divides `width_um` by `height_um`, figures that the sign-off
-does not measure, so the item errs. The same run measured the die at 633.96 x
-316.98 um (2.000, goal 1.98 to 2.02). That item stands in signoff/pending as a
-misstated limit. It is open in an ordinary run and fails a release run, so
-**the top is not signed off**, and release 1.0 is made from its routed
-database with that item open. The project's checks and `make handoff` pass in
-the same folder. CI (`make ci`, the full-size flow at both levels) passed from
-a fresh clone of commit 3d44f51 in 138 minutes (ci-4); the commits since it
-change only documents and run records. The RTL is frozen at commit 4fb9bad.
+**Status.** Release 1.0.1 is commit 4d1589d (tag release-1.0.1, run record
+release-2). From a clean checkout of it, `make signoff` with the release bars
+gives SIGNOFF PASS for the partition (part-signoff-7) and for the top
+(top-signoff-9), and the project's checks, `make handoff` and its read-back
+pass in the same folder. **Both levels are signed off.** The top's outline
+goal now divides `die_width_um` by `die_height_um` as the locked limits state;
+signoff/pending is empty. CI (`make ci`) on the same commit: passed from a fresh clone with an empty environment in 125 min 49 s (ci-6). The RTL is
+frozen at commit 4fb9bad, and the final DEFs are part-route-2's and
+top-route-10's byte for byte. `make check-mutants` passes: every survivor of
+the sign-off's mutant draw is killed by a project bench run or proved
+equivalent (doc/spec.rst, Mutant survivors).
+
+Release 1.0 (commit 1506ad0, release-1) passed every check of both levels but
+the top's goal `outline_aspect`, whose locked formula then named `width_um /
+height_um`, figures that the sign-off does not measure; the top of release 1.0
+was not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| first flit after request | 16 cycles | 13 (15 at two lanes) | top-signoff-8, bench |
-| local read | 4 cycles | 3 | top-signoff-8, bench |
-| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-8, goals |
-| partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | part-signoff-5 |
-| partition setup / hold, SS..FF | 0 ps | +9.8 / +7.8 ps | part-signoff-5 |
-| partition outline, utilization | 12,800 um2, 64% | 12,721 um2, 64.0% | part-signoff-5 |
-| partition static drop | 0.6% | 0.38% VDD, 0.25% VSS (estimate) | part-signoff-5 |
-| partition power at the workload | | 35.8 mW (estimate) | part-signoff-5 |
-| top sign-off, release bars | SIGNOFF PASS | 29 checks pass, goal `outline_aspect` errs (pending) | top-signoff-8 |
-| top setup / hold, SS..FF | 0 ps | +41.9 / +6.2 ps | top-signoff-8 |
-| top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-signoff-8 |
-| both levels' drop added | 2.4% | 2.04% VDD_SW, 1.84% VSS (estimate) | part-signoff-5, top-signoff-8 |
-| top power at the workload | | 339.7 mW (estimate) | top-signoff-8 |
-| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 633.96 / 316.98 = 2.000 | top-signoff-8 |
-| top DRC beyond a stock block's, LVS | 0, pass | 0, pass | top-signoff-8 |
-| mutants caught | 85% | 27 of 30 partition, 29 of 30 top | part-signoff-5, top-signoff-8 |
-| SLVT share | 25% | 10.9% partition, 19.9% top, 14.6% block | release-1, make checks |
-| flat timing, both levels, setup / hold | 0 ps | +7.1 / +8.2 ps | release-1, make checks |
-| power-off simulation, final netlists | pass | pass: 5 gets in flight on each partition, 4 offered while off, 48 in all | release-1, make checks |
-| hand-off views read back | pass | pass, top +6.4 ps fast hold with the partition's models and flat | release-1, make handoff |
-| CI, full-size flow at both levels | 180 min | 138 min 16 s, pass | ci-4 |
+| first flit after request | 16 cycles | 13 (15 at two lanes) | top-signoff-9, bench |
+| local read | 4 cycles | 3 | top-signoff-9, bench |
+| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-9, goals |
+| partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | part-signoff-7 |
+| partition setup / hold, SS..FF | 0 ps | +9.8 / +7.8 ps | part-signoff-7 |
+| partition outline, utilization | 12,800 um2, 64% | 12,721 um2, 64.0% | part-signoff-7 |
+| partition static drop | 0.6% | 0.38% VDD, 0.25% VSS (estimate) | part-signoff-7 |
+| partition power at the workload | | 35.8 mW (estimate) | part-signoff-7 |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff-9 |
+| top setup / hold, SS..FF | 0 ps | +41.9 / +6.2 ps | top-signoff-9 |
+| top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-signoff-9 |
+| both levels' drop added | 2.4% | 2.04% VDD_SW, 1.84% VSS (estimate) | part-signoff-7, top-signoff-9 |
+| top power at the workload | | 339.7 mW (estimate) | top-signoff-9 |
+| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 633.96 / 316.98 = 2.000 | top-signoff-9 |
+| top DRC beyond a stock block's, LVS | 0, pass | 0, pass | top-signoff-9 |
+| mutants caught | 85% | 27 of 30 partition, 29 of 30 top; every survivor killed or proved in `make check-mutants` | part-signoff-7, top-signoff-9 |
+| SLVT share | 25% | 10.9% partition, 19.9% top, 14.6% block | release-2, make checks |
+| flat timing, both levels, setup / hold | 0 ps | +7.1 / +8.2 ps | release-2, make checks |
+| power-off simulation, final netlists | pass | pass: 5 gets in flight on each partition, 4 offered while off, 48 in all | release-2, make checks |
+| hand-off views read back | pass | pass, top +6.4 ps fast hold with the partition's models and flat | release-2, make handoff |
+| CI, full-size flow at both levels | 180 min | 125 min 49 s, pass | ci-6 |
 
-Every figure comes from the clean-checkout release run at commit 1506ad0
-(release-1: part-route-2 and top-route-10, whose databases are byte for byte
-those of the working build) unless the table names another run. runs/runs.csv
-holds every run and runs/*.rst the records. Timing and power figures that
-touch the banks and register files rest on their typical-only views and are
-estimates.
+Every figure comes from the clean-checkout release run at commit 4d1589d
+(release-2: part-route-2 and top-route-10, whose databases are byte for byte
+those of release-1 and the working build) unless the table names another
+run. runs/runs.csv holds every run and runs/*.rst the records. Timing and
+power figures that touch the banks and register files rest on their
+typical-only views and are estimates.
 
 Sizes: partition die 141.9 x 89.6 um (core 139.8 x 87.5 um, 64.0% utilized);
 top die 634.0 x 317.0 um (200,953 um2, width over height 2.0, 53.7% utilized
@@ -72,21 +76,21 @@ the expected drop, runs/top-grid-1.rst the steps.
 
 ## Open
 
-- The top's goal `outline_aspect` (signoff/pending). The locked formula names
-  figures that the sign-off does not produce. The outline meets the
-  requirement, and the limit needs the figure names `die_width_um` and
-  `die_height_um`. Until then the top's verdict is OPEN in an ordinary run and
-  FAIL with the release bars, and the top is not signed off.
-- CI takes 138 minutes, over the 120 minute aim. The three lanes of `make ci`
-  end within half an hour but for the top's layout checks, whose routing check
-  alone runs about two hours after the top is routed (runs/ci-4.rst). CI needs
+- CI takes 126 minutes (ci-6), over the 120 minute aim. The three lanes of
+  `make ci` end within half an hour but for the top's layout checks, whose
+  routing check alone runs about two hours after the top is routed
+  (runs/ci-4.rst, runs/ci-6.rst). CI needs
   the installed tools in `/usr/local/bin` ahead of `/usr/bin`, whose older
   Verilator (5.032) stops on the bench with an internal error.
-- Mutant survivors that stay misses (`make check-mutants` fails on them): the
-  partition's lane data clock-gate enables (8, 109) and the top's reorder
-  register file written on the falling edge (17). No bench run tells them
-  apart and the equivalence checker found no answer. Three others are proved
-  equivalent and one is killed (doc/spec.rst, Mutant survivors).
+- The sign-off's own mutant draw still counts the partition's survivors 8 and
+  109 (the lane data clock gate open always, or out of reset): 27 of 30 caught
+  (part-signoff-7), above its bar. The gates show at no port, and a bench that
+  the sign-off runs may not reach inside the design (its design check failed
+  on the binds, part-signoff-6), so only the project's bench runs bind the
+  checks that kill them (`make check-mutants`, doc/spec.rst, Bench checks
+  bound into the design). The top's survivor 17 is proved equivalent by
+  k-induction outside the equivalence checker, which gave no answer, under two
+  register file rules that likewise only the project's bench runs judge.
 - Two points of the RTL need a decision. A local access or a get can complete
   its handshake at the edge where its reset asserts and be dropped, which
   *Dakar-RGR interface* (Resets) states as lost. Credits that arrive in the
