@@ -18,14 +18,23 @@ TIMER := laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS)
 TIMER_LINK_FLAGS := -hier
 SIMULATOR := poppy sim -nospecify --threads $(CHECK_THREADS)
 
-# The latest database of a level, else the placed one. The checks never rebuild a layout: run
-# them after the layout targets. The netlist to judge is the latest database's own, else
-# synthesis's.
+# TOP RELEASE
+# The top's release database, a stage folder of build/rgr_top. Release 1.1 is the reset ECO on
+# release 1.0.1's final database, and the partition stays at release 1.0.1. The checks, the top's
+# views and the hand-off take the top from here. TOP_RELEASE=build/rgr_top/final gives release 1.0.1.
+TOP_RELEASE ?= $(BUILD)/rgr_top/reset_eco
+TOP_RELEASE_STAGE = $(notdir $(TOP_RELEASE))
+
+# The latest database of a level, else the placed one. The top's release database comes before
+# the others. A failed stage can leave its DEF behind while make deletes its database, so the
+# release's DEF is taken only beside its database. The checks never rebuild a layout: run them
+# after the layout targets. The netlist to judge is the checked database's own, else synthesis's.
 latest_def = $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage)/$(1).def)))
+release_def = $(if $(wildcard $(TOP_RELEASE)/rgr_top.odb),$(wildcard $(TOP_RELEASE)/rgr_top.def))
 PART_CHECK_DEF ?= $(or $(call latest_def,rgr_part),$(BUILD)/rgr_part/place/rgr_part.def)
-TOP_CHECK_DEF ?= $(or $(call latest_def,rgr_top),$(BUILD)/rgr_top/place/rgr_top.def)
+TOP_CHECK_DEF ?= $(or $(release_def),$(call latest_def,rgr_top),$(BUILD)/rgr_top/place/rgr_top.def)
 PART_CHECK_NETLIST ?= $(if $(call latest_def,rgr_part),$(CHECKS)/part/db.v,$(BUILD)/rgr_part/synth/rgr_part.v)
-TOP_CHECK_NETLIST ?= $(if $(call latest_def,rgr_top),$(CHECKS)/top/db.v,$(BUILD)/rgr_top/synth/rgr_top.v)
+TOP_CHECK_NETLIST ?= $(if $(wildcard $(TOP_CHECK_DEF)),$(CHECKS)/top/db.v,$(BUILD)/rgr_top/synth/rgr_top.v)
 # The stitch step's list of chain members, written at placement
 PART_STITCH ?= $(wildcard $(BUILD)/rgr_part/place/scan_chains.txt)
 TOP_STITCH ?= $(wildcard $(BUILD)/rgr_top/place/scan_chains.txt)
@@ -81,7 +90,13 @@ $(CHECKS)/part/db.v: $(PART_CHECK_DEF)
 	mkdir -p $(@D)
 	DEF=$< LEFS="$(TECH_LEF) $(PART_CELL_LEFS)" NETLIST=$@ $(TIMER) scripts/checks/db_netlist.tcl > $(@D)/db.log 2>&1
 
-$(CHECKS)/top/db.v: $(TOP_CHECK_DEF)
+# The DEF's path is kept beside the netlist, so that a TOP_RELEASE set back to an older database
+# writes the netlist again.
+$(CHECKS)/top/db_def.txt: FORCE
+	mkdir -p $(@D)
+	echo $(TOP_CHECK_DEF) | cmp -s - $@ || echo $(TOP_CHECK_DEF) > $@
+
+$(CHECKS)/top/db.v: $(TOP_CHECK_DEF) $(CHECKS)/top/db_def.txt
 	@$(call need,rgr_top database,$(TOP_CHECK_DEF))
 	@$(call need,partition abstract,$(PART_LEF))
 	mkdir -p $(@D)
@@ -214,12 +229,13 @@ check-power-sim: $(if $(filter netlist,$(POWER_SIM_VIEW)),$(CHECKS)/cells.v $(PA
 	@grep -q '^POWER PASS' $(POWER_DIR)/$(POWER_SIM_VIEW).log
 
 # FLAT TIMING
-# Extracted parasitics where routing has written them, else estimates from the placed databases.
+# Each level's extracted parasitics where its checked database is the final one or the top's
+# release one, else estimates from the checked database.
 FLAT_CORNERS := slow fast
 FLAT_MODES := func off shift
 FLAT := $(CHECKS)/flat
 PART_SPEF ?= $(wildcard $(BUILD)/rgr_part/final/rgr_part.spef)
-TOP_SPEF ?= $(wildcard $(BUILD)/rgr_top/final/rgr_top.spef)
+TOP_SPEF ?= $(wildcard $(filter $(TOP_RELEASE)/% $(BUILD)/rgr_top/final/%,$(dir $(TOP_CHECK_DEF))rgr_top.spef))
 PROPAGATED := $(if $(filter-out place,$(notdir $(patsubst %/,%,$(dir $(TOP_CHECK_DEF))))),1,0)
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

@@ -1,5 +1,6 @@
 # Hand-off to the tile owner with laypnr as the timer and reader, and KLayout for the GDS: one
-# folder from the final databases, each view read back once in a fresh session.
+# folder from the partition's final database and the top's release database (TOP_RELEASE), each
+# view read back once in a fresh session.
 
 HANDOFF := $(BUILD)/handoff
 READBACK := $(HANDOFF)/readback
@@ -14,8 +15,10 @@ TOP_VIEW_DIR := $(BUILD)/rgr_top/views
 
 .PHONY: handoff handoff-files handoff-readback handoff-selftest
 
+# The top's database and GDS are named by file, so that the release's own stage builds them
+# (top-reset-eco and top-reset-eco-gds for release 1.1, top-final and top-gds for 1.0.1).
 handoff:
-	$(MAKE) part-final part-gds part-views top-final top-gds top-views
+	$(MAKE) part-final part-gds part-views $(TOP_RELEASE)/rgr_top.odb $(TOP_RELEASE)/rgr_top.gds top-views
 	$(MAKE) handoff-files
 	$(MAKE) handoff-readback
 
@@ -26,12 +29,12 @@ handoff-files:
 	mkdir -p $(HANDOFF)/rgr_part $(HANDOFF)/rgr_top $(HANDOFF)/logs
 	cp $(BUILD)/rgr_part/final/rgr_part.gds $(PART_VIEW_DIR)/rgr_part.lef $(BUILD)/rgr_part/final/rgr_part.v \
 	  upf/rgr_part.upf $(HANDOFF)/rgr_part/
-	cp $(BUILD)/rgr_top/final/rgr_top.gds $(TOP_VIEW_DIR)/rgr_top.lef $(BUILD)/rgr_top/final/rgr_top.v \
+	cp $(TOP_RELEASE)/rgr_top.gds $(TOP_VIEW_DIR)/rgr_top.lef $(TOP_RELEASE)/rgr_top.v \
 	  upf/rgr_top.upf $(HANDOFF)/rgr_top/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(PART_VIEW_DIR)/rgr_part_$$corner.lib $(PART_VIEW_DIR)/rgr_part_$$corner.spef $(HANDOFF)/rgr_part/; \
 	  cp $(TOP_VIEW_DIR)/rgr_top_$$corner.lib $(HANDOFF)/rgr_top/; \
-	  cp $(BUILD)/rgr_top/final/rgr_top.spef $(HANDOFF)/rgr_top/rgr_top_$$corner.spef; \
+	  cp $(TOP_RELEASE)/rgr_top.spef $(HANDOFF)/rgr_top/rgr_top_$$corner.spef; \
 	done
 	$(MAKE) $(foreach mode,func shift,$(HANDOFF)/rgr_part/rgr_part.$(mode).sdc) \
 	  $(foreach mode,func off shift,$(HANDOFF)/rgr_top/rgr_top.$(mode).sdc)

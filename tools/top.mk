@@ -95,20 +95,26 @@ $(TOP)/final/rgr_top.gds: $(BUILD)/stamps/top_final.odb.sha $(BUILD)/stamps/top_
 	  -r flow/common/stream.py > $(TOP)/final/stream.log 2>&1 || (tail -5 $(TOP)/final/stream.log; exit 1)
 
 # VIEWS
-# The chip's abstract and timing views of the top come from the final database, the timing
-# views one corner a session with the partition's view of the same corner.
+# The chip's abstract and timing views of the top come from the release database (TOP_RELEASE),
+# the timing views one corner a session with the partition's view of the same corner.
 $(BUILD)/stamps/top_part_all_libs.sha: FORCE
 	$(STAMP) $@ $(foreach corner,slow typical fast,$(TOP_PART_VIEWS)/rgr_part_$(corner).lib)
 
-$(TOP)/views/rgr_top.lef: $(BUILD)/stamps/top_final.odb.sha $(BUILD)/stamps/top_flow_abstract.sha
-	mkdir -p $(@D)
-	$(TOP_LAYPNR) $(TOP_FLOW)/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -5 $(@D)/abstract.log; exit 1)
+# The stamp hashes the database's path with its content, so that the views follow a change of
+# TOP_RELEASE to an older database too.
+$(BUILD)/stamps/top_release_odb.sha: $(TOP_RELEASE)/rgr_top.odb FORCE
+	$(STAMP) $@ $<
 
-$(TOP)/views/rgr_top_%.lib: $(BUILD)/stamps/top_final.odb.sha $(BUILD)/stamps/top_sdc.sha \
+$(TOP)/views/rgr_top.lef: $(BUILD)/stamps/top_release_odb.sha $(BUILD)/stamps/top_flow_abstract.sha
+	mkdir -p $(@D)
+	VIEW_STAGE=$(TOP_RELEASE_STAGE) $(TOP_LAYPNR) $(TOP_FLOW)/abstract.tcl > $(@D)/abstract.log 2>&1 \
+	  || (tail -5 $(@D)/abstract.log; exit 1)
+
+$(TOP)/views/rgr_top_%.lib: $(BUILD)/stamps/top_release_odb.sha $(BUILD)/stamps/top_sdc.sha \
                             $(BUILD)/stamps/top_part_all_libs.sha $(BUILD)/stamps/top_flow_timing_view.sha
 	mkdir -p $(@D)
-	VIEW_CORNER=$* $(TOP_LAYPNR) $(TOP_FLOW)/timing_view.tcl > $(@D)/timing_view_$*.log 2>&1 \
-	  || (tail -5 $(@D)/timing_view_$*.log; exit 1)
+	VIEW_STAGE=$(TOP_RELEASE_STAGE) VIEW_CORNER=$* $(TOP_LAYPNR) $(TOP_FLOW)/timing_view.tcl \
+	  > $(@D)/timing_view_$*.log 2>&1 || (tail -5 $(@D)/timing_view_$*.log; exit 1)
 
 TOP_VIEWS := $(TOP)/views/rgr_top.lef $(TOP)/views/rgr_top_slow.lib \
              $(TOP)/views/rgr_top_typical.lib $(TOP)/views/rgr_top_fast.lib
