@@ -11,7 +11,8 @@ read_lef $bank_lef
 read_lef $part_lef
 foreach lib $slow_libs { read_liberty [string map [list _SS_ _${kit_corner}_] $lib] }
 read_liberty $corner_part_lib
-read_db $build_dir/final/rgr_top.odb
+set stage [setting VIEW_STAGE final]
+read_db $build_dir/$stage/rgr_top.odb
 
 # The chip's own cells drive the block's inputs; a driving cell here would be counted into every
 # arc of the view, and once more in the chip.
@@ -32,5 +33,5 @@ set ::clock_tree_built 1
 read_sdc $views/rgr_top_$corner.sdc
 
 source $platform/setRC.tcl
-read_spef $build_dir/final/rgr_top.spef
+read_spef $build_dir/$stage/rgr_top.spef
 write_timing_model -library_name rgr_top_$corner $views/rgr_top_$corner.lib
