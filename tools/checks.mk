@@ -76,13 +76,16 @@ check-lanes:
 	@echo "PASS lanes"
 
 # BUMPS
-# The sign-off configuration must list the feed points that the power grid stage wrote.
+# The top's sign-off settings, which both releases' configurations include, must list the feed
+# points that the power grid stage wrote. The reset ECO leaves the grid as it is.
+TOP_SIGNOFF_SETTINGS := signoff/rgr_top.settings.toml
+
 check-bumps: $(BUILD)/rgr_top/pdn/rgr_top.odb
-	python3 scripts/bump_sources.py $(BUILD)/rgr_top/pdn/bumps.txt signoff/rgr_top.toml --check
+	python3 scripts/bump_sources.py $(BUILD)/rgr_top/pdn/bumps.txt $(TOP_SIGNOFF_SETTINGS) --check
 
 .PHONY: bump-sources
 bump-sources: $(BUILD)/rgr_top/pdn/rgr_top.odb
-	python3 scripts/bump_sources.py $(BUILD)/rgr_top/pdn/bumps.txt signoff/rgr_top.toml
+	python3 scripts/bump_sources.py $(BUILD)/rgr_top/pdn/bumps.txt $(TOP_SIGNOFF_SETTINGS)
 
 # DATABASE NETLISTS
 $(CHECKS)/part/db.v: $(PART_CHECK_DEF)
