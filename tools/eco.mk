@@ -72,3 +72,12 @@ $(ECO_TOP)/reset_eco/rgr_top.gds: $(BUILD)/stamps/top_reset_eco.odb.sha $(BUILD)
 .PHONY: top-reset-eco top-reset-eco-gds
 top-reset-eco: $(ECO_TOP)/reset_eco/rgr_top.odb
 top-reset-eco-gds: $(ECO_TOP)/reset_eco/rgr_top.gds
+
+# PICTURE
+# The ECO's cells and wires over the partitions and banks, drawn by KLayout from the DEF.
+$(ECO_TOP)/reset_eco/rgr_top_eco.png: $(BUILD)/stamps/top_reset_eco.odb.sha scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_TOP)/reset_eco/rgr_top.def $@ \
+	  --lef $(BUILD)/rgr_part/views/rgr_part.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+.PHONY: top-reset-eco-picture
+top-reset-eco-picture: $(ECO_TOP)/reset_eco/rgr_top_eco.png
