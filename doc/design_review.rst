@@ -234,3 +234,72 @@ found.
      - ``+test=workload`` with the group read register: 33.058 cycles a get
        at four lanes and 69.264 at two, efficiency 0.968 and 0.924
        (``make bench``, ``make bench-lanes2``).
+
+Release 1.1 review
+------------------
+
+The plan of the reset and credit ECO (*Dakar-RGR specification*, Release 1.1)
+was reviewed in the same way before it was written, and five cases were found.
+The bench cases named here are those of the release 1.1 bench
+(``make eco-bench``), and each of them is seen to fail on release 1.0.1's RTL
+and final netlist and to pass on the ECO's (run record eco-bench-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - ECO-1
+     - A power-down write is performed at E2. The sequencer is reset at E3 and
+       never takes it, but its acknowledge has crossed to ``rclk``, and
+       ``reg_ack`` rises at the third ``rclk`` edge while ``rst_n`` is still
+       held. The bench judged ``reg_ack`` only from the fifth ``rclk`` cycle of
+       ``rst_n``.
+     - serious
+     - ``rgr_regs`` takes the acknowledge only while ``rst_rclk_n`` is 1 and
+       performs the access again after the reset. The bench allows ``reg_ack``
+       to rise only where ``rst_n`` was high two ``rclk`` edges before.
+     - register case of ``+test=reset_clk``, ``power_down_write`` of
+       ``+test=power``
+   * - ECO-2
+     - ``lp_ready`` and ``req3_ready`` are about 790 um apart, so one branch from
+       the synchronizer needs about ten repeaters, and the synchronizer's last
+       stage becomes a port register on a frozen clock tree.
+     - serious
+     - The stage read the tree's buffers nearest each port first. Their
+       arrivals (790 to 1040 ps, 130 to 190 um away) leave no room in the
+       port budgets, so the branch is a dedicated one from the tree's root
+       with ten large SLVT repeaters on M5 to M7 (*Dakar-RGR specification*,
+       Release 1.1, Cells). The last stage's clock is 22.6 ps after the mean.
+     - the ECO stage's reports of the new paths at both corners (reset-eco-3);
+       the sign-off's clocks and slack on the ECO'd top
+   * - ECO-3
+     - A configuration named ``rgr_top_eco`` has no locked limits file of its
+       name, so the lock check cannot see that it includes the top's limits.
+     - serious
+     - The lock holds ``rgr_top_eco.limits.toml``, which includes the top's
+       limits, and the ECO's configuration includes it.
+     - ``signoff run --only lock`` on the ECO's configuration
+   * - ECO-4
+     - Credits offered at every edge from U1 to U7 after a power-up: release
+       1.0.1 counts four and the ECO two. A get of two flits starts on both,
+       and seven credits never overflow, so the planned test cannot fail on
+       release 1.0.1.
+     - minor
+     - With n credits given while ``ret<p>_up`` is 1, a get of n + 1 flits
+       must wait, and credits that bring those to exactly 63 must not set
+       ``credit_overflow``.
+     - ``window_get`` and ``window_overflow`` of ``+test=credits``
+   * - ECO-5
+     - ``req<p>_valid`` is not gated, and the partition's ready falls only at
+       E5, so a get offered at E3 or E4 still enters the partition's queue
+       before its own reset clears it.
+     - minor
+     - The plan claims only that a refused transfer has no effect after the
+       reset, which holds because the clamps are closed from E3.
+     - port cases of ``+test=reset_clk`` and ``+test=reset_both`` (return links
+       and the next gets after the reset)

@@ -274,7 +274,8 @@ Request link
 ------------
 
 A flit transfers at an edge where ``req<p>_valid`` and ``req<p>_ready`` are 1.
-``ready`` comes from a register and may fall while ``valid`` is 1. The source
+``ready`` comes from registers on ``clk``, the partition's ready and the reset
+synchronizer's last stage, through gates, and may fall while ``valid`` is 1. The source
 must hold its flit until it transfers. Every transferred get is answered exactly
 once, except a fifth get (below) and a get lost to a reset (Resets).
 
@@ -318,7 +319,11 @@ The partition loses its counts when it is reset or switched off, so the network
 keeps to these rules:
 
 - While ``ret<p>_up`` is 0 the network sends no credits, and the partition
-  ignores any that come. ``ret<p>_up`` stays 0 for at least 20 cycles each time
+  ignores any that come. From release 1.1 a credit counts only at an edge where
+  ``ret<p>_up``, as the network sees it at the port, is 1. In release 1.0.1 the
+  partition took credits by its own copy of ``ret_up``, which rises two edges
+  before the clamps open, so credits at those two edges were counted.
+  ``ret<p>_up`` stays 0 for at least 20 cycles each time
   it falls, since the partition is held in reset for 16 cycles and the clamps
   open 4 cycles after its release.
 - After ``ret<p>_up`` rises, the network grants one credit for each slot of the
@@ -330,8 +335,9 @@ Local-pipeline port
 
 Slot ``g`` reads or writes one line of group ``g`` each cycle. Its line address
 is ``{lp_addr[11g+10:11g], g}``. A slot transfers at an edge where its
-``lp_valid`` and ``lp_ready`` are 1. ``lp_ready`` comes from a register and is 0
-only while the local port is in reset. The port therefore refuses no access in
+``lp_valid`` and ``lp_ready`` are 1. ``lp_ready`` comes from two registers on
+``clk``, the port's ready and the reset synchronizer's last stage, and is 0 only
+while the local port is in reset. The port therefore refuses no access in
 operation.
 
 A read that transfers at edge ``t`` sets ``lp_rvalid[g]`` and ``lp_rdata`` for the
@@ -350,6 +356,16 @@ after it sees ``reg_req`` low. A new request may start once ``reg_ack`` is 0.
 Every register lives on the ``clk`` side. An access is carried across by a
 four-phase handshake between the two clocks, so it is not acknowledged while the
 ``clk`` side is in reset, and it is performed once that side is out of reset.
+From release 1.1 the acknowledge of the ``clk`` side is taken only while
+``rst_n``, as synchronized to ``rclk``, is deasserted. An access that the ``clk``
+side performs after ``rst_n`` falls (at E1 or E2, see Resets) is cleared by the
+reset. Its request stays up, the access is performed again after the reset,
+and ``reg_ack`` rises once, after the reset. An access that the ``clk`` side
+answered before ``rst_n`` fell is acknowledged in the next two ``rclk`` cycles
+as usual. A write has then taken effect, and a read returns either the value
+read or 0, because the reset may clear the held read data before ``rclk``
+takes it. In release 1.0.1 an access performed at E2, a power-down write for
+example, was acknowledged while ``rst_n`` was still asserted and had no effect.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -616,7 +632,8 @@ Each reset is asynchronous in and synchronous out, through a two-stage reset
 synchronizer that samples it like data, so both its assertion and its release
 reach the logic at the second edge of the domain's clock after the pin
 changes. No port takes a transfer while the logic behind it is in reset.
-``req<p>_ready`` and ``lp_ready`` are 0, and ``reg_ack`` is not given.
+``req<p>_ready`` and ``lp_ready`` are 0, and ``reg_ack`` is not given. Release
+1.0.1 broke this rule for one edge, as described below; release 1.1 keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -644,13 +661,20 @@ changes. No port takes a transfer while the logic behind it is in reset.
      - Cold start. ``pwr_off_req`` is cleared, so the chip's power controller
        must be reset with the block.
 
-A reset in mid-traffic loses what is in flight behind its port. The ready
-registers fall one edge after the reset reaches the logic, so an access or a
-get that transfers at that edge, the third ``clk`` edge after ``rst_n`` falls,
-is lost as well. Whether a local write that transfers at one of those three
-edges takes effect is free. Reads that have not returned by then return
-nothing. Every get that has not sent its last flit is lost, and no later flit
-of it is sent.
+Call E1 and E2 the first two ``clk`` edges after ``rst_n`` falls. The reset
+reaches the logic at E2, and from release 1.1 ``req<p>_ready`` and ``lp_ready``
+read 0 from E2 on, so no transfer completes at a port at E3 or later. A get
+that a link offers at E3 or E4 may still enter the partition's queue, because
+the partition's own reset follows two edges later, but the clamps are closed
+from E3 and the partition's reset clears the get, so it has no effect after the
+reset. In release 1.0.1 the ready registers fell one edge later, and an access
+or a get that transferred at E3 was lost.
+
+A reset in mid-traffic loses what is in flight behind its port. Whether a local
+write that transfers at E1 or E2 takes effect is free. Reads that have not
+returned by then return nothing. Every get that has not sent its last flit is
+lost, and no later flit of it is sent. A register access is treated as the
+Register port section says.
 
 After ``rst_n`` rises, ``lp_ready`` is 1 from the third ``clk`` edge, and an
 access offered in that first cycle is taken. The links stay closed until the

@@ -1342,3 +1342,163 @@ sequencer's outputs to each partition and the partitions' flags back (up to
 118 ps short at placement). From the freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test, and CI runs the bench with
 its coverage and mutants on both levels.
+
+Release 1.1: reset and credit ECO
+---------------------------------
+
+Release 1.0.1 breaks three written rules at the ports, and release 1.1 mends
+them by a functional ECO on the top's final routed database. The RTL at 4fb9bad
+and the release scripts stay as they are, so make still builds release 1.0.1's
+databases byte for byte. The RTL change is a patch, applied to a copy, and the
+layout change is one more stage on the final database.
+
+Cause
+~~~~~
+
+- ``rst_clk_n`` reaches the logic at the second ``clk`` edge after ``rst_n``
+  falls (E2), but the ready registers behind ``lp_ready`` and the clamped
+  ``req<p>_ready`` fall only at E3. A transfer at E3 completed at the port and
+  was lost.
+- The register port's ``clk`` side is cleared at E3. An access it performed at
+  E2 had already raised its acknowledge, which crossed to ``rclk``, and
+  ``reg_ack`` rose while ``rst_n`` was still asserted. A power-down write could
+  thus be acknowledged and lost.
+- ``rgr_credit`` gates credits with the partition's own ``ret_up``, which rises
+  two edges before the clamps open, so credits at those two edges were counted
+  although the network still saw the link down.
+
+Change
+~~~~~~
+
+- ``req<p>_ready`` is the clamped ready AND ``rst_clk_n``, and ``lp_ready`` is
+  the local port's ready AND ``rst_clk_n``. The local slots are reset from the
+  same edge, so they take nothing that the port refuses.
+- ``rgr_regs`` takes the ``clk`` side's acknowledge only while ``rst_rclk_n``
+  is 1. The request stays up through the reset, and the access is performed
+  again once the ``clk`` side is out of reset. ``rrst_n`` needs no change. It
+  clears the request, the held access and ``reg_ack`` on ``rclk`` together, and
+  leaves the ``clk`` side running, so an acknowledge can only belong to an
+  access that the ``clk`` side performed and kept.
+- The credit valid driven into partition ``p`` is ``ret<p>_credit_valid`` AND
+  the clamped ``ret<p>_up``, the value that the network sees.
+
+In scan shift ``scan_mode`` bypasses the synchronizers, so ``rst_clk_n`` and
+``rst_rclk_n`` follow ``rst_n`` and the new gates pass the functional values.
+In responder-off mode the clamps hold ``ret<p>_up`` at 0, so no credit is
+counted, as before.
+
+Cells
+~~~~~
+
+The new logic follows the synthesis of the patched RTL, which maps each change
+to one gate: an AND2 at each port and each credit input, and, in the register
+port, a copy of the ``rclk`` synchronizer's bypass multiplexer (NOR2 and AOI21,
+since synthesis had merged the original into the power-off request's logic), a
+NOR3 that replaces the NOR2 of ``cross_req`` and ``cross_ack_seen``, and an OR2
+in ``cross_req``'s hold term. The equivalence check of the sign-off compares
+the ECO's netlist with that synthesis.
+
+The reset reaches the ports by a branch of its own, not by taps on the
+existing ``rst_clk_n`` tree. We read the tree in the final database of release
+1.0.1 at the slow corner (reset-eco-3, ``reset_arrivals.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - nearest tree buffer
+     - distance
+     - arrival
+     - required at the port
+   * - ``req0_ready``
+     - BUFx3
+     - 181 um
+     - 1005 ps
+     - about 915 ps
+   * - ``req1_ready``
+     - BUFx3
+     - 172 um
+     - 790 ps
+     - about 915 ps
+   * - ``req2_ready``
+     - BUFx3
+     - 139 um
+     - 860 ps
+     - about 919 ps
+   * - ``req3_ready``
+     - BUFx2
+     - 137 um
+     - 1040 ps
+     - about 915 ps
+   * - ``lp_ready``
+     - BUFx3
+     - 31 um
+     - 844 ps
+     - about 870 ps
+
+The tree never rises above the banks, so each tap would still need 130 to
+190 um of wire, a gate and the port's buffer, which leaves no room at
+``req0_ready``, ``req2_ready`` and ``req3_ready`` or at ``lp_ready``. The
+synchronizer's last stage becomes a port register, and its clock arrives at
+474.5 ps against a mean of 451.9 ps over the ``clk`` registers, 22.6 ps late,
+within the 41.7 ps that the port skew allows. The branch leaves the tree's root
+beside the synchronizer through one repeater, runs north in three repeaters
+through the middle logic and the channel between partitions 1 and 2, then west
+and east in two repeaters each along the north channel, and west along the
+south edge in two repeaters to the local port. The repeaters are SLVT BUFx12f
+on M5 to M7. The port gates are SLVT, because ``req2_ready`` had only 31.6 ps of
+setup slack and an RVT gate took 33 ps of it.
+
+The ECO adds 23 cells and removes one (the old NOR2), moves none, and routes 42
+nets again. The layout picture ``doc/images/rgr_top_eco.png`` shows the new
+cells and their wires.
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack in ps at the ports and credit inputs that the ECO touches, read by the
+ECO stage on release 1.0.1's final database and on the ECO's extracted one
+(reset-eco-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup slow, before
+     - setup slow, after
+     - hold fast, before
+     - hold fast, after
+   * - ``req0_ready``
+     - 73.0
+     - 61.2
+     - 72.1
+     - 79.5
+   * - ``req1_ready``
+     - 101.5
+     - 83.1
+     - 63.8
+     - 72.8
+   * - ``req2_ready``
+     - 31.6
+     - 9.5
+     - 88.7
+     - 98.6
+   * - ``req3_ready``
+     - 97.1
+     - 75.9
+     - 76.7
+     - 84.9
+   * - ``lp_ready``
+     - 249.7
+     - 163.1
+     - 35.2
+     - 43.5
+   * - ``u_part0/ret_credit_valid`` to ``u_part3``
+     - 182.5 to 194.7
+     - 153.6 to 166.2
+     - 15.6 to 28.2
+     - 28.6 to 41.3
+
+``req2_ready`` keeps its release 1.0.1 path through three hold cells, whose
+delay the new gate adds to, so it is the ECO's tightest end. The sign-off's
+figures for the whole top are in the release record.
