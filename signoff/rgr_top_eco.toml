@@ -10,13 +10,15 @@ def = "build/rgr_top/reset_eco/rgr_top.def"
 gds = "build/rgr_top/reset_eco/rgr_top.gds"
 
 # The ECO adds gates and repeaters in free sites and rewires their nets; nothing else of the
-# release's layout may change. Added cells carry the eco_ prefix. _046381_ is the register port's
-# old take gate, the NOR2 of cross_req and cross_ack_seen, whose loads move to eco_answer_gate.
+# release's layout may change. The added cells, all named eco_*, change none of the kept items and
+# count as cells_added, so only the removed cell is listed: _046381_, the register port's take
+# gate (NOR2 of cross_req and cross_ack_seen), whose loads move to eco_answer_gate, a NOR3 that
+# also reads the inverted rst_rclk_n.
 [frozen]
 start = "build/rgr_top/final/rgr_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco_*", "_046381_"]
-reason = "eco_* are the ECO's port, credit and answer gates and the repeaters of its reset branch; _046381_ is the take gate that eco_answer_gate replaces"
+except = ["_046381_"]
+reason = "_046381_ is the take gate of the register port's answer, replaced by eco_answer_gate"
 
 # GOALS OF THE ECO
 # Set before its first layout run.
