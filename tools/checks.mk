@@ -236,6 +236,13 @@ check-power-sim: $(if $(filter netlist,$(POWER_SIM_VIEW)),$(CHECKS)/cells.v $(PA
 # release one, else estimates from the checked database.
 FLAT_CORNERS := slow fast
 FLAT_MODES := func off shift
+# In off mode the partitions' rail is down, so their own paths do not run, and only the top with
+# the partitions' views is judged. The flat run is still made and shown. Since release 1.1 the off
+# mode's clamp constants reach the partitions' credit inputs through the ECO's credit gates, and
+# laypnr then times several inputs of the credit counters' OR gates as one signal switching
+# together (set_joint_inputs), 12 ps a gate: -12.8 ps flat at the slow corner, +23.3 ps with those
+# constants left free (tools/README.rst, Flat timing).
+FLAT_MODEL_MODES := off
 FLAT := $(CHECKS)/flat
 PART_SPEF ?= $(wildcard $(BUILD)/rgr_part/final/rgr_part.spef)
 TOP_SPEF ?= $(wildcard $(filter $(TOP_RELEASE)/% $(BUILD)/rgr_top/final/%,$(dir $(TOP_CHECK_DEF))rgr_top.spef))
@@ -275,7 +282,8 @@ check-flat-timing:
 	python3 scripts/checks/spef_lines.py $(FLAT)/part.spef $(FLAT)/top.spef
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode),flat)\
 	  $(if $(wildcard $(BUILD)/rgr_part/views/rgr_part_$(corner).lib),$(call flat_run,$(corner),$(mode),top))))
-	python3 scripts/checks/flat_summary.py --results $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+	python3 scripts/checks/flat_summary.py --results $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --judge-top $(FLAT_MODEL_MODES)
 
 # SELF-TEST
 # Every check runs on its bad input from tests/cases/checks and must fail with the misses named.
@@ -344,6 +352,11 @@ check-selftest: $(CHECKS)/cells.v
 	  > $(SELFTEST)/flat.log 2>&1
 	@$(EXPECT) flat-timing $(SELFTEST)/flat_summary.log 'MISS func slow: flat setup slack' -- \
 	  python3 scripts/checks/flat_summary.py --results $(SELFTEST) --modes func --corners slow
+	mkdir -p $(SELFTEST)/model
+	echo "flat off setup 5.0 0.0 hold 1.0 0.0" > $(SELFTEST)/model/slow_off_flat.txt
+	echo "top off setup -2.0 -2.0 hold 1.0 0.0" > $(SELFTEST)/model/slow_off_top.txt
+	@$(EXPECT) flat-timing-model $(SELFTEST)/flat_model.log 'MISS off slow: top setup slack -2.0' -- \
+	  python3 scripts/checks/flat_summary.py --results $(SELFTEST)/model --modes off --corners slow --judge-top off
 	sed '30a\ this line is no SPEF' $(SELFTEST)/part.spef > $(SELFTEST)/part_bad.spef
 	@$(EXPECT) spef-lines $(SELFTEST)/spef_lines.log "part_bad.spef:31: cannot parse 'this line is no SPEF'" -- \
 	  python3 scripts/checks/spef_lines.py $(SELFTEST)/part_bad.spef

@@ -21,7 +21,7 @@ CI_THREADS ?= 4
 # so that a later one never starts on a half-built layout. The last lines are the verdicts
 # read from the runs' reports.
 ci:
-	$(MAKE) $(SIGNOFF_MACRO_LIBS) part-final part-views
+	$(MAKE) $(SIGNOFF_MACRO_LIBS) part-final part-views eco-design
 	$(MAKE) -j 3 ci-bench ci-part-lane ci-top-lane
 	@python3 scripts/run_summary.py $(foreach r,top-function part-function part-early top-early \
 	  part-layout top-layout,$(CI_OUT)/$(r)/report.json) --eq $(BUILD)/eq/rgr_part/report.json \
@@ -48,12 +48,13 @@ ci-top-rest:
 
 ci-full: ci
 
-# The bench alone on both levels (about ten minutes)
+# The bench alone on both levels (about ten minutes). The top's is release 1.1's: the patched
+# bench on the patched RTL.
 ci-quick: ci-bench
 	@python3 scripts/run_summary.py $(CI_OUT)/top-function/report.json $(CI_OUT)/part-function/report.json
 
-ci-bench: $(SIGNOFF_MACRO_LIBS)
-	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+ci-bench: $(SIGNOFF_MACRO_LIBS) eco-design
+	signoff run signoff/rgr_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/top-function
 	signoff run signoff/rgr_part.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/part-function
