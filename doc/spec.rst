@@ -1185,6 +1185,8 @@ check these.
      - every partition output reaches the top through exactly one clamp
    * - flat timing
      - setup and hold close across both levels with every level's parasitics
+       in functional and shift mode; in off mode, where the partitions' rail
+       is down, the top closes with the partitions' timing views
    * - chains
      - no chain holds more than about 1,000 flops, and the ``rclk`` flops are
        all on chain 40

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--results", required=True, help="folder of CORNER_MODE_VIEW.txt files")
     parser.add_argument("--modes", required=True, nargs="+")
     parser.add_argument("--corners", required=True, nargs="+")
+    parser.add_argument("--judge-top", nargs="*", default=[],
+                        help="modes in which the top with the partition's views is judged, the flat run only shown")
     args = parser.parse_args()
 
     misses = []
@@ -36,6 +38,7 @@ def main():
                 misses.append(f"{mode} {corner}: no flat result ({error})")
                 continue
             own = "no partition view"
+            top = None
             if os.path.exists(top_path):
                 try:
                     top = read(top_path)
@@ -43,6 +46,16 @@ def main():
                 except ValueError as error:
                     misses.append(str(error))
             print(f"{mode:<6} {corner:<6} {setup:>11.1f} {setup_tns:>9.1f} {hold:>10.1f} {hold_tns:>9.1f} {own}")
+            if mode in args.judge_top:
+                paths = top_path.replace(".txt", ".log")
+                if top is None:
+                    misses.append(f"{mode} {corner}: no result with the partition's views")
+                    continue
+                if top[0] < 0:
+                    misses.append(f"{mode} {corner}: top setup slack {top[0]:.1f} ps, paths in {paths}")
+                if top[2] < 0:
+                    misses.append(f"{mode} {corner}: top hold slack {top[2]:.1f} ps, paths in {paths}")
+                continue
             paths = flat_path.replace(".txt", ".log")
             if setup < 0:
                 misses.append(f"{mode} {corner}: flat setup slack {setup:.1f} ps, paths in {paths}")
