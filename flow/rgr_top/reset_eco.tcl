@@ -416,8 +416,10 @@ write_verilog -remove_cells [get_lib_cells {*/FILLER* */TAPCELL*}] $build_dir/re
 
 set summary [open $reports/route.txt w]
 puts $summary "router violations $violations"
-puts $summary "antenna violations $antennas"
 puts $summary "nets routed again $rerouted"
+close $summary
+set summary [open $reports/eco.txt w]
+puts $summary "antenna violations $antennas"
 puts $summary "cells added [llength $added]"
 puts $summary "cells removed [llength $removed]"
 close $summary
