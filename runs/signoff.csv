@@ -34,3 +34,21 @@ rgr_top,setup_slack_ns,0.041932
 rgr_top,synth_cells,37915
 rgr_top,timed_endpoints,72634
 rgr_top,wire_length_um,1.68072e+06
+rgr_top_eco,bench_first_flit_cycles,13
+rgr_top_eco,bench_get_cycles,32.99
+rgr_top_eco,bench_get_lanes,4
+rgr_top_eco,bench_local_read_cycles,3
+rgr_top_eco,cell_area_um2,11069.4
+rgr_top_eco,core_area_um2,200268
+rgr_top_eco,die_area_um2,200953
+rgr_top_eco,excepted_endpoints,394
+rgr_top_eco,exceptions,16
+rgr_top_eco,get_efficiency,0.969991
+rgr_top_eco,hold_slack_ns,0.006244
+rgr_top_eco,max_delays_ns,0.8333
+rgr_top_eco,outline_aspect,2
+rgr_top_eco,period_ns,0.8333
+rgr_top_eco,power_mw,196.353
+rgr_top_eco,setup_slack_ns,0.040293
+rgr_top_eco,synth_cells,37939
+rgr_top_eco,timed_endpoints,72632
