@@ -58,3 +58,9 @@ ci-6,2026-12-25,both,ci,,,,,,,,fresh clone at 4d1589d (release 1.0.1) with an em
 part-signoff-7,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,release 1.0.1: make signoff with the release bars from a clean checkout at 4d1589d: SIGNOFF PASS with 29 checks (record included); mutants 27 of 30
 top-signoff-9,2026-12-26,rgr_top,sign-off,41.9,0,6.2,0,0,94895,200952.6,release 1.0.1 at 4d1589d with the release bars: SIGNOFF PASS with 30 checks (goals with outline_aspect 2 and record included); make checks and make handoff pass in the same folder
 release-2,2026-12-26,both,release,,,,,,,,release 1.0.1 (tag release-1.0.1) from a clean checkout at 4d1589d: both levels SIGNOFF PASS with the release bars in 170 min; checks, handoff and its self-test pass; final DEFs byte for byte part-route-2's and top-route-10's
+reset-eco-1,2026-12-26,rgr_top,eco,-212.7,-629.8,20.4,,0,94926,,release 1.1 ECO stage on top-route-10: copy of the reset bypass mux and RVT BUFx6f repeaters every 50 um; north ports miss setup by up to 213 ps; scan_mode slew 350.9 ps over its limit
+reset-eco-2,2026-12-26,rgr_top,eco,-30.7,-1489.1,20.4,,0,94916,,branch from the rst_clk_n root with SLVT BUFx12f repeaters on M5-M7 and SLVT port gates: ports meet but the first repeater's 125 um wire on the root made the reset tree 58 ps later
+reset-eco-3,2026-12-26,rgr_top,eco,9.5,0,7.4,,0,94917,,repeater beside the root: every touched path meets at both corners (own extraction); 23 cells added, 1 removed, 0 moved, 42 nets routed again, 0 router and antenna violations
+eco-record-1,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,,,,,partial run of the ECO configuration with --record (18 checks pass, frozen with the removed take gate listed); no routing check and no partition run beside it, so its record lacks the wire length and counts no partition power
+release-3,2026-12-26,both,release,,,,,,,,first release 1.1 attempt from a clean checkout at 0ba640d: partition SIGNOFF PASS with the release bars; top stopped since its record lacked the wire length and the partitions' power; --release --record is refused by the sign-off
+ci-7,2026-12-26,both,ci,,,,,,,,fresh clone at 0ba640d (release 1.1's ECO in the flow) with an empty environment: bench on the ECO configuration, full flow with the ECO stage, router reports, early sign-off, layout checks, floorplan and scan checks and equivalence of the partition and the ECO'd top pass in 114 min 37 s
