@@ -1451,9 +1451,10 @@ south edge in two repeaters to the local port. The repeaters are SLVT BUFx12f
 on M5 to M7. The port gates are SLVT, because ``req2_ready`` had only 31.6 ps of
 setup slack and an RVT gate took 33 ps of it.
 
-The ECO adds 23 cells and removes one (the old NOR2), moves none, and routes 42
-nets again. The layout picture ``doc/images/rgr_top_eco.png`` shows the new
-cells and their wires.
+The ECO adds 23 cells and removes one (the old NOR2), moves none, and takes up
+the wires of 42 nets (reset-eco-3); the sign-off's frozen check counts 50 nets
+whose wires differ from release 1.0.1's (top-eco-signoff-1). The layout picture
+``doc/images/rgr_top_eco.png`` shows the new cells and their wires.
 
 Timing before and after
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1502,5 +1503,6 @@ ECO stage on release 1.0.1's final database and on the ECO's extracted one
      - 28.6 to 41.3
 
 ``req2_ready`` keeps its release 1.0.1 path through three hold cells, whose
-delay the new gate adds to, so it is the ECO's tightest end. The sign-off's
-figures for the whole top are in the release record.
+delay the new gate adds to, so it is the ECO's tightest end. The sign-off read
+the whole ECO'd top at +40.3 ps of setup and +6.2 ps of hold (release 1.0.1:
++41.9 and +6.2 ps), and ``req2_ready`` at +50.6 ps (top-eco-signoff-1).

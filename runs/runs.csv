@@ -64,3 +64,5 @@ reset-eco-3,2026-12-26,rgr_top,eco,9.5,0,7.4,,0,94917,,repeater beside the root:
 eco-record-1,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,,,,,partial run of the ECO configuration with --record (18 checks pass, frozen with the removed take gate listed); no routing check and no partition run beside it, so its record lacks the wire length and counts no partition power
 release-3,2026-12-26,both,release,,,,,,,,first release 1.1 attempt from a clean checkout at 0ba640d: partition SIGNOFF PASS with the release bars; top stopped since its record lacked the wire length and the partitions' power; --release --record is refused by the sign-off
 ci-7,2026-12-26,both,ci,,,,,,,,fresh clone at 0ba640d (release 1.1's ECO in the flow) with an empty environment: bench on the ECO configuration, full flow with the ECO stage, router reports, early sign-off, layout checks, floorplan and scan checks and equivalence of the partition and the ECO'd top pass in 114 min 37 s
+part-signoff-8,2026-12-26,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,working build at f12a61a with --record: SIGNOFF PASS with 28 checks; its record rows unchanged
+top-eco-signoff-1,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,0,0,94917,200952.6,release 1.1's ECO'd top in the working build with --record: SIGNOFF PASS with 30 checks (frozen: 23 added 1 removed 0 moved 50 nets rerouted); make checks and make handoff pass in the same build; no release bars

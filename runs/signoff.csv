@@ -48,7 +48,8 @@ rgr_top_eco,hold_slack_ns,0.006244
 rgr_top_eco,max_delays_ns,0.8333
 rgr_top_eco,outline_aspect,2
 rgr_top_eco,period_ns,0.8333
-rgr_top_eco,power_mw,196.353
+rgr_top_eco,power_mw,339.7
 rgr_top_eco,setup_slack_ns,0.040293
 rgr_top_eco,synth_cells,37939
 rgr_top_eco,timed_endpoints,72632
+rgr_top_eco,wire_length_um,1.68203e+06

@@ -10,19 +10,33 @@ top (`rgr_top`, on `VDD`) also serves to the core's local pipeline. ASAP7, 1.2 G
 The floorplan of the top: the four partitions along the north edge under the
 12 um clamp channel, the 32 banks in four groups below them, and the M7 bands
 kept for the tile network (dark stripes, 8 um every 24 um). The routed top and
-partition are in doc/images.
+partition are in doc/images, and doc/images/rgr_top_eco.png shows release 1.1's
+ECO cells and wires.
 
-**Status.** Release 1.0.1 is commit 4d1589d (tag release-1.0.1, run record
-release-2). From a clean checkout of it, `make signoff` with the release bars
-gives SIGNOFF PASS for the partition (part-signoff-7) and for the top
-(top-signoff-9), and the project's checks, `make handoff` and its read-back
-pass in the same folder. **Both levels are signed off.** The top's outline
-goal now divides `die_width_um` by `die_height_um` as the locked limits state;
-signoff/pending is empty. CI (`make ci`) on the same commit: passed from a fresh clone with an empty environment in 125 min 49 s (ci-6). The RTL is
-frozen at commit 4fb9bad, and the final DEFs are part-route-2's and
-top-route-10's byte for byte. `make check-mutants` passes: every survivor of
-the sign-off's mutant draw is killed by a project bench run or proved
-equivalent (doc/spec.rst, Mutant survivors).
+**Status.** Release 1.1, a functional ECO on the top's final database, is
+built and signed off in the working build, but not yet released. Its reset and
+credit changes (doc/spec.rst, Release 1.1) add 23 cells and remove one, move
+none and route 50 nets again. The ECO'd top gives SIGNOFF PASS with 30 checks
+(top-eco-signoff-1, a whole run without the release bars that wrote the ECO
+configuration's record), the partition passes again beside it
+(part-signoff-8), and `make checks`, `make handoff` and its read-back pass in
+the same build. The new bench cases fail on release 1.0.1's netlist and pass on
+the ECO's (eco-bench-1), and CI passes with the ECO in 114 minutes (ci-7). The
+release run from a clean checkout with the release bars, and the tag
+release-1.1, are still to come: the sign-off refuses to write its record inside
+a release run, and the first release attempt (release-3) stopped for want of
+that record. Figures of release 1.1 come from commit f12a61a's build.
+
+Release 1.0.1 is commit 4d1589d (tag release-1.0.1, run record release-2). From
+a clean checkout of it, `make signoff` with the release bars gives SIGNOFF PASS
+for the partition (part-signoff-7) and for the top (top-signoff-9), and the
+project's checks, `make handoff` and its read-back pass in the same folder.
+**Both levels of release 1.0.1 are signed off.** The RTL is frozen at commit
+4fb9bad, make rebuilds release 1.0.1's final DEFs byte for byte (part-route-2's
+and top-route-10's), and release 1.1's changes are patches in eco/ and a layout
+stage on that database. `make check-mutants` passes: every survivor of the
+sign-off's mutant draw is killed by a project bench run or proved equivalent
+(doc/spec.rst, Mutant survivors).
 
 Release 1.0 (commit 1506ad0, release-1) passed every check of both levels but
 the top's goal `outline_aspect`, whose locked formula then named `width_um /
@@ -52,11 +66,22 @@ was not signed off.
 | power-off simulation, final netlists | pass | pass: 5 gets in flight on each partition, 4 offered while off, 48 in all | release-2, make checks |
 | hand-off views read back | pass | pass, top +6.4 ps fast hold with the partition's models and flat | release-2, make handoff |
 | CI, full-size flow at both levels | 180 min | 125 min 49 s, pass | ci-6 |
+| **release 1.1 (working build, no release bars)** | | | |
+| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-eco-signoff-1 |
+| ECO cells added / removed / moved | 60 / recorded / 0 | 23 / 1 / 0 | top-eco-signoff-1, frozen |
+| ECO nets routed again | 300 | 50 | top-eco-signoff-1, frozen |
+| ECO'd top setup / hold, SS..FF | 0 ps | +40.3 / +6.2 ps (ports +50.6 ps) | top-eco-signoff-1 |
+| ECO'd top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-eco-signoff-1 |
+| new bench cases, 1.0.1's / the ECO's netlist | fail / pass | 6 of 7 fail (the `rrst_n` case passes on both, as the ECO leaves it) / 7 pass | eco-bench-1 |
+| flat timing, ECO'd top, setup / hold | 0 ps | +4.1 / +8.2 ps; off mode on the partitions' views +30.2 ps | make checks, working build |
+| power-off simulation, ECO'd netlist | pass | pass, 48 gets | make checks, working build |
+| CI with the ECO | 30 min aim | 114 min 37 s, pass | ci-7 |
 
-Every figure comes from the clean-checkout release run at commit 4d1589d
-(release-2: part-route-2 and top-route-10, whose databases are byte for byte
-those of release-1 and the working build) unless the table names another
-run. runs/runs.csv holds every run and runs/*.rst the records. Timing and
+Every figure above the release 1.1 rows comes from the clean-checkout release
+run at commit 4d1589d (release-2: part-route-2 and top-route-10, whose databases
+are byte for byte those of release-1 and the working build) unless the table
+names another run. The release 1.1 rows come from the working build at commit
+f12a61a. runs/runs.csv holds every run and runs/*.rst the records. Timing and
 power figures that touch the banks and register files rest on their
 typical-only views and are estimates.
 
@@ -76,12 +101,29 @@ the expected drop, runs/top-grid-1.rst the steps.
 
 ## Open
 
-- CI takes 126 minutes (ci-6), over the 120 minute aim. The three lanes of
-  `make ci` end within half an hour but for the top's layout checks, whose
-  routing check alone runs about two hours after the top is routed
-  (runs/ci-4.rst, runs/ci-6.rst). CI needs
-  the installed tools in `/usr/local/bin` ahead of `/usr/bin`, whose older
-  Verilator (5.032) stops on the bench with an internal error.
+- Release 1.1 is not yet released. Its release run, `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout with `make handoff` after it,
+  and the tag release-1.1 are the next step. A first attempt in this form was
+  stopped (release-3): the ECO configuration's record in runs/signoff.csv then
+  lacked the routing check's wire length, and its power figure came from a run
+  without the partition's own sign-off beside it, so the record check could
+  not have passed. The sign-off refuses `--record` in a release run.
+- Until release 1.1 is released, release 1.0.1's two port behaviours stand as
+  *Dakar-RGR interface* (Resets, Return link and credits) describes them: a
+  transfer at the third `clk` edge after `rst_n` falls is lost, and credits at
+  the two edges before the clamps open are counted. Release 1.1 also keeps
+  `reg_ack` low for an access that the reset cleared.
+- A register read answered by the `clk` side just before `rst_n` falls can
+  return 0 if its acknowledge is taken in the first two `rclk` cycles of the
+  reset, since the reset clears the held read data first. Both releases do
+  this, and the interface now states it (Register port); the ECO's plan did
+  not cover it.
+- Flat timing in off mode reads -12.8 ps inside each partition's credit
+  counter once the ECO's credit gates carry the clamp constants into the
+  partitions, because the timer then times several inputs of the counter's OR
+  gates as one signal switching together. The partitions' rail is down in
+  that mode, so the check judges off mode on the top with the partitions'
+  views (+30.2 ps) and shows the flat figure (tools/README.rst, Flat timing).
 - The sign-off's own mutant draw still counts the partition's survivors 8 and
   109 (the lane data clock gate open always, or out of reset): 27 of 30 caught
   (part-signoff-7), above its bar. The gates show at no port, and a bench that
@@ -91,16 +133,11 @@ the expected drop, runs/top-grid-1.rst the steps.
   bound into the design). The top's survivor 17 is proved equivalent by
   k-induction outside the equivalence checker, which gave no answer, under two
   register file rules that likewise only the project's bench runs judge.
-- Two points of the RTL need a decision. A local access or a get can complete
-  its handshake at the edge where its reset asserts and be dropped, which
-  *Dakar-RGR interface* (Resets) states as lost. Credits that arrive in the
-  two edges before the clamps open at power-up are counted while `ret<p>_up`
-  still reads 0, where the interface (Return link and credits) says they are
-  ignored. This matters only if the network breaks its rule of sending none.
-  The RTL is frozen and unchanged.
 - 738 delay cells on `ret2_flit` come from the route stage's hold repair, where
   extraction shows no need for them (doc/spec.rst, Cell counts). They cost
-  area only and were left in the frozen layout.
+  area only and were left in the frozen layout, and release 1.1 leaves them.
+- CI needs the installed tools in `/usr/local/bin` ahead of `/usr/bin`, whose
+  older Verilator (5.032) stops on the bench with an internal error.
 
 ## Use
 
@@ -111,14 +148,24 @@ the expected drop, runs/top-grid-1.rst the steps.
   the bench alone.
 - `make bench`, `make bench-lanes2`, `make bench-random-start`: the bench in the
   simulator.
-- `make part-final`, `make top-final`, `make top-gds`: the layout stages;
-  `make views top-views`: the partition's and the top's abstract and timing
-  views; `make signoff`: both levels to GDS, the whole sign-off of each and the
-  project's own checks (`make checks`: floorplan, chains, clamps, SLVT, scan
-  shift, power-off simulation, flat timing, bump feed list, lane count), which
-  run even after a failed top sign-off (`SIGNOFF_FLAGS=--release` applies the
-  release bars);
-  `make equiv-part`, `make equiv-top`: equivalence of the final netlists;
+- `make part-final`, `make top-final`, `make top-gds`: the layout stages of
+  release 1.0.1; `make top-reset-eco`, `make top-reset-eco-gds`: release 1.1's
+  ECO stage on the top's final database, with the RTL and bench patches of eco/
+  applied to a copy (`make eco-src`, `make eco-synth`);
+  `make views top-views`: the partition's and the ECO'd top's abstract and
+  timing views; `make signoff`: both levels to GDS with the ECO, the whole
+  sign-off of the partition and of the ECO'd top (`signoff/rgr_top_eco.toml`),
+  and the project's own checks (`make checks`: floorplan, chains, clamps, SLVT,
+  scan shift, power-off simulation, flat timing, bump feed list, lane count) on
+  the ECO'd top, which run even after a failed top sign-off
+  (`SIGNOFF_FLAGS=--release` applies the release bars). The unchanged top's
+  configuration is not run there, since release 1.0.1 signed it off on the same
+  database; `make signoff-top-1.0.1` runs it;
+  `make eco-bench`, `make eco-bench-netlist`, `make eco-bench-netlist-frozen`:
+  release 1.1's bench on the patched RTL and on both releases' netlists;
+  `make equiv-part`, `make equiv-top`, `make equiv-top-eco`: equivalence of the
+  final netlists; `make check-route`: the router's own end-of-route reports of
+  every routing stage;
   `make handoff`: the hand-off views of both levels in build/handoff, each
   read back once (doc/integration.rst); `make check-mutants`: the tests and
   proofs of the mutant survivors;
