@@ -1505,4 +1505,11 @@ ECO stage on release 1.0.1's final database and on the ECO's extracted one
 ``req2_ready`` keeps its release 1.0.1 path through three hold cells, whose
 delay the new gate adds to, so it is the ECO's tightest end. The sign-off read
 the whole ECO'd top at +40.3 ps of setup and +6.2 ps of hold (release 1.0.1:
-+41.9 and +6.2 ps), and ``req2_ready`` at +50.6 ps (top-eco-signoff-1).
++41.9 and +6.2 ps), and ``req2_ready`` at +50.6 ps (top-eco-signoff-1). The
+release run gave the same figures (top-eco-signoff-2), and its record
+release-4 sets them beside release 1.0.1's for each mode and corner: setup
+fell by 1.6 ps at the slow corner in func and off mode and by at most 0.1 ps
+elsewhere, and hold did not change. In func and off mode the reset from the
+synchronizer to the local port's write data registers is now the worst setup
+path (+40.3 ps, from +49.1 ps): it runs through the reset tree's root net,
+which the branch's first repeater now also loads.

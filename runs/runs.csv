@@ -32,37 +32,42 @@ part-route-2,2026-12-24,rgr_part,final,11.6,0,8.2,0,0,37387,7830.0,pins four M5 
 part-signoff-2,2026-12-24,rgr_part,sign-off,9.8,0,7.8,0,0,34578,7748.2,whole sign-off of part-route-2: SIGNOFF PASS with 27 checks passed; gatesim passes on both netlists and mutants catch 27 of 30; the partition's pending rows taken out
 top-route-4,2026-12-24,rgr_top,route,-33.9,-641.2,5.8,0,46,,107786.0,rows cut where pin channels cross the bank-row gap; partition tap cell at the top; grid fixes; 46 end-of-line faults at the west edge's M4 ports beside the M5 strap vias; not extracted
 top-route-5,2026-12-24,rgr_top,route,-12.9,-12.9,2.8,0,0,,107580.0,M5 straps from 2.7 um; router closes with no fault; extracted slow setup -12.9 ps at one head order register; SLVT 18.2%
-top-signoff-2,2026-12-24,rgr_top,sign-off,1.6,0,5.5,0,0,95636,200952.6,whole sign-off of top-route-5: 25 checks pass with every timing item met; gatesim (bench judged scan shifting as the RTL), crossings (scan_in in operation), electrical (six port buffers) and ir (6.1% VDD and 32.5% VDD_SW) fail
+top-signoff-2,2026-12-24,rgr_top,sign-off,1.6,0,5.5,0,0,95636,200952.6,"whole sign-off of top-route-5: 25 checks pass with every timing item met; gatesim (bench judged scan shifting as the RTL), crossings (scan_in in operation), electrical (six port buffers) and ir (6.1% VDD and 32.5% VDD_SW) fail"
 part-signoff-3,2026-12-24,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,whole sign-off of part-route-2 with the register files counted at 1.5 mW (their Liberty power groups left out): SIGNOFF PASS with 28 checks; power 35.8 mW; IR 0.38%; outline goal met
-top-route-6,2026-12-24,rgr_top,route,-2.1,-2.1,6.5,0,1,,107494.0,new grid (bump mesh on M8 and M9, M7 pairs over the partitions, 8 um bands every 24 um); one M8 spacing fault on VSS from leftover channel vias; own extraction
+top-route-6,2026-12-24,rgr_top,route,-2.1,-2.1,6.5,0,1,,107494.0,"new grid (bump mesh on M8 and M9, M7 pairs over the partitions, 8 um bands every 24 um); one M8 spacing fault on VSS from leftover channel vias; own extraction"
 top-route-7,2026-12-25,rgr_top,route,11.5,0,6.5,0,0,,107497.0,leftover channel vias removed with their M8 piece; ECO setup margin 10 ps; no router fault; SLVT 18.1%; own extraction
-top-grid-1,2026-12-24,rgr_top,power grid,,,,,,,,own analysis of the grid stage: VDD_SW 228 mV reproduced; new grid with the macros at the specification's power gives VDD_SW 1.64%, VSS 1.59% (1.62% with placed cells), VDD 1.53%
+top-grid-1,2026-12-24,rgr_top,power grid,,,,,,,,"own analysis of the grid stage: VDD_SW 228 mV reproduced; new grid with the macros at the specification's power gives VDD_SW 1.64%, VSS 1.59% (1.62% with placed cells), VDD 1.53%"
 top-route-8,2026-12-25,rgr_top,route,,,,0,1120,,,via stacks copied onto the outer rails of the north and south rows crowd the edge ports; 1120 router faults; not used
 top-route-9,2026-12-25,rgr_top,route,21.8,0,5.4,0,0,,107544.0,outer two rows at each edge taken out before the grid; rclk chain ends on a non-synchronizer member; no router fault; SLVT 19.9%; own extraction
-top-ir-3,2026-12-25,rgr_top,sign-off,,,,,,,,partial run (power, ir, crossings) of top-route-9: VDD 1.74%, VDD_SW 1.66%, VSS 1.59% against 1.8%; crossings pass; failed only on the stale pending rows
+top-ir-3,2026-12-25,rgr_top,sign-off,,,,,,,,"partial run (power, ir, crossings) of top-route-9: VDD 1.74%, VDD_SW 1.66%, VSS 1.59% against 1.8%; crossings pass; failed only on the stale pending rows"
 handoff-1,2026-12-25,both,hand-off,10.0,0,0.4,,,,,views of part-route-2 and top-route-9 read back in fresh sessions; pins of abstract and model agree; top timed with the partition's models equals flat; UPF read by the layout tool; each reader failed on its bad input
 top-signoff-6,2026-12-25,rgr_top,sign-off,,,-1.3,0,0,,200952.6,whole sign-off of top-route-9 ended during ir: every reported check passed (DRC and LVS on the new grid among them) but hold at scan_in[34] by 1.3 ps; the ECO stage had picked the port reference register on unextracted latencies
 top-route-10,2026-12-25,rgr_top,route,12.8,0,8.1,0,0,,,hold stage with the fast corner alone and parasitics read before the constraints: 51 ends padded to 8 ps (7 delay cells and 45 resized); 104 nets routed again with no fault; own extraction
 handoff-2,2026-12-25,both,hand-off,10.0,0,6.4,,,,,views of part-route-2 and top-route-10 read back again; fast hold of the top +6.4 ps with the partition's models and flat; readers failed on their bad inputs
-ci-2,2026-12-25,both,ci,,,,,,,,fresh clone at 8d2e98e with an empty environment: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 160 min 11 s
+ci-2,2026-12-25,both,ci,,,,,,,,"fresh clone at 8d2e98e with an empty environment: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 160 min 11 s"
 part-signoff-4,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,make signoff from a clean checkout at 8d2e98e: SIGNOFF PASS with 28 checks
 top-signoff-7,2026-12-25,rgr_top,sign-off,41.9,0,6.2,0,0,94895,200952.6,make signoff from a clean checkout at 8d2e98e on top-route-10: 28 checks pass; the goal outline_aspect errs since its locked formula names figures the sign-off does not measure (die 633.96 x 316.98 um); listed in signoff/pending
 flow-fold-1,2026-12-25,both,gds,,,,,,,,layout scripts folded at 2104132 and 9784469: every stage's DEF of both levels byte for byte that of part-route-2 and top-route-10; GDS the same apart from dates
 ci-3,2026-12-25,both,ci,,,,,,,,fresh clone at 1506ad0 with an empty environment: failed after 19 min; PATH was not exported so the sign-off's children found no layout tool and an older Verilator that stops on the bench
-ci-4,2026-12-25,both,ci,,,,,,,,fresh clone at 3d44f51 with an empty environment and three lanes side by side: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 138 min 16 s
+ci-4,2026-12-25,both,ci,,,,,,,,"fresh clone at 3d44f51 with an empty environment and three lanes side by side: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 138 min 16 s"
 part-signoff-5,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,release 1.0: make signoff with the release bars from a clean checkout at 1506ad0: SIGNOFF PASS with 29 checks (record included)
 top-signoff-8,2026-12-25,rgr_top,sign-off,41.9,0,6.2,0,0,94895,200952.6,release 1.0 at 1506ad0 with the release bars: 29 checks pass; the goal outline_aspect fails since a release allows no open item and its locked formula names figures the sign-off does not measure; make checks and make handoff pass in the same folder
 bench-checks-1,2026-12-25,both,function,,,,,,,,bench checks bound into the design on the final databases: partial sign-off runs pass bench coverage gatesim mutants at both levels; partition mutants 29 of 30 and 19 of 20 (survivors 8 and 109 caught); the top's figures recorded with the corrected outline goal (outline_aspect 2)
 part-signoff-6,2026-12-25,rgr_part,sign-off,,,,,,,,first release attempt from a clean checkout at 394adcc: FAIL on design (bench/inside: the bench's binds reach inside the design) after 19 min; the top was not reached; the CI run beside it failed the same check and was stopped
-ci-6,2026-12-25,both,ci,,,,,,,,fresh clone at 4d1589d (release 1.0.1) with an empty environment beside the release run: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 125 min 49 s
+ci-6,2026-12-25,both,ci,,,,,,,,"fresh clone at 4d1589d (release 1.0.1) with an empty environment beside the release run: bench, full flow, early sign-off, layout checks, floorplan and scan checks and equivalence of both levels pass in 125 min 49 s"
 part-signoff-7,2026-12-25,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,release 1.0.1: make signoff with the release bars from a clean checkout at 4d1589d: SIGNOFF PASS with 29 checks (record included); mutants 27 of 30
 top-signoff-9,2026-12-26,rgr_top,sign-off,41.9,0,6.2,0,0,94895,200952.6,release 1.0.1 at 4d1589d with the release bars: SIGNOFF PASS with 30 checks (goals with outline_aspect 2 and record included); make checks and make handoff pass in the same folder
-release-2,2026-12-26,both,release,,,,,,,,release 1.0.1 (tag release-1.0.1) from a clean checkout at 4d1589d: both levels SIGNOFF PASS with the release bars in 170 min; checks, handoff and its self-test pass; final DEFs byte for byte part-route-2's and top-route-10's
+release-2,2026-12-26,both,release,,,,,,,,"release 1.0.1 (tag release-1.0.1) from a clean checkout at 4d1589d: both levels SIGNOFF PASS with the release bars in 170 min; checks, handoff and its self-test pass; final DEFs byte for byte part-route-2's and top-route-10's"
 reset-eco-1,2026-12-26,rgr_top,eco,-212.7,-629.8,20.4,,0,94926,,release 1.1 ECO stage on top-route-10: copy of the reset bypass mux and RVT BUFx6f repeaters every 50 um; north ports miss setup by up to 213 ps; scan_mode slew 350.9 ps over its limit
 reset-eco-2,2026-12-26,rgr_top,eco,-30.7,-1489.1,20.4,,0,94916,,branch from the rst_clk_n root with SLVT BUFx12f repeaters on M5-M7 and SLVT port gates: ports meet but the first repeater's 125 um wire on the root made the reset tree 58 ps later
-reset-eco-3,2026-12-26,rgr_top,eco,9.5,0,7.4,,0,94917,,repeater beside the root: every touched path meets at both corners (own extraction); 23 cells added, 1 removed, 0 moved, 42 nets routed again, 0 router and antenna violations
-eco-record-1,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,,,,,partial run of the ECO configuration with --record (18 checks pass, frozen with the removed take gate listed); no routing check and no partition run beside it, so its record lacks the wire length and counts no partition power
+reset-eco-3,2026-12-26,rgr_top,eco,9.5,0,7.4,,0,94917,,"repeater beside the root: every touched path meets at both corners (own extraction); 23 cells added, 1 removed, 0 moved, 42 nets routed again, 0 router and antenna violations"
+eco-record-1,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,,,,,"partial run of the ECO configuration with --record (18 checks pass, frozen with the removed take gate listed); no routing check and no partition run beside it, so its record lacks the wire length and counts no partition power"
 release-3,2026-12-26,both,release,,,,,,,,first release 1.1 attempt from a clean checkout at 0ba640d: partition SIGNOFF PASS with the release bars; top stopped since its record lacked the wire length and the partitions' power; --release --record is refused by the sign-off
-ci-7,2026-12-26,both,ci,,,,,,,,fresh clone at 0ba640d (release 1.1's ECO in the flow) with an empty environment: bench on the ECO configuration, full flow with the ECO stage, router reports, early sign-off, layout checks, floorplan and scan checks and equivalence of the partition and the ECO'd top pass in 114 min 37 s
+ci-7,2026-12-26,both,ci,,,,,,,,"fresh clone at 0ba640d (release 1.1's ECO in the flow) with an empty environment: bench on the ECO configuration, full flow with the ECO stage, router reports, early sign-off, layout checks, floorplan and scan checks and equivalence of the partition and the ECO'd top pass in 114 min 37 s"
 part-signoff-8,2026-12-26,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,working build at f12a61a with --record: SIGNOFF PASS with 28 checks; its record rows unchanged
 top-eco-signoff-1,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,0,0,94917,200952.6,release 1.1's ECO'd top in the working build with --record: SIGNOFF PASS with 30 checks (frozen: 23 added 1 removed 0 moved 50 nets rerouted); make checks and make handoff pass in the same build; no release bars
+top-slack-1,2026-12-26,rgr_top,sign-off,41.9,,6.2,,,,,release 1.0.1's configuration on top-route-10's final database with --only slack in the working build at 73ee5c1: slack of each mode and corner before the ECO (release-4's table)
+part-signoff-9,2026-12-26,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,release 1.1: make signoff with the release bars from a clean checkout at 73ee5c1: SIGNOFF PASS with 29 checks (lock and record included)
+top-eco-signoff-2,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,0,0,94917,200952.6,release 1.1 at 73ee5c1 with the release bars: SIGNOFF PASS with 31 checks (lock frozen goals and record included; 23 cells added 1 removed 0 moved 50 nets rerouted); make checks make handoff and its self-test pass in the same folder
+release-4,2026-12-26,both,release,,,,,,,,release 1.1 at 73ee5c1 (tag release-1.1): both levels SIGNOFF PASS with the release bars from a clean checkout; make checks and make handoff pass in the same folder; 187 min beside ci-8
+ci-8,2026-12-26,both,ci,,,,,,,,fresh clone at 73ee5c1 (release 1.1) with an empty environment: passes in 116 min 34 s beside the release run release-4

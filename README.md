@@ -13,19 +13,17 @@ kept for the tile network (dark stripes, 8 um every 24 um). The routed top and
 partition are in doc/images, and doc/images/rgr_top_eco.png shows release 1.1's
 ECO cells and wires.
 
-**Status.** Release 1.1, a functional ECO on the top's final database, is
-built and signed off in the working build, but not yet released. Its reset and
-credit changes (doc/spec.rst, Release 1.1) add 23 cells and remove one, move
-none and route 50 nets again. The ECO'd top gives SIGNOFF PASS with 30 checks
-(top-eco-signoff-1, a whole run without the release bars that wrote the ECO
-configuration's record), the partition passes again beside it
-(part-signoff-8), and `make checks`, `make handoff` and its read-back pass in
-the same build. The new bench cases fail on release 1.0.1's netlist and pass on
-the ECO's (eco-bench-1), and CI passes with the ECO in 114 minutes (ci-7). The
-release run from a clean checkout with the release bars, and the tag
-release-1.1, are still to come: the sign-off refuses to write its record inside
-a release run, and the first release attempt (release-3) stopped for want of
-that record. Figures of release 1.1 come from commit f12a61a's build.
+**Status.** Release 1.1 is commit 73ee5c1 (tag release-1.1, run record
+release-4): a functional ECO on the top's final database whose reset and credit
+changes (doc/spec.rst, Release 1.1) add 23 cells, remove one, move none and
+route 50 nets again. From a clean checkout of it, `make signoff` with the
+release bars gives SIGNOFF PASS for the partition (part-signoff-9, 29 checks)
+and for the ECO'd top (top-eco-signoff-2, 31 checks, the locked limits and the
+frozen check included), and the project's checks, `make handoff` and its
+read-back pass in the same folder. **Both levels of release 1.1 are signed
+off.** The new bench cases fail on release 1.0.1's netlist and pass on the
+ECO's (eco-bench-1), and CI passes on the release commit in 116 minutes
+(ci-8, beside the release run).
 
 Release 1.0.1 is commit 4d1589d (tag release-1.0.1, run record release-2). From
 a clean checkout of it, `make signoff` with the release bars gives SIGNOFF PASS
@@ -66,28 +64,35 @@ was not signed off.
 | power-off simulation, final netlists | pass | pass: 5 gets in flight on each partition, 4 offered while off, 48 in all | release-2, make checks |
 | hand-off views read back | pass | pass, top +6.4 ps fast hold with the partition's models and flat | release-2, make handoff |
 | CI, full-size flow at both levels | 180 min | 125 min 49 s, pass | ci-6 |
-| **release 1.1 (working build, no release bars)** | | | |
-| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-eco-signoff-1 |
-| ECO cells added / removed / moved | 60 / recorded / 0 | 23 / 1 / 0 | top-eco-signoff-1, frozen |
-| ECO nets routed again | 300 | 50 | top-eco-signoff-1, frozen |
-| ECO'd top setup / hold, SS..FF | 0 ps | +40.3 / +6.2 ps (ports +50.6 ps) | top-eco-signoff-1 |
-| ECO'd top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-eco-signoff-1 |
+| **release 1.1 (clean checkout of 73ee5c1, release bars)** | | | |
+| partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks | part-signoff-9 |
+| ECO'd top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 31 checks | top-eco-signoff-2 |
+| ECO cells added / removed / moved | 60 / recorded / 0 | 23 / 1 / 0 | top-eco-signoff-2, frozen |
+| ECO nets routed again | 300 | 50 | top-eco-signoff-2, frozen |
+| ECO'd top setup / hold, SS..FF | 0 ps | +40.3 / +6.2 ps (ports +50.6 ps); before the ECO +41.9 / +6.2 ps | top-eco-signoff-2, top-slack-1 |
+| ECO'd top static drop | 1.8% | 1.74% VDD, 1.66% VDD_SW, 1.59% VSS (estimate) | top-eco-signoff-2 |
+| both levels' drop added | 2.4% | 2.04% VDD_SW, 1.84% VSS (estimate) | part-signoff-9, top-eco-signoff-2 |
 | new bench cases, 1.0.1's / the ECO's netlist | fail / pass | 6 of 7 fail (the `rrst_n` case passes on both, as the ECO leaves it) / 7 pass | eco-bench-1 |
-| flat timing, ECO'd top, setup / hold | 0 ps | +4.1 / +8.2 ps; off mode on the partitions' views +30.2 ps | make checks, working build |
-| power-off simulation, ECO'd netlist | pass | pass, 48 gets | make checks, working build |
-| CI with the ECO | 30 min aim | 114 min 37 s, pass | ci-7 |
+| flat timing, ECO'd top, setup / hold | 0 ps | +4.1 / +8.2 ps; off mode on the partitions' views +30.2 ps | release-4, make checks |
+| power-off simulation, ECO'd netlist | pass | pass, 48 gets | release-4, make checks |
+| hand-off views read back, ECO'd top | pass | pass | release-4, make handoff |
+| CI on the release commit | 30 min aim | 116 min 34 s, pass (beside the release run) | ci-8 |
 
 Every figure above the release 1.1 rows comes from the clean-checkout release
 run at commit 4d1589d (release-2: part-route-2 and top-route-10, whose databases
 are byte for byte those of release-1 and the working build) unless the table
-names another run. The release 1.1 rows come from the working build at commit
-f12a61a. runs/runs.csv holds every run and runs/*.rst the records. Timing and
-power figures that touch the banks and register files rest on their
-typical-only views and are estimates.
+names another run. The release 1.1 rows come from the clean-checkout release
+run at commit 73ee5c1 (release-4), whose final DEFs are byte for byte those of
+the working build, unless the table names another run; top-slack-1 is release
+1.0.1's configuration timed in the working build at the same commit.
+runs/runs.csv holds every run and runs/*.rst the records. Timing and power
+figures that touch the banks and register files rest on their typical-only
+views and are estimates.
 
 Sizes: partition die 141.9 x 89.6 um (core 139.8 x 87.5 um, 64.0% utilized);
 top die 634.0 x 317.0 um (200,953 um2, width over height 2.0, 53.7% utilized
-with macros), 94,895 cells placed at the top.
+with macros), 94,895 cells placed at the top in release 1.0.1 and 94,917 in
+release 1.1.
 
 ## Power grid
 
@@ -101,17 +106,10 @@ the expected drop, runs/top-grid-1.rst the steps.
 
 ## Open
 
-- Release 1.1 is not yet released. Its release run, `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout with `make handoff` after it,
-  and the tag release-1.1 are the next step. A first attempt in this form was
-  stopped (release-3): the ECO configuration's record in runs/signoff.csv then
-  lacked the routing check's wire length, and its power figure came from a run
-  without the partition's own sign-off beside it, so the record check could
-  not have passed. The sign-off refuses `--record` in a release run.
-- Until release 1.1 is released, release 1.0.1's two port behaviours stand as
-  *Dakar-RGR interface* (Resets, Return link and credits) describes them: a
-  transfer at the third `clk` edge after `rst_n` falls is lost, and credits at
-  the two edges before the clamps open are counted. Release 1.1 also keeps
+- Release 1.0.1 keeps the two port behaviours that *Dakar-RGR interface*
+  (Resets, Return link and credits) describes for it: a transfer at the third
+  `clk` edge after `rst_n` falls is lost, and credits at the two edges before
+  the clamps open are counted. Release 1.1 removes both and also keeps
   `reg_ack` low for an access that the reset cleared.
 - A register read answered by the `clk` side just before `rst_n` falls can
   return 0 if its acknowledge is taken in the first two `rclk` cycles of the
@@ -126,7 +124,7 @@ the expected drop, runs/top-grid-1.rst the steps.
   views (+30.2 ps) and shows the flat figure (tools/README.rst, Flat timing).
 - The sign-off's own mutant draw still counts the partition's survivors 8 and
   109 (the lane data clock gate open always, or out of reset): 27 of 30 caught
-  (part-signoff-7), above its bar. The gates show at no port, and a bench that
+  (part-signoff-7, and again in release 1.1's part-signoff-9), above its bar. The gates show at no port, and a bench that
   the sign-off runs may not reach inside the design (its design check failed
   on the binds, part-signoff-6), so only the project's bench runs bind the
   checks that kill them (`make check-mutants`, doc/spec.rst, Bench checks
@@ -136,6 +134,11 @@ the expected drop, runs/top-grid-1.rst the steps.
 - 738 delay cells on `ret2_flit` come from the route stage's hold repair, where
   extraction shows no need for them (doc/spec.rst, Cell counts). They cost
   area only and were left in the frozen layout, and release 1.1 leaves them.
+- CI takes about two hours against the requirements' 30-minute aim (116 min
+  in ci-8, beside the release run). The router's own reports replaced the
+  sign-off's two-hour routing check, but the top's layout checks on the ECO
+  configuration now set the time: their constraint audits (sdc, constrained,
+  exceptions) ran about 95 minutes, one mode at a time (ci-7, ci-8).
 - CI needs the installed tools in `/usr/local/bin` ahead of `/usr/bin`, whose
   older Verilator (5.032) stops on the bench with an internal error.
 
