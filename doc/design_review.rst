@@ -283,7 +283,8 @@ and final netlist and to pass on the ECO's (run record eco-bench-1).
      - serious
      - The lock holds ``rgr_top_eco.limits.toml``, which includes the top's
        limits, and the ECO's configuration includes it.
-     - ``signoff run --only lock`` on the ECO's configuration
+     - ``signoff run --only lock`` on the ECO's configuration; the lock check
+       of release 1.1's release run (top-eco-signoff-2, 2 of 2 items)
    * - ECO-4
      - Credits offered at every edge from U1 to U7 after a power-up: release
        1.0.1 counts four and the ECO two. A get of two flits starts on both,

@@ -71,3 +71,4 @@ part-signoff-9,2026-12-26,rgr_part,sign-off,9.8,0,7.8,0,0,34578,12721.0,release 
 top-eco-signoff-2,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,0,0,94917,200952.6,release 1.1 at 73ee5c1 with the release bars: SIGNOFF PASS with 31 checks (lock frozen goals and record included; 23 cells added 1 removed 0 moved 50 nets rerouted); make checks make handoff and its self-test pass in the same folder
 release-4,2026-12-26,both,release,,,,,,,,release 1.1 at 73ee5c1 (tag release-1.1): both levels SIGNOFF PASS with the release bars from a clean checkout; make checks and make handoff pass in the same folder; 187 min beside ci-8
 ci-8,2026-12-26,both,ci,,,,,,,,fresh clone at 73ee5c1 (release 1.1) with an empty environment: passes in 116 min 34 s beside the release run release-4
+ci-9,2026-12-26,both,ci,,,,,,,,"fresh clone at 73ee5c1 (release 1.1) with an empty environment, alone on the machine: passes in 102 min 53 s; the top's layout checks take 90 min, of which the constraint audits wait 48 min for the timing sessions and then run 14 min a mode"

@@ -22,8 +22,8 @@ and for the ECO'd top (top-eco-signoff-2, 31 checks, the locked limits and the
 frozen check included), and the project's checks, `make handoff` and its
 read-back pass in the same folder. **Both levels of release 1.1 are signed
 off.** The new bench cases fail on release 1.0.1's netlist and pass on the
-ECO's (eco-bench-1), and CI passes on the release commit in 116 minutes
-(ci-8, beside the release run).
+ECO's (eco-bench-1), and CI passes on the release commit in 103 minutes
+(ci-9, alone on the machine; ci-8 beside the release run took 117).
 
 Release 1.0.1 is commit 4d1589d (tag release-1.0.1, run record release-2). From
 a clean checkout of it, `make signoff` with the release bars gives SIGNOFF PASS
@@ -76,7 +76,7 @@ was not signed off.
 | flat timing, ECO'd top, setup / hold | 0 ps | +4.1 / +8.2 ps; off mode on the partitions' views +30.2 ps | release-4, make checks |
 | power-off simulation, ECO'd netlist | pass | pass, 48 gets | release-4, make checks |
 | hand-off views read back, ECO'd top | pass | pass | release-4, make handoff |
-| CI on the release commit | 30 min aim | 116 min 34 s, pass (beside the release run) | ci-8 |
+| CI on the release commit | 30 min aim | 102 min 53 s alone, pass (116 min 34 s beside the release run) | ci-9, ci-8 |
 
 Every figure above the release 1.1 rows comes from the clean-checkout release
 run at commit 4d1589d (release-2: part-route-2 and top-route-10, whose databases
@@ -134,11 +134,13 @@ the expected drop, runs/top-grid-1.rst the steps.
 - 738 delay cells on `ret2_flit` come from the route stage's hold repair, where
   extraction shows no need for them (doc/spec.rst, Cell counts). They cost
   area only and were left in the frozen layout, and release 1.1 leaves them.
-- CI takes about two hours against the requirements' 30-minute aim (116 min
-  in ci-8, beside the release run). The router's own reports replaced the
+- CI takes 103 minutes against the requirements' 30-minute aim (ci-9, alone;
+  116 in ci-8 beside the release run). The router's own reports replaced the
   sign-off's two-hour routing check, but the top's layout checks on the ECO
-  configuration now set the time: their constraint audits (sdc, constrained,
-  exceptions) ran about 95 minutes, one mode at a time (ci-7, ci-8).
+  configuration now take 90 minutes: their constraint audits (sdc,
+  constrained, exceptions) start only once the timing sessions of every mode
+  and corner have ended (48 minutes) and then run one mode at a time, about
+  14 minutes each. No change to that was tried.
 - CI needs the installed tools in `/usr/local/bin` ahead of `/usr/bin`, whose
   older Verilator (5.032) stops on the bench with an internal error.
 
