@@ -45,27 +45,20 @@ include $(sort $(wildcard tools/*.mk))
 all: views top-views
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, release 1.1's ECO on the top's final database, the
-# sign-off command on the partition and on the ECO'd top, then the project's own checks. The
-# checks run even when the top's sign-off fails, so that one run gives every verdict; the target
-# then fails. One whole sign-off runs at a time on a machine. SIGNOFF_FLAGS=--release applies
-# the release bars.
-# The unchanged top's configuration is not run here: release 1.0.1 signed it off on the same
-# final database, which make rebuilds byte for byte, and the ECO'd top replaces it in the
-# hand-off. signoff-top-1.0.1 runs it.
+# Both levels from a clean checkout to GDS, the sign-off command on the partition and on the top,
+# then the project's own checks. The checks run even when the top's sign-off fails, so that one
+# run gives every verdict; the target then fails. One whole sign-off runs at a time on a machine.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOCK := flock $(BUILD)/.signoff.lock
 
-.PHONY: signoff signoff-part signoff-top signoff-top-1.0.1
+.PHONY: signoff signoff-part signoff-top
 signoff:
 	status=0; $(MAKE) signoff-top || status=1; $(MAKE) checks || status=1; exit $$status
 
 signoff-part: part-final part-gds part-views $(SIGNOFF_MACRO_LIBS)
 	$(SIGNOFF_LOCK) signoff run signoff/rgr_part.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-part top-reset-eco top-reset-eco-gds eco-design eco-synth $(SIGNOFF_MACRO_LIBS)
-	$(SIGNOFF_LOCK) signoff run signoff/rgr_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-
-signoff-top-1.0.1: top-final top-gds $(SIGNOFF_MACRO_LIBS)
+signoff-top: signoff-part top-final top-gds $(SIGNOFF_MACRO_LIBS)
 	$(SIGNOFF_LOCK) signoff run signoff/rgr_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)

@@ -74,7 +74,8 @@
       "+test=regs",
       "+test=offsets",
       "+test=conflict",
-      "+test=random"
+      "+test=random",
+      "+test=fairness"
     ]
   },
   "spec": "doc/spec.rst",

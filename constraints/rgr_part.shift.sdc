@@ -17,9 +17,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The register files have a typical view only.
+# The register files have a typical view only, so their delays and their setup and hold checks
+# carry a 10% derate. The timer lengthens a hold check by an early factor above 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

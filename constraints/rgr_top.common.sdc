@@ -11,9 +11,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The banks have a typical view only, so they carry twice the derate of the kit cells.
+# The banks have a typical view only, so their delays carry twice the derate of the kit cells,
+# and their setup and hold checks a 10% derate. The timer lengthens a hold check by an early
+# factor above 1.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x128]
 
 # DRIVERS AND LOADS
 set clock_ports [get_ports {clk rclk}]

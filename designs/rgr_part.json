@@ -62,7 +62,8 @@
       "+test=regs",
       "+test=offsets",
       "+test=conflict",
-      "+test=random"
+      "+test=random",
+      "+test=fairness"
     ],
     "instance": "dut.u_part0"
   },

@@ -238,11 +238,11 @@ found.
 Release 1.1 review
 ------------------
 
-The plan of the reset and credit ECO (*Dakar-RGR specification*, Release 1.1)
-was reviewed in the same way before it was written, and five cases were found.
-The bench cases named here are those of the release 1.1 bench
-(``make eco-bench``), and each of them is seen to fail on release 1.0.1's RTL
-and final netlist and to pass on the ECO's (run record eco-bench-1).
+The plan of the reset and credit gates at the ports (*Dakar-RGR specification*,
+RTL freeze, Ports in reset), first made as an ECO, was reviewed in the same way
+before it was written, and five cases were found. The bench cases named here
+are in the project's bench, and each of them was seen to fail on release
+1.0.1's RTL and final netlist and to pass on the ECO's (run record eco-bench-1).
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +270,11 @@ and final netlist and to pass on the ECO's (run record eco-bench-1).
        the synchronizer needs about ten repeaters, and the synchronizer's last
        stage becomes a port register on a frozen clock tree.
      - serious
-     - The stage read the tree's buffers nearest each port first. Their
-       arrivals (790 to 1040 ps, 130 to 190 um away) leave no room in the
-       port budgets, so the branch is a dedicated one from the tree's root
-       with ten large SLVT repeaters on M5 to M7 (*Dakar-RGR specification*,
-       Release 1.1, Cells). The last stage's clock is 22.6 ps after the mean.
-     - the ECO stage's reports of the new paths at both corners (reset-eco-3);
-       the sign-off's clocks and slack on the ECO'd top
+     - The ECO gave the gates a dedicated branch from the tree's root with ten
+       large SLVT repeaters (run record reset-eco-3). The top is now laid out
+       from the RTL that holds the gates, so placement, the clock tree and
+       timing repair build that branch and place the last stage.
+     - the sign-off's clocks and slack on the top
    * - ECO-3
      - A configuration named ``rgr_top_eco`` has no locked limits file of its
        name, so the lock check cannot see that it includes the top's limits.

@@ -33,7 +33,9 @@ the self-test of each reader.
        empty)
    * - abstract
      - ``rgr_part.lef``, ``rgr_top.lef``
-     - written from the final database with the occupied layers blocked
+     - written from the final database with each layer that holds shapes
+       blocked over the outline, the top's M7 only outside the reserved bands
+       (see Supplies)
      - everything inside the outline but pins and blockages
    * - timing model
      - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -70,6 +72,9 @@ The readback runs these sessions:
 - Each abstract is read by the router's LEF reader and each timing model by
   the timer, and their signal pins are compared (1,310 for the partition and
   4,102 for the top, none missing on either side).
+- The top's abstract is read by the router's LEF reader, and its M7 must be
+  free of obstructions and pins over the full height in every reserved band
+  and in at least a third of the outline's width.
 - The partition is timed alone from its netlist, parasitics and constraints at
   the slow and fast corners in ``func`` and ``shift``.
 - The top is timed in each mode at the slow and fast corners twice, once with
@@ -78,13 +83,38 @@ The readback runs these sessions:
 - Each GDS is read by KLayout, its outline compared with the abstract, and the
   placements of the partitions and memories counted.
 - Each power intent file is read by the layout tool onto its level's netlist,
-  and every domain element is looked up in the design.
+  and every domain element is looked up in the design. In the top, the signal
+  of each isolation strategy is traced back from the enable of every clamp
+  that the strategy covers, through buffers, inverters and gates that the
+  ``func`` mode's case analysis reduces to one input. The clamp must close
+  while the signal is at the strategy's sense.
 
 The constraints as resolved tie each port budget to one register's clock pin,
 the one with the mean clock arrival at the slow corner in the top-level view.
 At the fast corner the project's constraint files choose again. On
 top-route-9 the readback's fast-corner hold at ``scan_in`` was 0.4 ps against
 5.4 ps from the project's files, and on top-route-10 it is 6.4 ps (handoff-1).
+
+The clamps in the top are the isolation. Each partition's outputs pass two
+rows of clamps, and each row has an isolation strategy of its own, with the
+row's enable register as its signal, active high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - partition outputs
+     - signal
+   * - north
+     - ``req_ready``, ``ret_flit``, ``ret_hdr``, ``ret_valid``, ``ret_up``
+     - ``north_iso[p]``
+   * - south
+     - ``lane_req_valid``, ``lane_req_addr``, ``idle``, ``err``, ``scan_out``
+     - ``south_iso[p]``
+
+Both registers follow the power sequencer's ``iso_en`` one ``clk`` cycle
+later. While ``scan_mode`` is 1 every clamp is open whatever they hold, so the
+strategies describe the block with ``scan_mode`` at 0.
 
 The layout tool runs the UPF as a script and keeps the domains and isolation
 strategies. It does not check supply sets or power states, and no tool on the
@@ -121,7 +151,10 @@ One third of the M7 tracks over the whole outline is left free for the tile
 network's wires. It is an 8 um band every 24 um, centred on each bump column
 and halfway between (the first centred at x = 4.98 um). The tile network may
 cross the block on M7 in those bands. The layout uses nothing above M7 for
-signals, and M8 and M9 carry only the grid.
+signals, and M8 and M9 carry only the grid. The abstract leaves M7 open over
+the full height in the 27 bands, 216 um of the 633.96 um width, and blocks it
+everywhere else. It blocks M8 and M9 over the whole outline, because the grid
+fills them and the chip reaches them only through the bumps.
 
 What the chip must do
 ---------------------
@@ -137,7 +170,8 @@ What the chip must do
   least 32 credits.
 - Each reset is held for at least its minimum length (48 cycles of ``clk`` and
   10 of ``rclk`` for ``rst_n``, 8 cycles of ``rclk`` for ``rrst_n``).
-- ``scan_mode`` and ``scan_en`` are 0 in operation.
+- ``scan_mode`` and ``scan_en`` are 0 in operation. ``VDD_SW`` is on while
+  ``scan_mode`` is 1, because the clamps are then open.
 
 Pins
 ----

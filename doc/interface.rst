@@ -280,7 +280,7 @@ must hold its flit until it transfers. Every transferred get is answered exactly
 once, except a fifth get (below) and a get lost to a reset (Resets).
 
 A source may keep at most four gets outstanding at its partition, counted from
-the edge at which the request transfers to the edge at which its last flit is
+the edge at which the request transfers to the edge that samples its last flit
 on the return link. A request that transfers at that same edge already sees the
 slot free. A get that transfers while its source already has four outstanding
 is dropped. It gets no flit, and the partition sets its error flag
@@ -295,7 +295,8 @@ first flit, and afterward hold the last flit sent while ``ret<p>_valid`` is 0.
 One credit allows one return flit to one source. The partition counts credits
 per source, from 0 to 63. A credit arrives at an edge where
 ``ret<p>_credit_valid`` is 1 and is added at the next edge, together with any
-pick of that cycle. A credit that would take a count past 63 is lost, and the
+pick of that cycle. A credit that arrives at the edge at which the pick register
+takes a get of its source is added together with that pick. A credit that would take a count past 63 is lost, and the
 partition sets its error flag ``credit_overflow``. The count is judged after
 the pick of the same cycle, so a credit that meets a pick of its source at 63
 is kept.
@@ -303,8 +304,8 @@ is kept.
 The partition picks the next get round-robin over the sources whose queue is not
 empty and whose credits cover every flit of their oldest get, and it takes all
 of those credits at the pick. A started get therefore never waits for credits.
-A source must be able to grant at least 32 credits, or its 2 KB gets cannot
-start.
+A source's return buffer has at least 32 slots, or its 2 KB gets cannot start,
+and at most 63, since a count past 63 is lost.
 
 Flits leave in this order:
 
@@ -319,10 +320,8 @@ The partition loses its counts when it is reset or switched off, so the network
 keeps to these rules:
 
 - While ``ret<p>_up`` is 0 the network sends no credits, and the partition
-  ignores any that come. From release 1.1 a credit counts only at an edge where
-  ``ret<p>_up``, as the network sees it at the port, is 1. In release 1.0.1 the
-  partition took credits by its own copy of ``ret_up``, which rises two edges
-  before the clamps open, so credits at those two edges were counted.
+  ignores any that come. A credit counts only at an edge where
+  ``ret<p>_up``, as the network sees it at the port, is 1.
   ``ret<p>_up`` stays 0 for at least 20 cycles each time
   it falls, since the partition is held in reset for 16 cycles and the clamps
   open 4 cycles after its release.
@@ -350,22 +349,23 @@ Register port
 The register port is a four-phase handshake on ``rclk``. The requester raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them. The
 block raises ``reg_ack`` once the access is done, with ``reg_rdata`` for a read.
-The requester then lowers ``reg_req``, and the block lowers ``reg_ack`` one cycle
-after it sees ``reg_req`` low. A new request may start once ``reg_ack`` is 0.
+The requester then lowers ``reg_req``, and the block lowers ``reg_ack`` at the
+first ``rclk`` edge that samples ``reg_req`` at 0. A new request may start once ``reg_ack`` is 0.
 
 Every register lives on the ``clk`` side. An access is carried across by a
 four-phase handshake between the two clocks, so it is not acknowledged while the
 ``clk`` side is in reset, and it is performed once that side is out of reset.
-From release 1.1 the acknowledge of the ``clk`` side is taken only while
-``rst_n``, as synchronized to ``rclk``, is deasserted. An access that the ``clk``
-side performs after ``rst_n`` falls (at E1 or E2, see Resets) is cleared by the
+The acknowledge of the ``clk`` side is taken only while ``rst_n``, as
+synchronized to ``rclk``, is deasserted. An access that the ``clk`` side
+performs after ``rst_n`` falls (at E1 or E2, see Resets) is cleared by the
 reset. Its request stays up, the access is performed again after the reset,
-and ``reg_ack`` rises once, after the reset. An access that the ``clk`` side
-answered before ``rst_n`` fell is acknowledged in the next two ``rclk`` cycles
-as usual. A write has then taken effect, and a read returns either the value
-read or 0, because the reset may clear the held read data before ``rclk``
-takes it. In release 1.0.1 an access performed at E2, a power-down write for
-example, was acknowledged while ``rst_n`` was still asserted and had no effect.
+and ``reg_ack`` rises once, after the reset. A power-down write that ``rst_n``
+meets therefore has no lasting effect. The reset returns the sequencer to
+``SETTLE`` whether the write was performed before it or after it, and the
+block comes up in ``ON``. The requester reads ``POWER_STATUS`` after the reset
+and writes again. An access that the ``clk`` side answered before ``rst_n`` fell
+is acknowledged in the next two ``rclk`` cycles as usual. A write has then
+been performed, and a read returns the value read.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -392,7 +392,8 @@ example, was acknowledged while ``rst_n`` was still asserted and had no effect.
        ``[8 + 2p]`` ``fifth_get`` and ``[9 + 2p]`` ``credit_overflow`` of
        partition ``p``, all after the clamps
 
-Other addresses read 0 and ignore writes, and are acknowledged. Writes to a read
+Bits that the table does not list read 0. Other addresses read 0 and ignore
+writes, and are acknowledged. Writes to a read
 register are ignored. The error flags are sticky and clear when the partition is
 reset, by ``rst_n`` or by a power cycle.
 
@@ -404,7 +405,10 @@ partitions' reset. ``pwr_off_req`` comes from a flip-flop on ``rclk`` that keeps
 the four-phase handshake with the chip's power controller. It rises when the
 sequencer asks for power-off and falls only when the sequencer asks for
 power-on and ``pwr_rail_good`` is 0. In scan test mode ``pwr_off_req`` is held at
-0, so shifting never asks for power-off.
+0, so shifting never asks for power-off. The sequencer sees ``pwr_rail_good``
+through an ``rclk`` register and a two-stage ``clk`` synchronizer, and
+``pwr_off_req`` through the synchronizer alone. The four partitions are switched
+together, so their ``ret<p>_up`` rise and fall at the same edge.
 
 .. list-table:: Sequencer states (``POWER_STATUS[3:0]``)
    :header-rows: 1
@@ -420,7 +424,8 @@ power-on and ``pwr_rail_good`` is 0. In scan test mode ``pwr_off_req`` is held a
      - 1
      - closed
      - held
-     - 8 cycles after ``rst_n`` ends, to ``UP_WAIT``
+     - 8 cycles after the reset reaches the logic (the second ``clk`` edge
+       after ``rst_n`` rises), to ``UP_WAIT``
    * - 1
      - ``ON``
      - 0
@@ -632,8 +637,7 @@ Each reset is asynchronous in and synchronous out, through a two-stage reset
 synchronizer that samples it like data, so both its assertion and its release
 reach the logic at the second edge of the domain's clock after the pin
 changes. No port takes a transfer while the logic behind it is in reset.
-``req<p>_ready`` and ``lp_ready`` are 0, and ``reg_ack`` is not given. Release
-1.0.1 broke this rule for one edge, as described below; release 1.1 keeps it.
+``req<p>_ready`` and ``lp_ready`` are 0, and ``reg_ack`` is not given.
 
 .. list-table::
    :header-rows: 1
@@ -659,25 +663,25 @@ changes. No port takes a transfer while the logic behind it is in reset.
    * - both together
      - the longer of the two
      - Cold start. ``pwr_off_req`` is cleared, so the chip's power controller
-       must be reset with the block.
+       must be reset with the block. The two count as together when both are
+       asserted at one or more common ``rclk`` edges.
 
 Call E1 and E2 the first two ``clk`` edges after ``rst_n`` falls. The reset
-reaches the logic at E2, and from release 1.1 ``req<p>_ready`` and ``lp_ready``
+reaches the logic at E2, and ``req<p>_ready`` and ``lp_ready``
 read 0 from E2 on, so no transfer completes at a port at E3 or later. A get
 that a link offers at E3 or E4 may still enter the partition's queue, because
 the partition's own reset follows two edges later, but the clamps are closed
 from E3 and the partition's reset clears the get, so it has no effect after the
-reset. In release 1.0.1 the ready registers fell one edge later, and an access
-or a get that transferred at E3 was lost.
+reset.
 
 A reset in mid-traffic loses what is in flight behind its port. Whether a local
-write that transfers at E1 or E2 takes effect is free. Reads that have not
-returned by then return nothing. Every get that has not sent its last flit is
+write that transfers at E1 or E2 takes effect is free. A read whose ``lp_rvalid``
+would be set at E3 or later returns nothing. One set at E2 or earlier returns. Every get that has not sent its last flit is
 lost, and no later flit of it is sent. A register access is treated as the
 Register port section says.
 
-After ``rst_n`` rises, ``lp_ready`` is 1 from the third ``clk`` edge, and an
-access offered in that first cycle is taken. The links stay closed until the
+After ``rst_n`` rises, ``lp_ready`` rises at the third ``clk`` edge after
+``rst_n`` rises, so the first access transfers at the fourth. The links stay closed until the
 power-up sequence has ended in ``ON``. After ``rrst_n`` rises, a request held
 at 1 is taken as a new access, including one that was in progress when the
 reset began.

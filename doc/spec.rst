@@ -64,7 +64,10 @@ A partition takes one request a cycle and keeps up to four gets per source.
        not empty and its credits cover every flit of its oldest get, and all of
        those credits are taken at the pick. When the source's queue was empty
        the descriptor also loads a bypass register, which the pick uses
-       without waiting for a macro read.
+       without waiting for a macro read. A grant to the bypass register's
+       source in a cycle in which a get read from the queue enters the
+       splitter is held: nothing is picked and the pointer stays, so the
+       source keeps its turn.
    * - ``rgr_split``
      - Turns a get into quads. It allocates one reorder entry per quad with a
        four-bit mask of the lines that the get needs from it, and gives each
@@ -199,7 +202,8 @@ Clocks, modes and resets
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks, with 5%
 on-chip variation on cells and nets. The SRAM views are typical-only, and every
-macro arc carries a 10% derate instead.
+macro arc carries a 10% derate instead, on its delays and on its setup and hold
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -1336,180 +1340,42 @@ while any survivor has neither.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4fb9bad. The last changes before it came from the
+The RTL was frozen at commit 4fb9bad. The last changes before it came from the
 top's first routed runs: the group read register on the bank read path (DR-9,
 274 ps short in top-route-1), the register behind each lane FIFO's head (the
 head order path, 46 ps short at placement), and the registers that carry the
 sequencer's outputs to each partition and the partitions' flags back (up to
 118 ps short at placement). From the freeze on, an RTL change needs a reason
 from a report, a review finding or a failing test, and CI runs the bench with
-its coverage and mutants on both levels.
+its coverage and mutants on both levels. Both levels are laid out from the RTL
+as it stands, and the changes below each came from a failing bench case.
 
-Release 1.1: reset and credit ECO
----------------------------------
+Ports in reset
+~~~~~~~~~~~~~~
 
-Release 1.0.1 breaks three written rules at the ports, and release 1.1 mends
-them by a functional ECO on the top's final routed database. The RTL at 4fb9bad
-and the release scripts stay as they are, so make still builds release 1.0.1's
-databases byte for byte. The RTL change is a patch, applied to a copy, and the
-layout change is one more stage on the final database.
-
-Cause
-~~~~~
-
-- ``rst_clk_n`` reaches the logic at the second ``clk`` edge after ``rst_n``
-  falls (E2), but the ready registers behind ``lp_ready`` and the clamped
-  ``req<p>_ready`` fall only at E3. A transfer at E3 completed at the port and
-  was lost.
-- The register port's ``clk`` side is cleared at E3. An access it performed at
-  E2 had already raised its acknowledge, which crossed to ``rclk``, and
-  ``reg_ack`` rose while ``rst_n`` was still asserted. A power-down write could
-  thus be acknowledged and lost.
-- ``rgr_credit`` gates credits with the partition's own ``ret_up``, which rises
-  two edges before the clamps open, so credits at those two edges were counted
-  although the network still saw the link down.
-
-Change
-~~~~~~
+``rst_clk_n`` reaches the logic at the second ``clk`` edge after ``rst_n``
+falls (E2), while the ready registers and the register port's ``clk`` side are
+cleared one edge later. So that no port completes a transfer while the logic
+behind it is in reset, the top gates each port with the synchronized reset:
 
 - ``req<p>_ready`` is the clamped ready AND ``rst_clk_n``, and ``lp_ready`` is
   the local port's ready AND ``rst_clk_n``. The local slots are reset from the
   same edge, so they take nothing that the port refuses.
 - ``rgr_regs`` takes the ``clk`` side's acknowledge only while ``rst_rclk_n``
   is 1. The request stays up through the reset, and the access is performed
-  again once the ``clk`` side is out of reset. ``rrst_n`` needs no change. It
+  again once the ``clk`` side is out of reset. ``rrst_n`` needs no gate. It
   clears the request, the held access and ``reg_ack`` on ``rclk`` together, and
   leaves the ``clk`` side running, so an acknowledge can only belong to an
   access that the ``clk`` side performed and kept.
+- The register port's read data on the ``clk`` side has no reset. It is loaded
+  only when an access is performed and read only under the handshake, so an
+  answer that ``rclk`` takes in the first two cycles of ``rst_n`` holds the
+  value read, stable while it is sampled.
 - The credit valid driven into partition ``p`` is ``ret<p>_credit_valid`` AND
-  the clamped ``ret<p>_up``, the value that the network sees.
+  the clamped ``ret<p>_up``, the value that the network sees. The partition's
+  own ``ret_up`` rises two edges before the clamps open.
 
 In scan shift ``scan_mode`` bypasses the synchronizers, so ``rst_clk_n`` and
-``rst_rclk_n`` follow ``rst_n`` and the new gates pass the functional values.
-In responder-off mode the clamps hold ``ret<p>_up`` at 0, so no credit is
-counted, as before.
-
-Cells
-~~~~~
-
-The new logic follows the synthesis of the patched RTL, which maps each change
-to one gate: an AND2 at each port and each credit input, and, in the register
-port, a copy of the ``rclk`` synchronizer's bypass multiplexer (NOR2 and AOI21,
-since synthesis had merged the original into the power-off request's logic), a
-NOR3 that replaces the NOR2 of ``cross_req`` and ``cross_ack_seen``, and an OR2
-in ``cross_req``'s hold term. The equivalence check of the sign-off compares
-the ECO's netlist with that synthesis.
-
-The reset reaches the ports by a branch of its own, not by taps on the
-existing ``rst_clk_n`` tree. We read the tree in the final database of release
-1.0.1 at the slow corner (reset-eco-3, ``reset_arrivals.txt``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - nearest tree buffer
-     - distance
-     - arrival
-     - required at the port
-   * - ``req0_ready``
-     - BUFx3
-     - 181 um
-     - 1005 ps
-     - about 915 ps
-   * - ``req1_ready``
-     - BUFx3
-     - 172 um
-     - 790 ps
-     - about 915 ps
-   * - ``req2_ready``
-     - BUFx3
-     - 139 um
-     - 860 ps
-     - about 919 ps
-   * - ``req3_ready``
-     - BUFx2
-     - 137 um
-     - 1040 ps
-     - about 915 ps
-   * - ``lp_ready``
-     - BUFx3
-     - 31 um
-     - 844 ps
-     - about 870 ps
-
-The tree never rises above the banks, so each tap would still need 130 to
-190 um of wire, a gate and the port's buffer, which leaves no room at
-``req0_ready``, ``req2_ready`` and ``req3_ready`` or at ``lp_ready``. The
-synchronizer's last stage becomes a port register, and its clock arrives at
-474.5 ps against a mean of 451.9 ps over the ``clk`` registers, 22.6 ps late,
-within the 41.7 ps that the port skew allows. The branch leaves the tree's root
-beside the synchronizer through one repeater, runs north in three repeaters
-through the middle logic and the channel between partitions 1 and 2, then west
-and east in two repeaters each along the north channel, and west along the
-south edge in two repeaters to the local port. The repeaters are SLVT BUFx12f
-on M5 to M7. The port gates are SLVT, because ``req2_ready`` had only 31.6 ps of
-setup slack and an RVT gate took 33 ps of it.
-
-The ECO adds 23 cells and removes one (the old NOR2), moves none, and takes up
-the wires of 42 nets (reset-eco-3); the sign-off's frozen check counts 50 nets
-whose wires differ from release 1.0.1's (top-eco-signoff-1). The layout picture
-``doc/images/rgr_top_eco.png`` shows the new cells and their wires.
-
-Timing before and after
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Slack in ps at the ports and credit inputs that the ECO touches, read by the
-ECO stage on release 1.0.1's final database and on the ECO's extracted one
-(reset-eco-3):
-
-.. list-table::
-   :header-rows: 1
-
-   * - endpoint
-     - setup slow, before
-     - setup slow, after
-     - hold fast, before
-     - hold fast, after
-   * - ``req0_ready``
-     - 73.0
-     - 61.2
-     - 72.1
-     - 79.5
-   * - ``req1_ready``
-     - 101.5
-     - 83.1
-     - 63.8
-     - 72.8
-   * - ``req2_ready``
-     - 31.6
-     - 9.5
-     - 88.7
-     - 98.6
-   * - ``req3_ready``
-     - 97.1
-     - 75.9
-     - 76.7
-     - 84.9
-   * - ``lp_ready``
-     - 249.7
-     - 163.1
-     - 35.2
-     - 43.5
-   * - ``u_part0/ret_credit_valid`` to ``u_part3``
-     - 182.5 to 194.7
-     - 153.6 to 166.2
-     - 15.6 to 28.2
-     - 28.6 to 41.3
-
-``req2_ready`` keeps its release 1.0.1 path through three hold cells, whose
-delay the new gate adds to, so it is the ECO's tightest end. The sign-off read
-the whole ECO'd top at +40.3 ps of setup and +6.2 ps of hold (release 1.0.1:
-+41.9 and +6.2 ps), and ``req2_ready`` at +50.6 ps (top-eco-signoff-1). The
-release run gave the same figures (top-eco-signoff-2), and its record
-release-4 sets them beside release 1.0.1's for each mode and corner: setup
-fell by 1.6 ps at the slow corner in func and off mode and by at most 0.1 ps
-elsewhere, and hold did not change. In func and off mode the reset from the
-synchronizer to the local port's write data registers is now the worst setup
-path (+40.3 ps, from +49.1 ps): it runs through the reset tree's root net,
-which the branch's first repeater now also loads.
+``rst_rclk_n`` follow ``rst_n`` and the gates pass the functional values. In
+responder-off mode the clamps hold ``ret<p>_up`` at 0, so no credit is
+counted.

@@ -77,14 +77,15 @@ module rgr_pick
 
   // ARBITER
   // The source picked at the last edge is left out, since it is not yet in
-  // the registered eligibility. The bypass register's source is left out
-  // while a get read from the queue enters the splitter, which then takes
-  // no second get in the same cycle.
+  // the registered eligibility. While a get read from the queue enters the
+  // splitter, which then takes no second get in the same cycle, a grant to
+  // the bypass register's source is held: nothing is picked, and the pointer
+  // stays, so that the source keeps its turn.
   assign bypass_onehot = bypass_valid ? SOURCES'(1) << bypass_src : '0;
-  assign request = eligible & ~pick_onehot & ~(queue_read ? bypass_onehot : '0);
+  assign request = eligible & ~pick_onehot;
   assign grant = first_set(request & above) | (|(request & above) ? '0 : first_set(request));
   assign any = |request;
-  assign take = any && room;
+  assign take = any && room && !(queue_read && grant_bypass);
 
   always_comb begin
     grant_src = '0;

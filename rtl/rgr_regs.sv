@@ -15,6 +15,7 @@ module rgr_regs
   // CLK SIDE
   input  logic                        clk,
   input  logic                        rst_n,    // synchronous to clk
+  input  logic                        rst_rclk_n,  // rst_n on rclk
   input  logic [3:0]                  power_state,
   input  logic                        up_pending,
   input  logic                        off_req_seen,
@@ -47,9 +48,14 @@ module rgr_regs
   // An access starts only once the previous handshake has closed on both
   // clocks, and reg_ack rises when the clk side has answered.
   logic start;
+  logic answered;
   logic [DATA_W-1:0] rdata_q;
 
   assign start = reg_req && !reg_ack && !cross_req && !cross_ack_seen;
+
+  // An answer is taken only while the clk side is out of reset, since an access that its reset
+  // cleared may still have answered. The request then stays up and is performed after the reset.
+  assign answered = cross_req && cross_ack_seen && rst_rclk_n;
 
   always_ff @(posedge rclk) begin
     if (!rrst_n) begin
@@ -71,7 +77,7 @@ module rgr_regs
     end else begin
       if (start) begin
         cross_req <= 1'b1;
-      end else if (cross_req && cross_ack_seen) begin
+      end else if (answered) begin
         cross_req <= 1'b0;
         reg_ack <= 1'b1;
         rdata_q <= read_data;
@@ -163,10 +169,10 @@ module rgr_regs
     end
   end
 
+  // Loaded only when an access is performed and read only under the handshake, so it has no
+  // reset: an answer that rclk takes early in a reset of the clk side holds the value read.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (perform) begin
+    if (perform) begin
       read_data <= status;
     end
   end

@@ -13,6 +13,22 @@ package rgr_ref_model;
   // The pick of a get lies at least this many edges before its first flit.
   localparam int PICK_LEAD = 6;
 
+  // RESETS
+  // A reset reaches the logic of its side at the second edge of that side's clock after the pin
+  // changes, and from that edge on no port of the side takes a transfer. The clamps close one edge
+  // later.
+  localparam int RESET_REACH = 2;
+
+  // rst_n fell between edge fall and the next: whether a clk port may still take a transfer at edge t
+  function automatic bit transfer_allowed(longint t, longint fall);
+    return t - fall <= RESET_REACH;
+  endfunction
+
+  // A local write that transfers while the reset is on its way may or may not take effect
+  function automatic bit write_may_be_lost(longint t, longint fall);
+    return t > fall && t - fall <= RESET_REACH;
+  endfunction
+
   // CRC-32
   logic [31:0] crc_table [256];
 
@@ -241,9 +257,10 @@ package rgr_ref_model;
       return 1;
     endfunction
 
-    // A credit that the partition counts at edge_index
-    function void credit(int source, longint edge_index);
+    // A credit offered at edge_index, counted only where the ret_up that the network sees is 1
+    function void credit(int source, longint edge_index, bit up);
       bit exact;
+      if (!up) return;
 
       // The count is exact while no pick of this source can be pending
       exact = queue[source].size() == 0 ||

@@ -32,6 +32,7 @@ module rgr_top_tb;
   localparam int LOCAL_RANDOM_READ = 3;
   localparam int LOCAL_MIX = 4;
   localparam int LOCAL_SCRIPT = 5;
+  localparam int LOCAL_SWEEP = 6;            // a new access on every slot at every edge, taken or not
 
   // Sources whose credits come from the test alone, and one that no generator uses
   localparam int SILENT = 31;
@@ -44,7 +45,19 @@ module rgr_top_tb;
   localparam int RESET_RCLK_CYCLES = 10;
   localparam int RRESET_RCLK_CYCLES = 8;
   localparam int STALE_IDLE_FIRST = 23;          // delay after rst_n of the start-up idle reads
+  localparam int SWEEP_TRIALS = 20;               // resets 0 to 19 clk cycles into a register access
+  localparam int SWEEP_ROWS = 48;                 // rows of each slot that a local sweep offers
+  localparam int READ_SWEEP_OFFSETS = 24;         // five rclk cycles, every phase of the two clocks
+  localparam int READ_SWEEP_IN_RESET = 4;         // reads that the sweep must see taken early in rst_n
+  localparam int WINDOW_CREDITS = 2;              // credits of a window at edges where ret_up is 1
+  localparam int WINDOW_EDGES = 7;                // from the partitions' reset release to the last of them
   localparam int PROMOTION_FIRST = 12;            // first delay of the promotion sweep
+  localparam int FAIR_MARGIN = 4;                 // edges from a covered head to the gets queued behind it
+  localparam int FAIR_PART = 3;
+  localparam int FAIR_FIRST_SOURCE = 16;
+  localparam int FAIR_BURSTS = 6;                 // bursts of partition 3's sources 16 to 31
+  localparam int FAIR_BURST_EDGES = 800;
+  localparam int FAIR_WIDE_EDGES = 4000;          // every source of every partition
 
   // CLOCKS
   real period_ns;
@@ -166,7 +179,28 @@ module rgr_top_tb;
       bench.fail($sformatf("watchdog: run still going after %0d cycles", bench.watchdog_cycles));
   end
 
-  always @(posedge rclk) rcycle = rcycle + 1;
+  // RESET LEVELS AT RCLK EDGES
+  // rst_n and rrst_n as the synchronizers on rclk take them at each edge, newest first. A pin that
+  // changes at the time of the edge counts with its old level.
+  logic [RESET_REACH:0] rst_n_at_rclk = '1;
+  logic [RESET_REACH:0] rrst_n_at_rclk = '1;
+  logic    rst_n_before;
+  logic    rrst_n_before;
+  realtime resets_changed = -1.0;
+  longint  rst_low_rcycle;                    // first rclk edge that saw rst_n low
+  longint  rrst_low_rcycle;
+
+  always @(posedge rclk) begin
+    logic rst_level;
+    logic rrst_level;
+    rcycle = rcycle + 1;
+    rst_level = $realtime == resets_changed ? rst_n_before : pin_rst_n;
+    rrst_level = $realtime == resets_changed ? rrst_n_before : pin_rrst_n;
+    if (rst_level === 1'b0 && rst_n_at_rclk[0] !== 1'b0) rst_low_rcycle = rcycle;
+    if (rrst_level === 1'b0 && rrst_n_at_rclk[0] !== 1'b0) rrst_low_rcycle = rcycle;
+    rst_n_at_rclk = {rst_n_at_rclk[RESET_REACH-1:0], rst_level};
+    rrst_n_at_rclk = {rrst_n_at_rclk[RESET_REACH-1:0], rrst_level};
+  end
 
   // The checks bound into the design in the project's own runs (rgr_bench_checks.sv) judge
   // while this is 1
@@ -191,6 +225,11 @@ module rgr_top_tb;
       pin_lp_write = bench.lp_write;
       pin_lp_addr = bench.lp_addr;
       pin_lp_wdata = bench.lp_wdata;
+      if (pin_rst_n !== bench.rst_n || pin_rrst_n !== bench.rrst_n) begin
+        rst_n_before = pin_rst_n;
+        rrst_n_before = pin_rrst_n;
+        resets_changed = $realtime;
+      end
       pin_rst_n = bench.rst_n;
       pin_rrst_n = bench.rrst_n;
       bench_checks_live = bench.checks_on && !bench.scan_active;
@@ -243,6 +282,7 @@ module rgr_top_tb;
 
     // RESULT
     string test_name;
+    string case_name;                           // +case: one case of the run alone, or all new ones
     bit    failed;
     longint watchdog_cycles;
 
@@ -265,8 +305,10 @@ module rgr_top_tb;
     bit           gen_random_tile;              // random tile bits [6:5]
     int           gen_addr_base;                // GEN_RANDOM and GEN_SHORT draw from this window
     int           gen_addr_span;
+    int           gen_short_words;              // GEN_SHORT draws 1 to this many words
     logic [7:0]   next_tag [PARTS][SOURCES];
     longint       recent_done [PARTS][SOURCES][$];
+    int           done_guard;                   // cycles after a last flit that its get still counts
 
     // LOCAL PORT
 
@@ -283,8 +325,6 @@ module rgr_top_tb;
     local_read_t  local_reads [$];
     longint       local_reads_done;
     int           local_worst;
-    int           recent_write_line [$];
-    longint       recent_write_edge [$];
 
     // RESET AND POWER STATE AS THE BENCH SEES IT
     logic   rst_n_next;
@@ -320,6 +360,13 @@ module rgr_top_tb;
     longint last_flit_cycle [PARTS];
     bit     sent_since_up [PARTS];            // a flit has left since ret_up rose
     int     credit_inject [PARTS][$];           // extra credits that ignore the network rule
+    bit     credit_echo [PARTS];                // every flit's credit back 0 to 2 cycles after it
+    longint echo_due [PARTS][$];
+    int     echo_source [PARTS][$];
+    bit     window_open [PARTS];                // a credit at every edge until window_left count
+    int     window_source [PARTS];
+    int     window_left [PARTS];
+    int     window_offered [PARTS];
     get_record last_get [PARTS];
     longint last_get_of [PARTS][SOURCES];       // first flit of each source's last get
     longint last_request_of [PARTS][SOURCES];
@@ -335,8 +382,8 @@ module rgr_top_tb;
     logic   r_req_prev;
     logic   r_scan_prev;
     int     r_ack_hold;
+    longint ack_rise_rcycle;                    // rclk edge of the last rise of reg_ack
     logic [31:0] r_rdata_prev;
-    int     r_rst_low_count;
     int     r_rrst_low_count;
     int     r_cold_count;
 
@@ -347,6 +394,12 @@ module rgr_top_tb;
     bit     rotation_watch;
     int     rotation_log [PARTS][$];            // sources in the order their gets finish
     int heads_met;
+    bit     fair_watch [PARTS];
+    longint fair_since [PARTS][SOURCES];        // edge from which the oldest get is queued and covered, or -1
+    int     fair_passed [PARTS][SOURCES][SOURCES];  // gets of each other source that left since then
+    longint fair_first [PARTS][SOURCES][SOURCES];   // transfer edge of the first of them
+    longint fair_gets;
+    longint fair_worst;
     int promotions_met [4][PARTS][PARTS];
 
 
@@ -386,7 +439,8 @@ module rgr_top_tb;
     function automatic int busy(int p, int s);
       int n;
       n = parts[p].outstanding(s);
-      while (recent_done[p][s].size() > 0 && recent_done[p][s][0] < cycle - 8) void'(recent_done[p][s].pop_front());
+      while (recent_done[p][s].size() > 0 && recent_done[p][s][0] < cycle - done_guard)
+        void'(recent_done[p][s].pop_front());
       n += recent_done[p][s].size();
       foreach (offers[p][i]) if (int'(offers[p][i][4:0]) == s) n++;
       return n;
@@ -433,7 +487,7 @@ module rgr_top_tb;
               addr = below(WORDS);
             end
             GEN_SHORT: begin
-              words = 1 + below(16);
+              words = 1 + below(gen_short_words);
               addr = gen_addr_base + below(gen_addr_span);
             end
             default: begin
@@ -486,6 +540,14 @@ module rgr_top_tb;
           end
         end
         LOCAL_SCRIPT: if (local_script.size() > 0) op = local_script[0];
+        LOCAL_SWEEP: if (local_pointer < local_span) begin
+          op.valid = '1;
+          for (int g = 0; g < 4; g++) begin
+            op.write[g] = (local_pointer + g) % 2 == 0;
+            op.addr[11*g +: 11] = 11'(local_base + local_pointer);
+            op.wdata[128*g +: 128] = random_line();
+          end
+        end
         default: ;
       endcase
       return op;
@@ -499,8 +561,7 @@ module rgr_top_tb;
           line = slot_line(g, int'(op.addr[11*g +: 11]));
           if (op.write[g]) begin
             memory.write(line, op.wdata[128*g +: 128], t);
-            recent_write_line.push_back(line);
-            recent_write_edge.push_back(t);
+            if (!rst_n && write_may_be_lost(t, rst_fall_cycle)) memory.mark_uncertain(line);
           end else begin
             local_read_t r;
             if (!memory.known(line)) fail($sformatf("bench reads line %0d before writing it", line));
@@ -561,6 +622,7 @@ module rgr_top_tb;
 
     task automatic clk_cycle();
       longint next_edge;
+      string taken;                             // ports with a handshake at the next edge
       bit rst_recent;
       bit unsafe_rail;
       next_edge = cycle + 1;
@@ -591,7 +653,7 @@ module rgr_top_tb;
 
       if (!scan_active) begin
         // Local port ready follows the synchronized reset
-        if (cycle - rst_fall_cycle >= 4 && rst_fall_cycle > rst_rise_cycle && s_lp_ready)
+        if (cycle - rst_fall_cycle > RESET_REACH && rst_fall_cycle > rst_rise_cycle && s_lp_ready)
           fail("lp_ready is 1 while rst_n is held");
         if (cycle - rst_rise_cycle >= 4 && rst_rise_cycle > rst_fall_cycle && !s_lp_ready)
           fail("lp_ready is 0 with the local port out of reset");
@@ -600,7 +662,7 @@ module rgr_top_tb;
 
         for (int p = 0; p < PARTS; p++) begin
           // Clamps
-          if ((unsafe_rail || (rst_fall_cycle > rst_rise_cycle && cycle - rst_fall_cycle >= 4)) &&
+          if ((unsafe_rail || (rst_fall_cycle > rst_rise_cycle && cycle - rst_fall_cycle > RESET_REACH)) &&
               (s_ret_up[p] || s_req_ready[p] || s_ret_valid[p]))
             fail($sformatf("p%0d link open (up %b ready %b valid %b) with rail good %b, pwr_off_req %b, rst_n %b",
                            p, s_ret_up[p], s_req_ready[p], s_ret_valid[p], pwr_rail_good, pwr_off_req, rst_n));
@@ -631,6 +693,9 @@ module rgr_top_tb;
               fail($sformatf("p%0d isolated with %0d gets unanswered, the oldest %s", p,
                              parts[p].total_outstanding(), oldest_get(p)));
             parts[p].reset();
+            fair_clear(p);
+            echo_due[p].delete();
+            echo_source[p].delete();
           end
           s_up_prev[p] = s_ret_up[p];
 
@@ -645,9 +710,21 @@ module rgr_top_tb;
           if (s_ret_valid[p]) begin
             string error;
             get_record get;
+            get_record started;
+            int source;
+            source = int'(ret_hdr[p][HDR_DEST_LSB +: SRC_W]);
+            started = null;
+            if (ret_hdr[p][HDR_INDEX_LSB +: FLIT_INDEX_W] == 0 && parts[p].sending == null &&
+                parts[p].queue[source].size() > 0)
+              started = parts[p].queue[source][0];
             if (verbose) note($sformatf("p%0d flit hdr %h", p, ret_hdr[p]));
             error = parts[p].flit(ret_flit[p], ret_hdr[p], cycle);
             if (error != "") fail(error);
+            if (fair_watch[p] && started != null) fair_pick(p, started);
+            if (credit_echo[p]) begin
+              echo_due[p].push_back(cycle + 1 + below(3));
+              echo_source[p].push_back(source);
+            end
             if (check_back_to_back && parts[p].sending != null && parts[p].sending.next_index > 1 &&
                 last_flit_cycle[p] != cycle - 1)
               fail($sformatf("p%0d flits of one get not in consecutive cycles (gap of %0d)", p,
@@ -702,15 +779,6 @@ module rgr_top_tb;
           if (lp_rvalid[g] && !expected) fail($sformatf("lp_rvalid[%0d] with no read 3 edges before", g));
         end
 
-        // Writes that a reset may have cut
-        while (recent_write_edge.size() > 0 && recent_write_edge[0] < cycle - 16) begin
-          void'(recent_write_edge.pop_front());
-          void'(recent_write_line.pop_front());
-        end
-        if (rst_recent) begin
-          foreach (recent_write_line[i])
-            if (recent_write_edge[i] <= last_rst_low_edge) memory.mark_uncertain(recent_write_line[i]);
-        end
       end
 
       // Next local access
@@ -719,7 +787,10 @@ module rgr_top_tb;
       lp_write = local_offer.write;
       lp_addr = local_offer.addr;
       lp_wdata = local_offer.wdata;
+      taken = "";
+      if (s_lp_ready && lp_valid != '0) taken = " lp";
       if (s_lp_ready) local_transfer(local_offer, next_edge);
+      if (local_kind == LOCAL_SWEEP && local_pointer < local_span) local_pointer++;
 
       // Next requests
       for (int p = 0; p < PARTS; p++) begin
@@ -728,6 +799,7 @@ module rgr_top_tb;
           req_valid[p] = 1'b1;
           req_flit[p] = offers[p][0];
           if (s_req_ready[p]) begin
+            taken = {taken, $sformatf(" req%0d", p)};
             if (verbose) note($sformatf("p%0d request %h transfers at edge %0d", p, offers[p][0], next_edge));
             void'(parts[p].request(offers[p][0], next_edge));
             void'(offers[p].pop_front());
@@ -738,21 +810,52 @@ module rgr_top_tb;
         end
       end
 
+      // No handshake completes at an edge at which the reset has reached the logic of the clk side
+      if (!scan_active && taken != "" && rst_fall_cycle > rst_rise_cycle &&
+          !transfer_allowed(next_edge, rst_fall_cycle))
+        fail($sformatf("transfer at edge %0d of rst_n, with the clk side in reset:%s", next_edge - rst_fall_cycle,
+                       taken));
+
       // Next credits
       for (int p = 0; p < PARTS; p++) begin
         int s;
+        int echo;
         s = -1;
-        if (credit_inject[p].size() > 0) begin
+        echo = echo_ready(p, next_edge);
+        if (window_open[p]) begin
+          s = window_source[p];
+          window_offered[p]++;
+          parts[p].credit(s, next_edge, s_ret_up[p]);
+          if (s_ret_up[p]) window_left[p]--;
+          if (window_left[p] == 0) window_open[p] = 0;
+        end else if (echo >= 0) begin
+          s = echo_source[p][echo];
+          echo_due[p].delete(echo);
+          echo_source[p].delete(echo);
+          parts[p].credit(s, next_edge, s_ret_up[p]);
+        end else if (credit_inject[p].size() > 0) begin
           s = credit_inject[p].pop_front();
-          if (s_ret_up[p]) parts[p].credit(s, next_edge);
+          parts[p].credit(s, next_edge, s_ret_up[p]);
         end else begin
           s = nets[p].next_credit();
-          if (s >= 0) parts[p].credit(s, next_edge);
+          if (s >= 0) parts[p].credit(s, next_edge, s_ret_up[p]);
         end
         ret_credit_valid[p] = s >= 0;
         ret_credit_src[p] = s >= 0 ? 5'(s) : 5'(random32());
       end
+
+      for (int p = 0; p < PARTS; p++) if (fair_watch[p]) fair_queued(p);
     endtask
+
+    // The echoed credit due first, if one is due by edge t
+    function automatic int echo_ready(int p, longint t);
+      int first;
+      first = -1;
+      foreach (echo_due[p][i]) begin
+        if (echo_due[p][i] <= t && (first < 0 || echo_due[p][i] < echo_due[p][first])) first = i;
+      end
+      return first;
+    endfunction
 
     function automatic string oldest_get(int p);
       for (int s = 0; s < SOURCES; s++) if (parts[p].queue[s].size() > 0) return parts[p].queue[s][0].describe();
@@ -760,7 +863,6 @@ module rgr_top_tb;
     endfunction
 
     task automatic rclk_cycle();
-      r_rst_low_count = rst_n ? 0 : r_rst_low_count + 1;
       r_rrst_low_count = rrst_n ? 0 : r_rrst_low_count + 1;
       r_cold_count = (!rst_n && !rrst_n) ? r_cold_count + 1 : 0;
       if (armed_clear_rcycle >= 0 && rcycle >= armed_clear_rcycle) begin
@@ -808,11 +910,18 @@ module rgr_top_tb;
                        reg_write, reg_addr, reg_rdata));
       // No handshake while the chains shift
       if (!scan_active) begin
-        if (r_rrst_low_count >= 4 && reg_ack) fail("reg_ack is 1 while rrst_n is held");
+        // The register port's own reset clears reg_ack at the edge at which it arrives, and an answer
+        // of the clk side is taken only while rst_n has not reached the rclk side
+        if (rrst_n_at_rclk[RESET_REACH] === 1'b0 && reg_ack)
+          fail($sformatf("reg_ack is 1 at rclk edge %0d of rrst_n, with the register port in reset",
+                         rcycle - rrst_low_rcycle + 1));
         if (reg_ack && !r_ack_prev) begin
+          ack_rise_rcycle = rcycle;
           if (!reg_req && r_rrst_low_count == 0 && !reg_abort)
             fail($sformatf("reg_ack rose with no request (rclk edge %0d)", rcycle));
-          if (r_rst_low_count >= 5) fail("reg_ack rose while the clk side is held in reset");
+          if (rst_n_at_rclk[RESET_REACH] === 1'b0)
+            fail($sformatf("reg_ack rose at rclk edge %0d of rst_n, with the clk side in reset",
+                           rcycle - rst_low_rcycle + 1));
         end
         if (!reg_ack && r_ack_prev && reg_req && r_req_prev && r_rrst_low_count == 0)
           fail("reg_ack fell while reg_req is held");
@@ -1030,14 +1139,15 @@ module rgr_top_tb;
     endtask
 
     // RESETS
-    task automatic hold_reset(input bit clk_side, input bit reg_side, input int clk_cycles, input int rclk_cycles);
+    task automatic hold_reset(input bit clk_side, input bit reg_side, input int clk_cycles, input int rclk_cycles,
+                              input bit keep_armed = 0);
       longint start_cycle;
       longint start_rcycle;
       step();
       if (clk_side) rst_n_next = 1'b0;
       if (reg_side) rrst_n_next = 1'b0;
       if (reg_side) reg_abort = 1;
-      if (clk_side && !reg_side) armed_clear_rcycle = rcycle + 3;
+      if (clk_side && !reg_side && !keep_armed) armed_clear_rcycle = rcycle + 3;
       step();
       start_cycle = cycle;
       start_rcycle = rcycle;
@@ -1087,6 +1197,12 @@ module rgr_top_tb;
           recent_done[p][s].delete();
         end
         credit_inject[p].delete();
+        credit_echo[p] = 0;
+        echo_due[p].delete();
+        echo_source[p].delete();
+        fair_watch[p] = 0;
+        fair_clear(p);
+        window_open[p] = 0;
         req_valid[p] = 1'b0;
         req_flit[p] = '0;
         ret_credit_valid[p] = 1'b0;
@@ -1104,6 +1220,8 @@ module rgr_top_tb;
       gen_random_tile = 0;
       gen_addr_base = 0;
       gen_addr_span = WORDS;
+      gen_short_words = 16;
+      done_guard = 8;
       local_kind = LOCAL_IDLE;
       local_permille = 1000;
       local_write_permille = 0;
@@ -1115,8 +1233,6 @@ module rgr_top_tb;
       local_reads.delete();
       local_reads_done = 0;
       local_worst = 0;
-      recent_write_line.delete();
-      recent_write_edge.delete();
       lp_valid = '0;
       lp_write = '0;
       lp_addr = '0;
@@ -1145,6 +1261,8 @@ module rgr_top_tb;
       power_down_armed = 0;
       armed_clear_rcycle = -1;
       gets_done = 0;
+      fair_gets = 0;
+      fair_worst = 0;
       heads_met = 0;
       foreach (promotions_met[g, a, b]) promotions_met[g][a][b] = 0;
       first_flit_worst = 0;
@@ -1156,8 +1274,8 @@ module rgr_top_tb;
       r_req_prev = 1'b0;
       r_scan_prev = 1'b0;
       r_ack_hold = 0;
+      ack_rise_rcycle = -1;
       r_rdata_prev = '0;
-      r_rst_low_count = 0;
       r_rrst_low_count = 0;
       r_cold_count = 0;
       checks_on = 0;
@@ -1818,9 +1936,11 @@ module rgr_top_tb;
       wait_off("power: drain delay");
       power_up();
       settle_on("power: drain delay");
+      // After 24 trials they go on, up to 64, until six have met the edge, since how often the offset meets it
+      // depends on the phase of rclk that the earlier traffic leaves.
       drain_hits = 0;
       offset = drain_delay - 1;
-      for (int k = 0; k < 24; k++) begin
+      for (int k = 0; k < 24 || (k < 64 && drain_hits < 6); k++) begin
         fork
           power_down();
           begin
@@ -2502,13 +2622,426 @@ module rgr_top_tb;
       clear_traffic();
     endtask
 
+    // FAIRNESS
+    // A source whose oldest get is queued and covered by its credits is picked before any other source is
+    // picked twice (*Dakar-RGR interface*, Return link and credits). Gets leave in the order of their picks,
+    // so the first flits show the picks in order. A get of another source counts against the waiting one
+    // only if it transferred FAIR_MARGIN edges or more after the waiting get was queued and covered, so
+    // that it was queued behind it and was picked while the waiting get was eligible.
+    function automatic void fair_clear(int p);
+      for (int s = 0; s < SOURCES; s++) fair_since[p][s] = -1;
+    endfunction
+
+    // The oldest get of each source that has not started, once the credits that the network has given
+    // cover it. Its predecessors have started, so their credits are already taken.
+    function automatic void fair_queued(int p);
+      for (int s = 0; s < SOURCES; s++) begin
+        if (fair_since[p][s] >= 0) continue;
+        foreach (parts[p].queue[s][i]) begin
+          if (parts[p].queue[s][i].next_index != 0) continue;
+          if (parts[p].credits[s] >= parts[p].queue[s][i].flits) begin
+            fair_since[p][s] = cycle;
+            for (int t = 0; t < SOURCES; t++) fair_passed[p][s][t] = 0;
+          end
+          break;
+        end
+      end
+    endfunction
+
+    // The first flit of a get: its pick
+    function automatic void fair_pick(int p, get_record get);
+      int s;
+      s = get.source;
+      for (int w = 0; w < SOURCES; w++) begin
+        if (w == s || fair_since[p][w] < 0 || get.t_request < fair_since[p][w] + FAIR_MARGIN) continue;
+        if (fair_passed[p][w][s] == 0) fair_first[p][w][s] = get.t_request;
+        fair_passed[p][w][s]++;
+        if (fair_passed[p][w][s] >= 2)
+          fail({$sformatf("fairness: p%0d source %0d picked twice (gets transferred at edges %0d and %0d)", p, s,
+                          fair_first[p][w][s], get.t_request),
+                $sformatf(" while source %0d waited with a get queued and covered since edge %0d", w,
+                          fair_since[p][w])});
+      end
+      if (fair_since[p][s] >= 0 && cycle - fair_since[p][s] > fair_worst) fair_worst = cycle - fair_since[p][s];
+      fair_since[p][s] = -1;
+      fair_gets++;
+    endfunction
+
+    // Start-up credits: up to 63 for each source from first on, eight at a time, on the given partitions
+    task automatic fair_credits(input logic [PARTS-1:0] part_on, input int first, input string context_text);
+      int n;
+      bit more;
+      do begin
+        more = 0;
+        for (int p = 0; p < PARTS; p++) begin
+          for (int s = first; s < SOURCES && part_on[p]; s++) begin
+            for (int k = 0; k < 8 && parts[p].credits[s] + k < CREDIT_MAX; k++) credit_inject[p].push_back(s);
+          end
+        end
+        n = 0;
+        while (credit_inject[0].size() > 0 || credit_inject[1].size() > 0 || credit_inject[2].size() > 0 ||
+               credit_inject[3].size() > 0) begin
+          step();
+          if (++n > 2000) fail($sformatf("%s: start-up credits not given", context_text));
+        end
+        step(2);
+        for (int p = 0; p < PARTS; p++) begin
+          for (int s = first; s < SOURCES && part_on[p]; s++) if (parts[p].credits[s] < CREDIT_MAX) more = 1;
+        end
+      end while (more);
+    endtask
+
+    // Cold start, then the network grants 63 credits a source and returns each flit's credit 0 to 2 cycles
+    // after it. Partition 3 takes gets of one to four words from sources 16 to 31 alone, and then every
+    // partition gets of 1 to 64 words from all of its sources. Each source keeps four gets outstanding.
+    // The first traffic comes in bursts that start from empty queues, because only a get written to an
+    // empty queue goes into the bypass register, and once every queue holds gets none does.
+    task automatic test_fairness();
+      longint start;
+      longint first_edge;
+      for (int p = 0; p < PARTS; p++) begin
+        for (int s = 0; s < SOURCES; s++) nets[p].unmanaged[s] = 1;
+        credit_echo[p] = 1;
+      end
+      hold_reset(1, 1, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
+      settle_on("fairness: cold start");
+      fair_credits(4'b1 << FAIR_PART, FAIR_FIRST_SOURCE, "fairness: sources 16 to 31");
+
+      // Sources 16 to 31 of partition 3
+      for (int p = 0; p < PARTS; p++) fair_watch[p] = 1;
+      for (int s = 0; s < SOURCES; s++) gen_source_on[FAIR_PART][s] = s >= FAIR_FIRST_SOURCE;
+      gen_short_words = 4;
+      done_guard = 0;
+      gen_permille[FAIR_PART] = 1000;
+      start = fair_gets;
+      first_edge = cycle;
+      for (int k = 0; k < FAIR_BURSTS; k++) begin
+        gen_kind[FAIR_PART] = GEN_SHORT;
+        step(FAIR_BURST_EDGES);
+        clear_traffic();
+        wait_quiet(2000, "fairness: sources 16 to 31");
+      end
+      note($sformatf("fairness: %0d gets of p%0d from edge %0d, longest wait of a covered get %0d edges",
+                     fair_gets - start, FAIR_PART, first_edge, fair_worst));
+
+      // Every source of every partition
+      fair_credits('1, 0, "fairness: every source");
+      for (int p = 0; p < PARTS; p++) begin
+        for (int s = 0; s < SOURCES; s++) gen_source_on[p][s] = 1;
+      end
+      gen_short_words = 64;
+      start = fair_gets;
+      first_edge = cycle;
+      fair_worst = 0;
+      all_gets(GEN_SHORT, 1000);
+      step(FAIR_WIDE_EDGES);
+      clear_traffic();
+      wait_quiet(4000, "fairness: every source");
+      note($sformatf("fairness: %0d gets of every partition from edge %0d, longest wait of a covered get %0d edges",
+                     fair_gets - start, first_edge, fair_worst));
+      for (int p = 0; p < PARTS; p++) fair_watch[p] = 0;
+    endtask
+
+    // RESETS ACROSS AN ACCESS AT EVERY PORT
+    // A request that stays up across a reset of either side until reg_ack rises. Returns the read
+    // data and the rclk edge at which reg_ack rose.
+    task automatic held_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                               output logic [31:0] rdata, output longint ack_edge);
+      int n;
+      while (reg_busy) rstep();
+      reg_busy = 1;
+      rclk_drive_point();
+      n = 0;
+      while (reg_ack !== 1'b0) begin
+        rclk_drive_point();
+        if (++n > 400) fail("reg_ack stuck at 1 before a held request");
+      end
+      reg_write = write;
+      reg_addr = addr;
+      reg_wdata = wdata;
+      reg_req = 1'b1;
+      -> inputs_changed;
+      n = 0;
+      do begin
+        rclk_drive_point();
+        if (++n > 600) fail($sformatf("no reg_ack for a held %s of 0x%02h", write ? "write" : "read", addr));
+      end while (reg_ack !== 1'b1);
+      ack_edge = ack_rise_rcycle;
+      rdata = reg_rdata;
+      reg_req = 1'b0;
+      -> inputs_changed;
+      n = 0;
+      do begin
+        rclk_drive_point();
+        if (++n > 600) fail("reg_ack stays 1 after a held request");
+      end while (reg_ack !== 1'b0);
+      reg_busy = 0;
+    endtask
+
+    // Each trial holds a register access across a reset that starts 0 to 19 clk cycles after reg_req
+    // rises, so that the reset meets every step of the crossing. With traffic, every link offers a
+    // one-word get at every edge and every local slot a new write or read of its own row, so that a
+    // local write that the port refused would show when the rows are read back. An access that reg_ack
+    // answers before the reset reaches the rclk side was performed before the reset, any other after it.
+    task automatic reset_sweep(input bit clk_side, input bit reg_side, input bit traffic,
+                               input bit power_down_writes, input string context_text);
+      int early;
+      int late;
+      early = 0;
+      late = 0;
+      clear_traffic();
+      wait_quiet(8000, {context_text, ": traffic before the sweep"});
+      for (int k = 0; k < SWEEP_TRIALS; k++) begin
+        logic [31:0] value;
+        logic [31:0] wdata;
+        logic [7:0]  addr;
+        longint      ack_edge;
+        longint      reset_edge;
+        bit          write;
+        string       trial_text;
+        trial_text = $sformatf("%s, %0d cycles after reg_req", context_text, k);
+        write = power_down_writes || k % 3 == 2;
+        addr = write ? POWER_CTRL : POWER_STATUS;
+        wdata = power_down_writes ? 32'h1 : 32'h2;
+        if (traffic) begin
+          all_gets(GEN_SHORT, 1000);
+          local_base = below(2048 - SWEEP_ROWS);
+          local_span = SWEEP_ROWS;
+          local_pointer = 0;
+          local_kind = LOCAL_SWEEP;
+        end
+        if (power_down_writes) power_down_armed = 1;
+        fork
+          held_access(write, addr, wdata, value, ack_edge);
+          begin
+            while (!reg_req) step();
+            step(k);
+            // A power-down taken before the reset may have reached the rail, so it stays armed until
+            // the links are up again
+            hold_reset(clk_side, reg_side, clk_side ? RESET_CLK_CYCLES : 0,
+                       clk_side ? RESET_RCLK_CYCLES : RRESET_RCLK_CYCLES, power_down_writes);
+          end
+        join
+
+        // Read data by the time of the answer. An answer taken at one of the two rclk edges at which
+        // rst_n is on its way to the rclk side holds the value read before the reset.
+        reset_edge = clk_side ? rst_low_rcycle : rrst_low_rcycle;
+        if (verbose) note($sformatf("%s: reg_ack at rclk edge %0d, reset from %0d, data %h", trial_text, ack_edge,
+                                    reset_edge, value));
+        if (ack_edge < reset_edge + RESET_REACH) begin
+          early++;
+          if (!write && value !== 32'h41)
+            fail($sformatf("%s: POWER_STATUS %h acknowledged before the reset had arrived, expected 41", trial_text,
+                           value));
+        end else begin
+          late++;
+          if (!write && !clk_side && value !== 32'h41)
+            fail($sformatf("%s: POWER_STATUS %h acknowledged after rrst_n, expected 41", trial_text, value));
+          if (!write && clk_side && (value[31:7] !== '0 || value[5:4] !== '0 ||
+                                     !(value[3:0] inside {SETTLE, UP_WAIT, UP_RESET, UP_RELEASE})))
+            fail($sformatf("%s: POWER_STATUS %h acknowledged after rst_n, expected a start-up state", trial_text,
+                           value));
+        end
+        if (clk_side) settle_on(trial_text);
+
+        // Every row of the sweep read back, with the links quiet and the flags as the model has them
+        if (traffic) begin
+          local_op_t op;
+          op.valid = '1;
+          op.write = '0;
+          op.wdata = '0;
+          for (int row = 0; row < SWEEP_ROWS; row++) begin
+            for (int g = 0; g < 4; g++) op.addr[11*g +: 11] = 11'(local_base + row);
+            local_script.push_back(op);
+          end
+          local_kind = LOCAL_SCRIPT;
+          while (local_script.size() > 0) step();
+          step(6);
+          clear_traffic();
+          wait_quiet(3000, trial_text);
+          check_part_status(4'b0000, trial_text);
+        end
+
+        // The write is taken once: before the reset, or after it where a power-down is ignored
+        if (power_down_writes) begin
+          step(100);
+          expect_state(ON, trial_text);
+          if (!all_up()) fail($sformatf("%s: links down after a power-down write across rst_n", trial_text));
+        end
+      end
+      note($sformatf("%s: %0d accesses acknowledged before the reset, %0d after it", context_text, early, late));
+      if (early == 0 || late == 0)
+        fail($sformatf("%s: the resets did not straddle the register handshake", context_text));
+    endtask
+
+    // READS ANSWERED AS RST_N FALLS
+    // rst_n falls 0 to READ_SWEEP_OFFSETS - 1 clk cycles after reg_req rises, so that the fall passes each
+    // rclk edge of the crossing at several phases of the two clocks. A read answered before the fall that
+    // rclk takes at the first or second rclk edge of rst_n returns the state read, never 0.
+    task automatic read_answer_sweep();
+      int in_reset;
+      in_reset = 0;
+      clear_traffic();
+      wait_quiet(8000, "reset_clk: traffic before the read sweep");
+      for (int k = 0; k < READ_SWEEP_OFFSETS; k++) begin
+        logic [31:0] value;
+        longint      ack_edge;
+        string       trial_text;
+        trial_text = $sformatf("reset_clk: POWER_STATUS read with rst_n %0d cycles after reg_req", k);
+        fork
+          held_access(0, POWER_STATUS, '0, value, ack_edge);
+          begin
+            while (!reg_req) step();
+            step(k);
+            hold_reset(1, 0, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
+          end
+        join
+
+        // rclk edge 1 is the first to see rst_n low, and edge 3 the first at which it has arrived
+        if (verbose) note($sformatf("%s: reg_ack at rclk edge %0d of rst_n, data %h", trial_text,
+                                    ack_edge - rst_low_rcycle + 1, value));
+        if (ack_edge < rst_low_rcycle + RESET_REACH) begin
+          if (ack_edge >= rst_low_rcycle) in_reset++;
+          if (value !== 32'h41)
+            fail($sformatf("%s: POWER_STATUS %h taken at rclk edge %0d of rst_n, expected 41 as read before it",
+                           trial_text, value, ack_edge - rst_low_rcycle + 1));
+        end else if (value[31:7] !== '0 || value[5:4] !== '0 ||
+                     !(value[3:0] inside {SETTLE, UP_WAIT, UP_RESET, UP_RELEASE})) begin
+          fail($sformatf("%s: POWER_STATUS %h acknowledged after rst_n, expected a start-up state", trial_text,
+                         value));
+        end
+        settle_on(trial_text);
+      end
+      note($sformatf("reset_clk: %0d of %0d reads taken in the first two rclk cycles of rst_n", in_reset,
+                     READ_SWEEP_OFFSETS));
+      if (in_reset < READ_SWEEP_IN_RESET)
+        fail($sformatf("reset_clk: only %0d reads taken in the first two rclk cycles of rst_n", in_reset));
+    endtask
+
+    // CREDITS AROUND THE OPENING OF THE CLAMPS
+    // The probe source of every partition offers a credit at every edge from a power-up write or the
+    // release of rst_n until two edges after ret_up rises, so only the last two may count.
+    task automatic credit_window(input bit after_reset, input string context_text);
+      if (after_reset) begin
+        hold_reset(1, 0, RESET_CLK_CYCLES, RESET_RCLK_CYCLES);
+      end else begin
+        power_down();
+        wait_off({context_text, ": off"});
+        power_up();
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        window_source[p] = PROBE;
+        window_left[p] = WINDOW_CREDITS;
+        window_offered[p] = 0;
+        window_open[p] = 1;
+      end
+      while (window_open[0] || window_open[1] || window_open[2] || window_open[3]) step();
+      settle_on(context_text);
+      if (verbose) note($sformatf("%s: %0d credits offered to p0, %0d of them while ret_up was 1", context_text,
+                                  window_offered[0], WINDOW_CREDITS));
+
+      // The partitions leave reset seven edges before the last credit of the window, so a shorter
+      // window has missed some of those edges
+      for (int p = 0; p < PARTS; p++) begin
+        if (window_offered[p] < WINDOW_EDGES)
+          fail($sformatf("%s: p%0d window of %0d credits only", context_text, p, window_offered[p]));
+      end
+    endtask
+
+    // With two credits given while ret_up is 1, a get of three flits waits for one more
+    task automatic credit_window_get();
+      for (int k = 0; k < 2; k++) begin
+        string context_text;
+        context_text = k == 0 ? "credits: window after a power-up" : "credits: window after rst_n";
+        credit_window(k == 1, context_text);
+        for (int p = 0; p < PARTS; p++) probe_credits(p, PROBE, WINDOW_CREDITS, context_text);
+      end
+    endtask
+
+    // Credits that bring those given while ret_up is 1 to exactly 63 overflow nothing
+    task automatic credit_window_overflow();
+      logic [31:0] value;
+      for (int k = 0; k < 2; k++) begin
+        string context_text;
+        context_text = k == 0 ? "credits: 63 after a power-up" : "credits: 63 after rst_n";
+        credit_window(k == 1, context_text);
+        for (int p = 0; p < PARTS; p++) repeat (CREDIT_MAX - WINDOW_CREDITS) credit_inject[p].push_back(PROBE);
+        while (credit_inject[0].size() > 0 || credit_inject[1].size() > 0 || credit_inject[2].size() > 0 ||
+               credit_inject[3].size() > 0) step();
+        step(4);
+        reg_read(PART_STATUS, value);
+        for (int p = 0; p < PARTS; p++) begin
+          if (value[9 + 2*p])
+            fail($sformatf("%s: p%0d credit_overflow set by %0d credits given while ret_up was 1", context_text, p,
+                           CREDIT_MAX));
+        end
+        check_part_status(4'b0000, context_text);
+        for (int p = 0; p < PARTS; p++) probe_credits(p, PROBE, CREDIT_MAX, context_text);
+      end
+    endtask
+
+    // NEW CASES
+    // The reset and credit cases come at the end of their runs. +case=NAME runs one of them alone
+    // after the cold start, and +case=new every one of the run.
+    function automatic bit picked(string name);
+      return case_name == "" || case_name == "new" || case_name == name;
+    endfunction
+
+    task automatic run_new_cases(input string name);
+      int ran;
+      ran = 0;
+      watchdog_cycles = cycle + 60000;
+      case (name)
+        "reset_clk": begin
+          if (picked("ports")) begin
+            reset_sweep(1, 0, 1, 0, "reset_clk: rst_n at every port");
+            ran++;
+          end
+          if (picked("register")) begin
+            reset_sweep(1, 0, 0, 0, "reset_clk: rst_n across register accesses");
+            ran++;
+          end
+          if (picked("read_answer")) begin
+            read_answer_sweep();
+            ran++;
+          end
+        end
+        "reset_reg": if (picked("ports")) begin
+          reset_sweep(0, 1, 1, 0, "reset_reg: rrst_n at every port");
+          ran++;
+        end
+        "reset_both": if (picked("ports")) begin
+          reset_sweep(1, 1, 1, 0, "reset_both: both resets at every port");
+          ran++;
+        end
+        "credits": begin
+          if (picked("window_get")) begin
+            credit_window_get();
+            ran++;
+          end
+          if (picked("window_overflow")) begin
+            credit_window_overflow();
+            ran++;
+          end
+        end
+        "power": if (picked("power_down_write")) begin
+          reset_sweep(1, 0, 0, 1, "power: power-down write across rst_n");
+          ran++;
+        end
+        default: ;
+      endcase
+      if (case_name != "" && ran == 0) fail($sformatf("no case %s in run %s", case_name, name));
+    endtask
+
     task automatic run();
       failed = 0;
       checks_on = 0;
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if (!$value$plusargs("case=%s", case_name)) case_name = "";
       verbose = $test$plusargs("verbose");
       begin_run();
-      run_test(test_name);
+      if (case_name == "") run_test(test_name);
+      run_new_cases(test_name);
       end_run();
     endtask
 
@@ -2526,6 +3059,7 @@ module rgr_top_tb;
         "offsets": test_offsets();
         "conflict": test_conflict();
         "random": test_random();
+        "fairness": test_fairness();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

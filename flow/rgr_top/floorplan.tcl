@@ -165,31 +165,18 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [ord::dbu_to_microns $halo] -halo_width_y [ord::dbu_to_microns $halo]
 
 # NORTH PINS
-# Each link port stands over the partition pin that it reaches, directly or through its clamp,
-# on an M5 track. Within a partition the request link comes first, then the return link, from
-# west to east, and ports are pushed apart where the partition's pins are closer than two tracks.
+# Each link port stands over the partition pin of its name without the index, on an M5 track.
+# The port reaches that pin directly or through its clamp or a gate. Within a partition the
+# request link comes first, then the return link, from west to east, and ports are pushed apart
+# where the partition's pins are closer than two tracks.
 set m5_offset [um 0.012]
 set m5_pitch [um 0.048]
 set pin_step [expr {2 * $m5_pitch}]
 
-proc partition_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[string match u_part* [[$iterm getInst] getName]]} {
-      return $iterm
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![string match AND2x2_* [[$inst getMaster] getName]]} continue
-    set input [$inst findITerm A]
-    if {[$input getNet] eq "NULL"} continue
-    foreach other [[$input getNet] getITerms] {
-      if {[string match u_part* [[$other getInst] getName]]} {
-        return $other
-      }
-    }
-  }
-  return ""
+proc partition_pin {block p port} {
+  set inst [$block findInst u_part$p]
+  regsub {^(req|ret)[0-9]_} $port {\1_} name
+  return [$inst findITerm $name]
 }
 
 for {set p 0} {$p < 4} {incr p} {
@@ -197,8 +184,8 @@ for {set p 0} {$p < 4} {incr p} {
   foreach link {req ret} rank {0 1} {
     foreach bterm [$block getBTerms] {
       if {![string match $link${p}_* [$bterm getName]]} continue
-      set iterm [partition_pin [$bterm getNet]]
-      if {$iterm eq ""} { error "port [$bterm getName] reaches no pin of u_part$p" }
+      set iterm [partition_pin $block $p [$bterm getName]]
+      if {$iterm eq "NULL"} { error "port [$bterm getName] has no pin on u_part$p" }
       lappend order [list $rank [lindex [$iterm getAvgXY] 1] [$bterm getName]]
     }
   }

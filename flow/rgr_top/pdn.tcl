@@ -20,28 +20,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
 # BUMPS AND RESERVED TRACKS
-# Bumps stand on a 48 um grid centred on the die, power and ground in a checkerboard. Each bump
-# column has straps of both nets on M9 and each bump row on M8, and every bump lands on a strap of
-# its own net. An 8 um band of M7 every 24 um, over each bump column and halfway between, is kept
-# for the tile network: one third of the tracks. At this phase no band covers a channel between
-# partitions or a partition's middle.
+# Power and ground bumps alternate in a checkerboard. Each bump column has straps of both nets on
+# M9 and each bump row on M8, and every bump lands on a strap of its own net. The M7 bands are
+# blocked for the top's own router. At this phase no band covers a channel between partitions or
+# a partition's middle.
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set bump_pitch 48.0
-set bump_x0 [expr {($die_width - $bump_pitch * floor($die_width / $bump_pitch)) / 2 + $bump_pitch / 2}]
-set bump_y0 [expr {($die_height - $bump_pitch * floor($die_height / $bump_pitch)) / 2 + $bump_pitch / 2}]
-set band_pitch [expr {$bump_pitch / 2}]
-set band_width [expr {$band_pitch / 3}]
+source flow/rgr_top/bands.tcl
 
 set m7 [[ord::get_db_tech] findLayer M7]
-set bands {}
-for {set x [expr {$bump_x0 - $band_width / 2 - $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $band_pitch}]} {
-  set x0 [expr {max(0.0, $x)}]
-  set x1 [expr {min($die_width, $x + $band_width)}]
-  if {$x1 <= $x0} continue
+foreach band $bands {
+  lassign $band x0 x1
   odb::dbObstruction_create $block $m7 [um $x0] 0 [um $x1] [$die yMax]
-  lappend bands [list $x0 $x1]
 }
 
 # Offsets count from the lower left of the grid's area to the first strap's centre line.
