@@ -19,10 +19,9 @@ TIMER_LINK_FLAGS := -hier
 SIMULATOR := poppy sim -nospecify --threads $(CHECK_THREADS)
 
 # TOP RELEASE
-# The top's release database, a stage folder of build/rgr_top. Release 1.1 is the reset ECO on
-# release 1.0.1's final database, and the partition stays at release 1.0.1. The checks, the top's
-# views and the hand-off take the top from here. TOP_RELEASE=build/rgr_top/final gives release 1.0.1.
-TOP_RELEASE ?= $(BUILD)/rgr_top/reset_eco
+# The top's release database, a stage folder of build/rgr_top. The checks, the top's views and the
+# hand-off take the top from here.
+TOP_RELEASE ?= $(BUILD)/rgr_top/final
 TOP_RELEASE_STAGE = $(notdir $(TOP_RELEASE))
 
 # The latest database of a level, else the placed one. The top's release database comes before
@@ -237,11 +236,10 @@ check-power-sim: $(if $(filter netlist,$(POWER_SIM_VIEW)),$(CHECKS)/cells.v $(PA
 FLAT_CORNERS := slow fast
 FLAT_MODES := func off shift
 # In off mode the partitions' rail is down, so their own paths do not run, and only the top with
-# the partitions' views is judged. The flat run is still made and shown. Since release 1.1 the off
-# mode's clamp constants reach the partitions' credit inputs through the ECO's credit gates, and
-# laypnr then times several inputs of the credit counters' OR gates as one signal switching
-# together (set_joint_inputs), 12 ps a gate: -12.8 ps flat at the slow corner, +23.3 ps with those
-# constants left free (tools/README.rst, Flat timing).
+# the partitions' views is judged. The flat run is still made and shown. The off mode's clamp
+# constants reach the partitions' credit inputs through the top's credit gates, and laypnr then
+# times several inputs of the credit counters' OR gates as one signal switching together
+# (set_joint_inputs), about 12 ps a gate (tools/README.rst, Flat timing).
 FLAT_MODEL_MODES := off
 FLAT := $(CHECKS)/flat
 PART_SPEF ?= $(wildcard $(BUILD)/rgr_part/final/rgr_part.spef)

@@ -1,8 +1,7 @@
 # Continuous integration with signoff, the layout stages and eqcheck: the bench with its
-# coverage and mutants at both levels, the flow at full size through detailed routing and the
-# top's reset ECO, early sign-off, the routed layouts against signoff/pending, the router's own
-# end-of-route reports, the floorplan and scan targets, and equivalence of the partition's final
-# netlist and of the ECO's netlist.
+# coverage and mutants at both levels, the flow at full size through detailed routing, early
+# sign-off, the routed layouts against signoff/pending, the router's own end-of-route reports,
+# the floorplan and scan targets, and equivalence of both levels' final netlists.
 
 CI_OUT := $(BUILD)/signoff/ci
 CI_THREADS ?= 4
@@ -12,54 +11,50 @@ CI_THREADS ?= 4
         check-route-selftest
 
 # The landing check: the bench with its coverage and mutants on both levels, the flow at full
-# size through detailed routing on both levels and the top's reset ECO, early sign-off on each
-# placed database, the routed layouts against signoff/pending, the router's reports of every
-# stage that routes, the floorplan and scan targets, and equivalence of the partition's final
-# netlist and of the ECO's netlist with their RTL. The partition's layout comes first, since the
+# size through detailed routing on both levels, early sign-off on each placed database, the
+# routed layouts against signoff/pending, the router's reports of every stage that routes, the
+# floorplan and scan targets, and equivalence of both levels' final netlists with their RTL. The partition's layout comes first, since the
 # top's synthesis reads its views. Then three lanes run side by side: the bench, the partition's
 # checks, and the top's layout with its checks. Within a lane each step is its own make call,
 # so that a later one never starts on a half-built layout. The last lines are the verdicts
 # read from the runs' reports.
 ci:
-	$(MAKE) $(SIGNOFF_MACRO_LIBS) part-final part-views eco-design
+	$(MAKE) $(SIGNOFF_MACRO_LIBS) part-final part-views
 	$(MAKE) -j 3 ci-bench ci-part-lane ci-top-lane
 	@python3 scripts/run_summary.py $(foreach r,top-function part-function part-early top-early \
 	  part-layout top-layout,$(CI_OUT)/$(r)/report.json) --eq $(BUILD)/eq/rgr_part/report.json \
-	  --eq $(BUILD)/eq/rgr_top_eco/report.json
+	  --eq $(BUILD)/eq/rgr_top/report.json
 
 ci-part-lane:
 	$(MAKE) ci-early-part
 	$(MAKE) ci-layout-part
 	$(MAKE) equiv-part
 
-# The ECO stage and the ECO's synthesis run side by side, and the router's reports are judged
-# before any check starts on the ECO. The top's layout checks take most of the time, so the rest
-# of its lane runs beside them.
+# The router's reports are judged before any check starts on the top. The top's layout checks
+# take most of the time, so the rest of its lane runs beside them.
 ci-top-lane:
 	$(MAKE) top-final
-	$(MAKE) -j 2 top-reset-eco eco-design eco-synth
 	$(MAKE) ci-route
 	$(MAKE) -j 2 ci-layout-top ci-top-rest
 
 ci-top-rest:
 	$(MAKE) ci-early-top
 	$(MAKE) ci-checks
-	$(MAKE) equiv-top-eco
+	$(MAKE) equiv-top
 
 ci-full: ci
 
-# The bench alone on both levels (about ten minutes). The top's is release 1.1's: the patched
-# bench on the patched RTL.
+# The bench alone on both levels (about ten minutes).
 ci-quick: ci-bench
 	@python3 scripts/run_summary.py $(CI_OUT)/top-function/report.json $(CI_OUT)/part-function/report.json
 
-ci-bench: $(SIGNOFF_MACRO_LIBS) eco-design
-	signoff run signoff/rgr_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+ci-bench: $(SIGNOFF_MACRO_LIBS)
+	signoff run signoff/rgr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/top-function
 	signoff run signoff/rgr_part.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 	  --out $(CI_OUT)/part-function
 
-ci-flow: part-final part-views top-final top-reset-eco
+ci-flow: part-final part-views top-final
 
 ci-early: ci-early-part ci-early-top
 
@@ -67,7 +62,6 @@ ci-early-part: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_part.toml --early $(BUILD)/rgr_part/place/rgr_part.def -j $(CI_THREADS) \
 	  --out $(CI_OUT)/part-early
 
-# The ECO leaves the placement as it was, so the top's early run stays on the release's placement.
 ci-early-top: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_top.toml --early $(BUILD)/rgr_top/place/rgr_top.def -j $(CI_THREADS) \
 	  --out $(CI_OUT)/top-early
@@ -84,17 +78,17 @@ ci-layout-part: $(SIGNOFF_MACRO_LIBS)
 	signoff run signoff/rgr_part.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/part-layout
 
 ci-layout-top: $(SIGNOFF_MACRO_LIBS)
-	signoff run signoff/rgr_top_eco.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/top-layout
+	signoff run signoff/rgr_top.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_THREADS) --out $(CI_OUT)/top-layout
 
 ci-checks: checks-ci
 
-ci-equiv: equiv-part equiv-top-eco
+ci-equiv: equiv-part equiv-top
 
 # ROUTER REPORTS
 # The last detailed route of every stage that routes: LEVEL/STAGE:LOG. The top's eco stage
 # routes only when the routed database could be extracted, and a stage without a route fails.
 ROUTE_STAGES := rgr_part/route:route rgr_part/final:eco rgr_top/route:route rgr_top/eco:eco \
-                rgr_top/final:hold rgr_top/reset_eco:reset_eco
+                rgr_top/final:hold
 ROUTE_REPORTS := python3 tools/route_reports.py
 route_stage = --stage $(1) $(BUILD)/$(1)/$(2).log $(BUILD)/$(1)/reports/drc.rpt $(BUILD)/$(1)/reports/route.txt
 

@@ -10,13 +10,13 @@ KIT_CORNER_slow := SS
 KIT_CORNER_typical := TT
 KIT_CORNER_fast := FF
 UPF_rgr_top = $(HANDOFF)/rgr_top/rgr_top.upf
+ABSTRACT_rgr_top = $(HANDOFF)/rgr_top/rgr_top.lef
 PART_VIEW_DIR := $(BUILD)/rgr_part/views
 TOP_VIEW_DIR := $(BUILD)/rgr_top/views
 
 .PHONY: handoff handoff-files handoff-readback handoff-selftest
 
-# The top's database and GDS are named by file, so that the release's own stage builds them
-# (top-reset-eco and top-reset-eco-gds for release 1.1, top-final and top-gds for 1.0.1).
+# The top's database and GDS are named by file, so that the release's own stage builds them.
 handoff:
 	$(MAKE) part-final part-gds part-views $(TOP_RELEASE)/rgr_top.odb $(TOP_RELEASE)/rgr_top.gds top-views
 	$(MAKE) handoff-files
@@ -53,9 +53,10 @@ $(HANDOFF)/rgr_top/rgr_top.%.sdc: constraints/rgr_top.%.sdc constraints/rgr_top.
 	  || { tail -5 $(HANDOFF)/logs/$(@F).log; exit 1; }
 
 # READ BACK
-# The abstract by the router's reader and each timing model by the timer, pins compared; the
-# partition timed alone; the top timed with the partition's models beside flat timing of both
-# netlists with their parasitics; the GDS in KLayout; the power intent on each netlist.
+# The abstract by the router's reader and each timing model by the timer, pins compared; the top's
+# M7 bands in its abstract; the partition timed alone; the top timed with the partition's models
+# beside flat timing of both netlists with their parasitics; the GDS in KLayout; the power intent
+# on each netlist, with the top's isolation signals traced to the clamps.
 lef_size = $(shell awk '/^ *SIZE/{print $$2, $$4; exit}' $(1))
 corner_of = $(word 1,$(subst _, ,$(1)))
 mode_of = $(word 2,$(subst _, ,$(1)))
@@ -66,7 +67,7 @@ handoff-readback:
 	$(MAKE) $(foreach level,rgr_part rgr_top,$(foreach corner,$(HANDOFF_CORNERS),$(READBACK)/view_$(level)_$(corner).txt)) \
 	  $(foreach mode,func shift,$(foreach corner,slow fast,$(READBACK)/part_$(corner)_$(mode).txt)) \
 	  $(foreach view,top flat,$(foreach mode,func off shift,$(foreach corner,slow fast,$(READBACK)/$(view)_$(corner)_$(mode).txt))) \
-	  $(READBACK)/upf_rgr_part.txt $(READBACK)/upf_rgr_top.txt
+	  $(READBACK)/bands_rgr_top.txt $(READBACK)/upf_rgr_part.txt $(READBACK)/upf_rgr_top.txt
 	$(PYTHON_EXE) scripts/handoff/gds_readback.py $(HANDOFF)/rgr_part/rgr_part.gds --top rgr_part \
 	  --width $(word 1,$(call lef_size,$(HANDOFF)/rgr_part/rgr_part.lef)) \
 	  --height $(word 2,$(call lef_size,$(HANDOFF)/rgr_part/rgr_part.lef)) \
@@ -87,7 +88,13 @@ $(READBACK)/view_rgr_top_%.txt:
 	LEFS="$(TECH_LEF) $(HANDOFF)/rgr_top/rgr_top.lef" LIB=$(HANDOFF)/rgr_top/rgr_top_$*.lib CELL=rgr_top \
 	  RESULT=$@ $(HANDOFF_TIMER) scripts/handoff/read_view.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
 
-# Power intent on each level's netlist
+# M7 of the top's abstract against the grid's band list
+$(READBACK)/bands_rgr_top.txt:
+	LEFS="$(TECH_LEF) $(ABSTRACT_rgr_top)" CELL=rgr_top BANDS=flow/rgr_top/bands.tcl RESULT=$@ \
+	  $(HANDOFF_TIMER) scripts/handoff/read_bands.tcl > $(@:.txt=.log) 2>&1 || { tail -3 $(@:.txt=.log); exit 1; }
+
+# Power intent on each level's netlist. The top's clamps are the gates of rgr_clamp, and its
+# isolation is traced under the functional mode's case analysis.
 $(READBACK)/upf_rgr_part.txt:
 	LEFS="$(TECH_LEF) $(PART_CELL_LEFS)" LIBS="$(FLAT_LIBS_slow)" NETLIST=$(HANDOFF)/rgr_part/rgr_part.v TOP=rgr_part \
 	  UPF=$(HANDOFF)/rgr_part/rgr_part.upf RESULT=$@ $(HANDOFF_TIMER) scripts/handoff/read_upf.tcl > $(@:.txt=.log) 2>&1 \
@@ -96,6 +103,7 @@ $(READBACK)/upf_rgr_part.txt:
 $(READBACK)/upf_rgr_top.txt:
 	LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(HANDOFF)/rgr_part/rgr_part.lef" \
 	  LIBS="$(FLAT_LIBS_slow) $(HANDOFF)/rgr_part/rgr_part_slow.lib" NETLIST=$(HANDOFF)/rgr_top/rgr_top.v TOP=rgr_top \
+	  SDC=$(HANDOFF)/rgr_top/rgr_top.func.sdc CLAMPS='*u_clamp_*.g_bit*.u_and' \
 	  UPF=$(UPF_rgr_top) RESULT=$@ $(HANDOFF_TIMER) scripts/handoff/read_upf.tcl > $(@:.txt=.log) 2>&1 \
 	  || { tail -3 $(@:.txt=.log); exit 1; }
 
@@ -124,8 +132,9 @@ $(READBACK)/flat_%.txt:
 	$(call handoff_top_timing,flat,$*,$@)
 
 # SELF-TEST
-# The readers must fail on a model whose pins differ from the abstract, a GDS missing a block, and
-# a power intent naming an instance that is not there.
+# The readers must fail on a model whose pins differ from the abstract, a GDS missing a block, an
+# abstract that closes all of M7, a power intent naming an instance that is not there, and one
+# whose isolation signal drives no clamp.
 handoff-selftest:
 	mkdir -p $(READBACK)/selftest
 	sed 's/pin("drain")/pin("drain_renamed")/' $(HANDOFF)/rgr_part/rgr_part_slow.lib > $(READBACK)/selftest/bad.lib
@@ -138,4 +147,11 @@ handoff-selftest:
 	! $(MAKE) --no-print-directory $(READBACK)/selftest/upf_rgr_top.txt READBACK=$(READBACK)/selftest \
 	  UPF_rgr_top=tests/cases/handoff/bad_top.upf > $(READBACK)/selftest/upf.log 2>&1
 	grep -q 'UPF FAIL.*not in the design: element u_part9 of PD_PART' $(READBACK)/selftest/upf.log
+	! $(MAKE) --no-print-directory $(READBACK)/selftest/bands_rgr_top.txt READBACK=$(READBACK)/selftest \
+	  ABSTRACT_rgr_top=tests/cases/handoff/closed_m7.lef > $(READBACK)/selftest/bands.log 2>&1
+	grep -q 'READBACK FAIL: rgr_top M7: 0.000 of .* 0 of 27 reserved bands free' $(READBACK)/selftest/bands.log
+	! $(MAKE) --no-print-directory $(READBACK)/selftest/upf_rgr_top.txt READBACK=$(READBACK)/selftest \
+	  UPF_rgr_top=tests/cases/handoff/iso_en_top.upf > $(READBACK)/selftest/isolation.log 2>&1
+	grep -q 'UPF FAIL.*isolation misses, the first: signal iso_en of ISO_PART is not in the netlist' \
+	  $(READBACK)/selftest/isolation.log
 	@echo "handoff self-test: every reader failed on its bad input"

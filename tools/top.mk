@@ -31,6 +31,8 @@ $(BUILD)/stamps/top_flow_%.sha: FORCE
 	$(STAMP) $@ $(TOP_FLOW)/config.tcl flow/common/layout.tcl $(TOP_FLOW)/$*.tcl $(TOP_FLOW_EXTRA_$*)
 
 TOP_FLOW_EXTRA_scan := flow/common/scan_swap.tcl
+TOP_FLOW_EXTRA_pdn := $(TOP_FLOW)/bands.tcl
+TOP_FLOW_EXTRA_abstract := $(TOP_FLOW)/bands.tcl
 TOP_FLOW_EXTRA_place := $(TOP_FLOW)/scan_stitch.tcl flow/common/scan_chain.tcl tools/top_hooks.tcl
 TOP_FLOW_EXTRA_cts := tools/top_hooks.tcl
 TOP_FLOW_EXTRA_route := tools/top_hooks.tcl
