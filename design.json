@@ -74,8 +74,7 @@
       "+test=regs",
       "+test=offsets",
       "+test=conflict",
-      "+test=random",
-      "+test=fairness"
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

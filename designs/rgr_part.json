@@ -62,8 +62,7 @@
       "+test=regs",
       "+test=offsets",
       "+test=conflict",
-      "+test=random",
-      "+test=fairness"
+      "+test=random"
     ],
     "instance": "dut.u_part0"
   },

@@ -12,11 +12,8 @@ Hand-off views
 current, collects the views below in ``build/handoff/rgr_part`` and
 ``build/handoff/rgr_top`` with a SHA-256 manifest, and reads each one back in a
 fresh session. Nothing here is committed, because netlists, layouts and
-parasitics are build products. Release 1.0.1 (commit 4d1589d, both levels
-signed off) was handed off from a clean checkout, and its readback is in the
-run record release-2, with the size of every file; the views equal release
-1.0's (commit 1506ad0, release-1) to the byte. The run record handoff-1 has the first readback and
-the self-test of each reader.
+parasitics are build products. The run record of each release names its
+hand-off and readback.
 
 .. list-table::
    :header-rows: 1

@@ -399,8 +399,9 @@ Column ``p`` holds, from north to south:
      - 15 high
      - 15 high
 
-Both columns are derived in Sizes and margins below. The outline is frozen
-with the RTL.
+Both columns are derived in Sizes and margins below. The top's outline is
+frozen with the RTL. The partition's outline follows its cell area at 64%
+utilization, so a change of the RTL can move its width by a site.
 
 Clamp channel
 ~~~~~~~~~~~~~

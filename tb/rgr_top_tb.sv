@@ -3023,6 +3023,10 @@ module rgr_top_tb;
             credit_window_overflow();
             ran++;
           end
+          if (picked("fairness")) begin
+            test_fairness();
+            ran++;
+          end
         end
         "power": if (picked("power_down_write")) begin
           reset_sweep(1, 0, 0, 1, "power: power-down write across rst_n");
@@ -3059,7 +3063,6 @@ module rgr_top_tb;
         "offsets": test_offsets();
         "conflict": test_conflict();
         "random": test_random();
-        "fairness": test_fairness();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
