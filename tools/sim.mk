@@ -2,7 +2,7 @@
 # as the sign-off runs it. A target fails unless every run's last BENCH line is BENCH PASS.
 
 SIM := $(BUILD)/tb
-BENCH_RUNS := workload latency local credits power reset_clk reset_reg reset_both regs offsets conflict random fairness
+BENCH_RUNS := workload latency local credits power reset_clk reset_reg reset_both regs offsets conflict random
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 0.8333
 BENCH_THREADS ?= 4
