@@ -680,9 +680,9 @@ would be set at E3 or later returns nothing. One set at E2 or earlier returns. E
 lost, and no later flit of it is sent. A register access is treated as the
 Register port section says.
 
-After ``rst_n`` rises, ``lp_ready`` rises at the third ``clk`` edge after
-``rst_n`` rises, so the first access transfers at the fourth. The links stay closed until the
-power-up sequence has ended in ``ON``. After ``rrst_n`` rises, a request held
+``lp_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, so the
+first access transfers at the fourth. The links stay closed until the power-up
+sequence has ended in ``ON``. After ``rrst_n`` rises, a request held
 at 1 is taken as a new access, including one that was in progress when the
 reset began.
 

@@ -1052,9 +1052,9 @@ The grid of top-signoff-2 had one 1.6 um strap of each net every 48 um on M8
 and M9 (12 ohm a square), which put about 100 mV on the spreading alone at
 the 136 mA a partition then counted.
 
-The sign-off measured the partition on part-route-2 (part-signoff-3) and the
-top on top-route-9 (top-ir-3), both at the workload's power. All of these
-figures rest on the memories' typical-only views and are estimates.
+The sign-off measured the partition on part-route-3 (part-signoff-10) and the
+top on top-route-11 (top-signoff-10), both at the workload's power. All of
+these figures rest on the memories' typical-only views and are estimates.
 
 .. list-table:: Static drop at the workload's power (estimates)
    :header-rows: 1
@@ -1066,23 +1066,27 @@ figures rest on the memories' typical-only views and are estimates.
      - sum
      - at 1.25 times
    * - ``VDD_SW`` (the partition's own supply)
-     - 0.38%
+     - 0.36%
      - 1.66%
-     - 2.04%
-     - 2.55%
+     - 2.02%
+     - 2.53%
    * - ``VSS``
-     - 0.25%
-     - 1.59%
-     - 1.84%
-     - 2.30%
+     - 0.24%
+     - 1.75%
+     - 1.99%
+     - 2.49%
    * - ``VDD``
      -
-     - 1.74%
-     - 1.74%
-     - 2.18%
+     - 1.89%
+     - 1.89%
+     - 2.37%
 
 Every rail stays within the 2.4% at the workload, and so within 3% at 1.25
-times its power.
+times its power. The top's ``VDD`` misses its own share of 1.8% at one spot,
+a row end in the 12 um channel between two banks of group 2 where placement
+put a clock leaf buffer and five repair buffers together. Under the banks M7
+carries ``VSS`` in that channel but no ``VDD`` strap, so their current reaches
+``VDD``'s M7 straps 9 to 15 um away through M5 and M6.
 
 Power grid
 ----------

@@ -72,3 +72,12 @@ top-eco-signoff-2,2026-12-26,rgr_top_eco,sign-off,40.3,0,6.2,0,0,94917,200952.6,
 release-4,2026-12-26,both,release,,,,,,,,release 1.1 at 73ee5c1 (tag release-1.1): both levels SIGNOFF PASS with the release bars from a clean checkout; make checks and make handoff pass in the same folder; 187 min beside ci-8
 ci-8,2026-12-26,both,ci,,,,,,,,fresh clone at 73ee5c1 (release 1.1) with an empty environment: passes in 116 min 34 s beside the release run release-4
 ci-9,2026-12-26,both,ci,,,,,,,,"fresh clone at 73ee5c1 (release 1.1) with an empty environment, alone on the machine: passes in 102 min 53 s; the top's layout checks take 90 min, of which the constraint audits wait 48 min for the timing sessions and then run 14 min a mode"
+repair-bench-1,2026-12-27,both,bench,,,,,,,,the repair's bench cases: credits/fairness and reset_clk/read_answer fail on release 1.1's RTL at both lane counts and pass on release 1.2's; bench and bench-lanes2 and bench-verilator pass
+part-route-3,2026-12-27,rgr_part,final,11.2,0,8.1,0,0,34230,7805,release 1.2 RTL (the pick holds a grant to the bypass source) with the register files' check derate: the partition laid out anew in 75 s; one site wider (141.966 um) at 64% utilization; eco stage 14 hold buffers
+top-route-11,2026-12-27,rgr_top,final,11.2,0,8.4,0,0,93467,107519,the top laid out anew from the RTL with release 1.1's port gates; read data without reset; the banks' check derate; link ports placed by the partition pin of their name; eco stage routed 976 nets again and the hold stage 24
+part-timing-1,2026-12-27,rgr_part,sign-off,,,,,,,,partial run of the timing checks on part-route-3 with the register files' check derate: sdc constrained exceptions corners parasitics slack clocks electrical pass
+top-timing-1,2026-12-27,rgr_top,sign-off,,,,,,,,partial run of the timing checks on top-route-11 in the working build: stopped unfinished once release-5 had started the same checks
+part-signoff-10,2026-12-27,rgr_part,sign-off,8.8,0,7.5,0,0,34230,12725.8,release-5: whole sign-off with --record from a clean checkout at 8fbe61a: SIGNOFF PASS with 28 checks
+top-signoff-10,2026-12-27,rgr_top,sign-off,18.0,0,8.2,0,0,93467,200952.6,release-5: SIGNOFF FAIL: 28 checks pass and ir fails on VDD at 1.893% (limit 1.8%) at one row end between banks 0 and 1 of group 2; VDD_SW 1.66% and VSS 1.75%
+release-5,2026-12-27,both,release,,,,,,,,release 1.2 at 8fbe61a from a clean checkout with --record: partition SIGNOFF PASS and top SIGNOFF FAIL on its VDD drop; checks and handoff pass; final DEFs byte for byte the working build's; a first attempt at eae7b81 stopped on the partition's design check (13 bench runs where 12 are allowed)
+ci-10,2026-12-27,both,ci,,,,,,,,fresh clone at 8fbe61a with an empty environment beside release-5: passes in 130 min 22 s
