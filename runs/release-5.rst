@@ -174,3 +174,20 @@ failed.
 
 The self-test now also feeds the read-back the abstract that closes all of M7
 and the UPF that names ``iso_en``, and each fails as it should.
+
+Release bars on the partition
+-----------------------------
+
+With the recorded figures in place (commit 2674357, whose RTL, constraints
+and flow are 8fbe61a's), ``make signoff-part
+SIGNOFF_FLAGS=--release`` ran in the same folder in 741 s (part-signoff-11).
+The layout stages found their inputs unchanged and did not run again.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rgr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition is signed off with the release bars. The top's run with the
+release bars was not made, since it cannot pass while its drop misses.

@@ -81,3 +81,4 @@ part-signoff-10,2026-12-27,rgr_part,sign-off,8.8,0,7.5,0,0,34230,12725.8,release
 top-signoff-10,2026-12-27,rgr_top,sign-off,18.0,0,8.2,0,0,93467,200952.6,release-5: SIGNOFF FAIL: 28 checks pass and ir fails on VDD at 1.893% (limit 1.8%) at one row end between banks 0 and 1 of group 2; VDD_SW 1.66% and VSS 1.75%
 release-5,2026-12-27,both,release,,,,,,,,release 1.2 at 8fbe61a from a clean checkout with --record: partition SIGNOFF PASS and top SIGNOFF FAIL on its VDD drop; checks and handoff pass; final DEFs byte for byte the working build's; a first attempt at eae7b81 stopped on the partition's design check (13 bench runs where 12 are allowed)
 ci-10,2026-12-27,both,ci,,,,,,,,fresh clone at 8fbe61a with an empty environment beside release-5: passes in 130 min 22 s
+part-signoff-11,2026-12-27,rgr_part,sign-off,8.8,0,7.5,0,0,34230,12725.8,release-5 folder at 2674357 (RTL and flow of 8fbe61a): make signoff-part with the release bars: SIGNOFF PASS with 29 checks; record 18 of 18 and lock compared

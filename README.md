@@ -22,14 +22,16 @@ well, and both levels are laid out anew from it. From a clean checkout, `make
 signoff` with `--record` gives SIGNOFF PASS for the partition (part-signoff-10,
 28 checks) and SIGNOFF FAIL for the top (top-signoff-10): 28 checks pass, and
 the static drop on `VDD` reads 1.893% against the limit of 1.8% at one spot
-(below, and in signoff/pending). **The partition is signed off; the top of
-release 1.2 is not signed off.** The project's checks pass in the same folder,
+(below, and in signoff/pending). In the same folder the partition's sign-off
+with the release bars then gives SIGNOFF PASS with 29 checks, the record check
+included (part-signoff-11). **The partition is signed off with the release
+bars; the top of release 1.2 is not signed off.** The project's checks pass in the same folder,
 and `make handoff` and its read-back and self-test pass, the new M7 band and
 clamp trace checks among them. CI passes on the release commit in 130 minutes
 beside the release run (ci-10).
 
-Release 1.1 (commit 73ee5c1, tag release-1.1, run record release-4) and release
-1.0.1 (commit 4d1589d, tag release-1.0.1, run record release-2) were signed off
+Release 1.1 (commit 73ee5c1, run record release-4) and release 1.0.1
+(commit 4d1589d, run record release-2) were signed off
 with the release bars and carry the four faults mended here. Release 1.0
 (commit 1506ad0, release-1) did not sign off the top.
 
@@ -38,7 +40,7 @@ with the release bars and carry the four faults mended here. Release 1.0
 | first flit after request | 16 cycles | 13 (15 at two lanes) | top-signoff-10, bench |
 | local read | 4 cycles | 3 | top-signoff-10, bench |
 | get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-10, goals |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | part-signoff-10 |
+| partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks | part-signoff-11 |
 | partition setup / hold, SS..FF | 0 ps | +8.8 / +7.5 ps | part-signoff-10 |
 | partition outline, utilization | 12,800 um2, 64% | 12,726 um2, 63.8% | part-signoff-10 |
 | partition static drop | 0.6% | 0.36% VDD, 0.24% VSS (estimate) | part-signoff-10 |
@@ -106,7 +108,7 @@ the expected drop, runs/top-grid-1.rst the steps.
   and M6. Release 1.1's layout read 1.74%. signoff/pending lists the item.
 - release-5 recorded the changed figures with `--record`, which the sign-off
   does not allow together with `--release`, so the release bars were not
-  applied in it. signoff/pending was empty during that run.
+  applied to the top. signoff/pending was empty during that run.
 - CI took 103 minutes alone on release 1.1 against the requirements'
   30-minute aim (ci-9). The router's own reports replaced the sign-off's
   two-hour routing check, but the top's layout checks take about 90 minutes:
