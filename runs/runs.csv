@@ -82,3 +82,4 @@ top-signoff-10,2026-12-27,rgr_top,sign-off,18.0,0,8.2,0,0,93467,200952.6,release
 release-5,2026-12-27,both,release,,,,,,,,release 1.2 at 8fbe61a from a clean checkout with --record: partition SIGNOFF PASS and top SIGNOFF FAIL on its VDD drop; checks and handoff pass; final DEFs byte for byte the working build's; a first attempt at eae7b81 stopped on the partition's design check (13 bench runs where 12 are allowed)
 ci-10,2026-12-27,both,ci,,,,,,,,fresh clone at 8fbe61a with an empty environment beside release-5: passes in 130 min 22 s
 part-signoff-11,2026-12-27,rgr_part,sign-off,8.8,0,7.5,0,0,34230,12725.8,release-5 folder at 2674357 (RTL and flow of 8fbe61a): make signoff-part with the release bars: SIGNOFF PASS with 29 checks; record 18 of 18 and lock compared
+ir-fix-1,2026-12-27,rgr_top,sign-off,16.9,0,8.0,0,0,,107595,"one more VDD strap on M7 33 um past each bump column (a scratch copy of 8fbe61a, not committed): the top laid out again and --only ir: VDD 1.50% where top-signoff-10 read 1.893%; the partitions' current left out, so VSS was not judged"

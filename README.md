@@ -106,6 +106,9 @@ the expected drop, runs/top-grid-1.rst the steps.
   1.75% at the same spot. M7 carries a `VSS` strap in that channel but no `VDD`
   strap, so their current reaches `VDD`'s M7 straps 9 to 15 um away through M5
   and M6. Release 1.1's layout read 1.74%. signoff/pending lists the item.
+  One more `VDD` strap on M7 in each such channel, tried on a copy and not
+  committed, brought `VDD` to 1.50% in a partial run (ir-fix-1); a layout with
+  it has had no whole sign-off run.
 - release-5 recorded the changed figures with `--record`, which the sign-off
   does not allow together with `--release`, so the release bars were not
   applied to the top. signoff/pending was empty during that run.
