@@ -1100,8 +1100,9 @@ The top's grid has rails on M1 and M2, straps on M5 and M6, straps on M7 and a
 mesh on M8 and M9. M9 has nine pairs of 1 um straps every 48 um, supply 4 um
 west of each bump column and ground 4 um east, so that three straps of a
 bump's net lie under its 16 um pad and take its current. M8 has 2 um straps of
-the two nets alternating every 3 um. Under the banks M7 has two straps of each
-net every 48 um. Over a partition it has a pair of straps, one of each net,
+the two nets alternating every 3 um. Under the banks M7 has two ``VSS`` and
+three ``VDD`` straps every 48 um, one of them a ``VDD`` strap in each 12 um
+channel between banks, whose row ends hold clock leaf and repair buffers. Over a partition it has a pair of straps, one of each net,
 every 1.6 um, counted from the partition's middle. The M7 straps reach down to
 the partitions' supply pins and to the lower grid, whose M5 straps cross the
 banks' M4 supply pins.

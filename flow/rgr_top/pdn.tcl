@@ -83,9 +83,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 
-# M7: two straps of each net every 48 um, 1 um clear of the bands, so that the middle channel
-# between partitions gets one of each
-foreach net {VSS VDD VSS VDD} centre {5 19 29 43} {
+# M7: two VSS and three VDD straps every 48 um, 1 um clear of the bands. The middle channel
+# between partitions gets one of each net, and the VDD strap 33 um past the bump column lies in
+# each 12 um channel between banks, whose row ends hold clock leaf and repair buffers.
+foreach net {VSS VDD VSS VDD VDD} centre {5 19 29 33 43} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $bump_pitch -nets $net \
     -offset [strap_offset [expr {$bump_x0 + $centre}] $bump_pitch 0.0]
 }
