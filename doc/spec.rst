@@ -1053,7 +1053,7 @@ and M9 (12 ohm a square), which put about 100 mV on the spreading alone at
 the 136 mA a partition then counted.
 
 The sign-off measured the partition on part-route-3 (part-signoff-10) and the
-top on top-route-11 (top-signoff-10), both at the workload's power. All of
+top on top-route-12 (top-signoff-11), both at the workload's power. All of
 these figures rest on the memories' typical-only views and are estimates.
 
 .. list-table:: Static drop at the workload's power (estimates)
@@ -1072,21 +1072,19 @@ these figures rest on the memories' typical-only views and are estimates.
      - 2.53%
    * - ``VSS``
      - 0.24%
-     - 1.75%
-     - 1.99%
-     - 2.49%
+     - 1.61%
+     - 1.85%
+     - 2.31%
    * - ``VDD``
      -
-     - 1.89%
-     - 1.89%
-     - 2.37%
+     - 1.50%
+     - 1.50%
+     - 1.87%
 
 Every rail stays within the 2.4% at the workload, and so within 3% at 1.25
-times its power. The top's ``VDD`` misses its own share of 1.8% at one spot,
-a row end in the 12 um channel between two banks of group 2 where placement
-put a clock leaf buffer and five repair buffers together. Under the banks M7
-carries ``VSS`` in that channel but no ``VDD`` strap, so their current reaches
-``VDD``'s M7 straps 9 to 15 um away through M5 and M6.
+times its power. The top's worst ``VDD`` spot is a clock buffer in the 12 um
+channel between two banks (393.7, 170.4 um), and its worst ``VSS`` spot the
+middle of partition 2, where the analysis draws the partition's current.
 
 Power grid
 ----------

@@ -44,3 +44,6 @@ cells. The run left the partitions' current out (``VDD_SW`` read 0%, since the
 partial run had no power check of its own to count them), so its ``VSS`` figure
 is low and was not judged. The whole sign-off of a layout with this strap was
 not run. It is the change we would lay out next, with a whole run of the top.
+
+The change was committed as 754341d and the top signed off with it in
+release-6 (top-signoff-11: VDD 1.50%, VDD_SW 1.66%, VSS 1.61%).

@@ -83,3 +83,8 @@ release-5,2026-12-27,both,release,,,,,,,,release 1.2 at 8fbe61a from a clean che
 ci-10,2026-12-27,both,ci,,,,,,,,fresh clone at 8fbe61a with an empty environment beside release-5: passes in 130 min 22 s
 part-signoff-11,2026-12-27,rgr_part,sign-off,8.8,0,7.5,0,0,34230,12725.8,release-5 folder at 2674357 (RTL and flow of 8fbe61a): make signoff-part with the release bars: SIGNOFF PASS with 29 checks; record 18 of 18 and lock compared
 ir-fix-1,2026-12-27,rgr_top,sign-off,16.9,0,8.0,0,0,,107595,"one more VDD strap on M7 33 um past each bump column (a scratch copy of 8fbe61a, not committed): the top laid out again and --only ir: VDD 1.50% where top-signoff-10 read 1.893%; the partitions' current left out, so VSS was not judged"
+top-route-12,2026-12-27,rgr_top,final,16.9,0,8.0,0,0,94252,107595,the top laid out from the RTL at 754341d with a third VDD strap on M7 every 48 um; the same DEF as ir-fix-1's copy and CI's; M7 tracks free of wires and straps 40.8%
+part-signoff-12,2026-12-27,rgr_part,sign-off,8.8,0,7.5,0,0,34230,12725.8,release-6: whole sign-off with the release bars from a clean checkout at 754341d: SIGNOFF PASS with 29 checks; final DEF byte for byte part-signoff-10's
+top-signoff-11,2026-12-27,rgr_top,sign-off,17.1,0,7.9,0,0,94252,200952.6,release-6: whole sign-off with the release bars on top-route-12: SIGNOFF PASS with 30 checks; static drop VDD 1.50% VDD_SW 1.66% VSS 1.61%; record 21 of 21
+release-6,2026-12-27,both,release,,,,,,,,release 1.2 at 754341d from a clean checkout with --release: both levels SIGNOFF PASS; 235 min with the checks; checks and handoff with its self-test pass
+ci-11,2026-12-27,both,ci,,,,,,,,fresh clone at 754341d with an empty environment beside release-6: passes in 148 min 36 s

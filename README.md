@@ -12,62 +12,61 @@ The floorplan of the top: the four partitions along the north edge under the
 kept for the tile network (dark stripes, 8 um every 24 um). The routed top and
 partition are in doc/images.
 
-**Status.** Release 1.2 is commit 8fbe61a (run record release-5). It mends four
+**Status.** Release 1.2 is commit 754341d (run record release-6), signed off
+at both levels with the release bars: from a clean checkout, `make signoff
+SIGNOFF_FLAGS=--release` gives SIGNOFF PASS for the partition (part-signoff-12,
+29 checks) and SIGNOFF PASS for the top (top-signoff-11, 30 checks), the
+record and lock checks included, with nothing pending. The release mends four
 faults of release 1.1 and one eased constraint: the pick holds a grant to the
 bypass register's source instead of passing over it, the register port's read
 data has no reset, the macros' setup and hold checks carry the 10% derate, the
 top's abstract leaves the M7 bands open, and the UPF names the registers that
-drive the clamps. The RTL now holds release 1.1's reset and credit gates as
-well, and both levels are laid out anew from it. From a clean checkout, `make
-signoff` with `--record` gives SIGNOFF PASS for the partition (part-signoff-10,
-28 checks) and SIGNOFF FAIL for the top (top-signoff-10): 28 checks pass, and
-the static drop on `VDD` reads 1.893% against the limit of 1.8% at one spot
-(below, and in signoff/pending). In the same folder the partition's sign-off
-with the release bars then gives SIGNOFF PASS with 29 checks, the record check
-included (part-signoff-11). **The partition is signed off with the release
-bars; the top of release 1.2 is not signed off.** The project's checks pass in the same folder,
-and `make handoff` and its read-back and self-test pass, the new M7 band and
-clamp trace checks among them. CI passes on the release commit in 130 minutes
-beside the release run (ci-10).
+drive the clamps. The RTL holds release 1.1's reset and credit gates as well,
+and both levels are laid out anew from it. The top's grid has a third `VDD`
+strap on M7 every 48 um, one in each channel between banks. The project's
+checks, `make handoff` and its self-test pass in the same folder. CI passes on
+the release commit in 149 minutes beside the release run (ci-11).
 
-Release 1.1 (commit 73ee5c1, run record release-4) and release 1.0.1
-(commit 4d1589d, run record release-2) were signed off
-with the release bars and carry the four faults mended here. Release 1.0
-(commit 1506ad0, release-1) did not sign off the top.
+Commit 8fbe61a (release-5) was the first layout of these mends: its partition
+is the one signed off here, and its top missed the `VDD` static drop (1.893%
+against 1.8%, top-signoff-10) for want of that strap. Release 1.1 (commit
+73ee5c1, run record release-4) and release 1.0.1 (commit 4d1589d, run record
+release-2) were signed off with the release bars and carry the four faults
+mended here. Release 1.0 (commit 1506ad0, release-1) did not sign off the top.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| first flit after request | 16 cycles | 13 (15 at two lanes) | top-signoff-10, bench |
-| local read | 4 cycles | 3 | top-signoff-10, bench |
-| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-10, goals |
-| partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks | part-signoff-11 |
-| partition setup / hold, SS..FF | 0 ps | +8.8 / +7.5 ps | part-signoff-10 |
-| partition outline, utilization | 12,800 um2, 64% | 12,726 um2, 63.8% | part-signoff-10 |
-| partition static drop | 0.6% | 0.36% VDD, 0.24% VSS (estimate) | part-signoff-10 |
-| partition power at the workload | | 36.1 mW (estimate) | part-signoff-10 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, `ir` fails on `VDD` | top-signoff-10 |
-| top setup / hold, SS..FF | 0 ps | +18.0 / +8.2 ps | top-signoff-10 |
-| top static drop | 1.8% | **1.893% VDD (fails)**, 1.66% VDD_SW, 1.75% VSS (estimate) | top-signoff-10 |
-| both levels' drop added | 2.4% | 2.02% VDD_SW, 1.99% VSS (estimate) | part-signoff-10, top-signoff-10 |
-| top power at the workload | | 340.7 mW (estimate) | top-signoff-10 |
-| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 633.96 / 316.98 = 2.000 | top-signoff-10 |
-| top DRC beyond a stock block's, LVS | 0, pass | 0, pass | top-signoff-10 |
-| mutants caught | 85% | 27 of 30 partition, 29 of 30 top; every survivor killed or proved in `make check-mutants` | part-signoff-10, top-signoff-10 |
-| SLVT share | 25% | 10.9% partition, 17.5% top, 13.6% block | release-5, make checks |
-| flat timing, both levels, setup / hold | 0 ps | +9.0 / +6.5 ps; off mode on the partitions' views +20.5 ps | release-5, make checks |
-| power-off simulation, final netlists | pass | pass: 48 gets | release-5, make checks |
-| hand-off views read back | pass | pass; top +8.4 ps fast hold with the partition's models, +8.1 ps flat | release-5, make handoff |
-| top abstract, M7 free over the outline | a third | 216.0 of 633.96 um (34.1%), 27 of 27 bands | release-5, make handoff |
-| CI, full-size flow at both levels | 30 min aim | 130 min 22 s beside the release run, pass | ci-10 |
+| first flit after request | 16 cycles | 13 (15 at two lanes) | top-signoff-11, bench |
+| local read | 4 cycles | 3 | top-signoff-11, bench |
+| get efficiency, 4 lanes | 0.90 | 0.970 (32.99 cycles a 2 KB get) | top-signoff-11, goals |
+| partition sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks | part-signoff-12 |
+| partition setup / hold, SS..FF | 0 ps | +8.8 / +7.5 ps | part-signoff-12 |
+| partition outline, utilization | 12,800 um2, 64% | 12,726 um2, 63.8% | part-signoff-12 |
+| partition static drop | 0.6% | 0.36% VDD, 0.24% VSS (estimate) | part-signoff-12 |
+| partition power at the workload | | 36.1 mW (estimate) | part-signoff-12 |
+| top sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff-11 |
+| top setup / hold, SS..FF | 0 ps | +17.1 / +7.9 ps | top-signoff-11 |
+| top static drop | 1.8% | 1.50% VDD, 1.66% VDD_SW, 1.61% VSS (estimate) | top-signoff-11 |
+| both levels' drop added | 2.4% | 2.02% VDD_SW, 1.85% VSS (estimate) | part-signoff-12, top-signoff-11 |
+| top power at the workload | | 341.6 mW (estimate) | top-signoff-11 |
+| top outline | 201,000 um2, 1.98 to 2.02 | 200,953 um2, 633.96 / 316.98 = 2.000 | top-signoff-11 |
+| top DRC beyond a stock block's, LVS | 0, pass | 0, pass | top-signoff-11 |
+| mutants caught | 85% | 27 of 30 partition, 29 of 30 top; every survivor killed or proved in `make check-mutants` | part-signoff-12, top-signoff-11 |
+| SLVT share | 25% | 10.9% partition, 19.0% top, 14.2% block | release-6, make checks |
+| flat timing, both levels, setup / hold | 0 ps | +16.5 / +8.0 ps; off mode on the partitions' views +11.3 ps | release-6, make checks |
+| power-off simulation, final netlists | pass | pass: 48 gets | release-6, make checks |
+| hand-off views read back | pass | pass; top +8.0 ps fast hold with the partition's models, +8.0 ps flat | release-6, make handoff |
+| top abstract, M7 free over the outline | a third | 216.0 of 633.96 um (34.1%), 27 of 27 bands | release-6, make handoff |
+| CI, full-size flow at both levels | 30 min aim | 148 min 36 s beside the release run, pass | ci-11 |
 
-Every figure comes from the clean-checkout run at commit 8fbe61a (release-5)
+Every figure comes from the clean-checkout run at commit 754341d (release-6)
 unless the table names another run. runs/runs.csv holds every run and
 runs/*.rst the records. Timing and power figures that touch the banks and
 register files rest on their typical-only views and are estimates.
 
 Sizes: partition die 141.97 x 89.64 um (core 139.81 x 87.48 um, 63.8%
 utilized); top die 634.0 x 317.0 um (200,953 um2, width over height 2.0),
-93,467 cells placed at the top.
+94,252 cells placed at the top.
 
 ## Power grid
 
@@ -86,11 +85,11 @@ the expected drop, runs/top-grid-1.rst the steps.
   constants into the partitions and the timer then times several inputs of the
   counter's OR gates as one signal switching together. The partitions' rail is
   down in that mode, so the check judges off mode on the top with the
-  partitions' views (+20.5 ps) and shows the flat figure (tools/README.rst,
-  Flat timing; make checks in the working build at bb04e1e).
+  partitions' views (+11.3 ps) and shows the flat figure (tools/README.rst,
+  Flat timing; release-6, make checks).
 - The sign-off's own mutant draw still counts the partition's survivors 8 and
   109 (the lane data clock gate open always, or out of reset), and 10, 28 and
-  111: 27 of 30 caught (part-signoff-10), above its bar. The gates show at no
+  111: 27 of 30 caught (part-signoff-12), above its bar. The gates show at no
   port, and a bench that the sign-off runs may not reach inside the design
   (its design check failed on the binds, part-signoff-6), so only the
   project's bench runs bind the checks that kill them (`make check-mutants`,
@@ -98,22 +97,9 @@ the expected drop, runs/top-grid-1.rst the steps.
   proved equivalent by k-induction outside the equivalence checker, which gave
   no answer, under two register file rules that likewise only the project's
   bench runs judge. `make check-mutants` passed on the release 1.2 RTL.
-- The top's static drop on `VDD` is 1.893% against 1.8% (13.3 mV,
-  top-signoff-10), so the top of release 1.2 is not signed off. The spot is one
-  row end in the 12 um channel between banks 0 and 1 of group 2 (392.9,
-  112.1 um), where placement put a BUFx16f clock leaf buffer and five repair
-  buffers together. Eight cells there read more than 1.8%, and `VSS` reads
-  1.75% at the same spot. M7 carries a `VSS` strap in that channel but no `VDD`
-  strap, so their current reaches `VDD`'s M7 straps 9 to 15 um away through M5
-  and M6. Release 1.1's layout read 1.74%. signoff/pending lists the item.
-  One more `VDD` strap on M7 in each such channel, tried on a copy and not
-  committed, brought `VDD` to 1.50% in a partial run (ir-fix-1); a layout with
-  it has had no whole sign-off run.
-- release-5 recorded the changed figures with `--record`, which the sign-off
-  does not allow together with `--release`, so the release bars were not
-  applied to the top. signoff/pending was empty during that run.
 - CI took 103 minutes alone on release 1.1 against the requirements'
-  30-minute aim (ci-9). The router's own reports replaced the sign-off's
+  30-minute aim (ci-9), and 149 minutes on release 1.2 beside its release
+  run (ci-11). The router's own reports replaced the sign-off's
   two-hour routing check, but the top's layout checks take about 90 minutes:
   their constraint audits (sdc, constrained, exceptions) start only once the
   timing sessions of every mode and corner have ended and then run one mode at
